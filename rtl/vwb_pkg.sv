@@ -58,10 +58,12 @@ package vwb_pkg;
   endfunction
 
   // Version older than an operation of sequence number op (uncommitted versions only).
+  // Distance 4 is a version whose commit is still on its way to the bank while the operation
+  // already decodes against the next window, so it counts as older.
   function automatic logic seq_older(input logic [SEQ_W-1:0] version, input logic [SEQ_W-1:0] op);
     logic [SEQ_W-1:0] distance;
     distance = op - version;
-    return distance inside {3'd1, 3'd2, 3'd3};
+    return distance inside {3'd1, 3'd2, 3'd3, 3'd4};
   endfunction
 
   // Version of the same or a younger epoch than an operation (uncommitted versions only).

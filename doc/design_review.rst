@@ -1,0 +1,140 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
+A second reading of the plan added DR-14 to DR-19. Every serious row names the bench run (``+test=NAME`` of the
+top-level testbench), the protocol models (``make model``, messages and bank pipeline models) or the flow run that
+covers it. The rules named here are stated in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A load tagged e after tile epochs e-1 and e wrote one line got the epoch-e version, because probes saw
+       versions of their own epoch while checks conflicted with them.
+     - serious
+     - A core operation tagged e is ordered before epoch e's stores. Probes see strictly older versions, checks
+       conflict with the same or younger uncommitted ones.
+     - ``+test=epochs``, ``make model``
+   * - DR-2
+     - With four epochs open no code meant "after the youngest", and a probe whose epoch committed in flight
+       wrapped to the youngest version.
+     - serious
+     - At most three epochs open. Codes become 3-bit sequence numbers at entry and the banks compare those. The
+       core commits e only after its last probe and check tagged e.
+     - ``make model``, ``+test=epochs``
+   * - DR-3
+     - A store of epoch 0 held on the store bus while epoch 0 committed landed uncommitted with a wrapped age,
+       conflicted falsely and blocked its bank's drain.
+     - serious
+     - Superseded by DR-15. A store of a committed epoch enters as committed wherever it waited.
+     - ``make model``, ``+test=epochs``
+   * - DR-4
+     - A commit right after a conflict of the same epoch either committed the conflicting versions or was lost,
+       and the window then locked.
+     - serious
+     - ``sc_conflict`` tells the core. A commit of an epoch being rolled back is dropped and flagged, and the core
+       commits it again after the replay.
+     - ``make model``, ``+test=rollback``
+   * - DR-5
+     - A full bank held a store of the conflicting epoch, the rollback waited for it and the store waited for a
+       slot only the rollback frees.
+     - serious
+     - The rollback is broadcast at once and squashes stores of the epoch wherever they are.
+     - ``make model`` (deadlock), ``+test=rollback``
+   * - DR-6
+     - One probe a cycle to one bank took its SRAM port every cycle, so a pending write never landed and WAIT
+       never cleared.
+     - serious
+     - Probes that need no read leave the port free. A bank takes probes in at most four consecutive cycles and
+       the fifth retries.
+     - bank pipeline model, ``+test=probes``
+   * - DR-7
+     - Bank select by the low line bits put every row of a tile with a 512-byte pitch in one bank, halving the
+       store rate.
+     - serious
+     - XOR-folded bank select and a four-line store queue per bank with credits at the ingress.
+     - ``+test=workload`` (power-of-two pitch and random lines)
+   * - DR-8
+     - A bank freed a version when its line was taken, so a probe during an L2 stall answered MISS and the core
+       read stale data.
+     - serious
+     - A draining version stays valid and forwardable until L2 accepts it (``dr_done``).
+     - ``+test=drain``
+   * - DR-9
+     - One drain register per bank made a hand-over loop too slow for one drained line per cycle.
+     - serious
+     - Two drain registers per bank.
+     - ``+test=workload`` (drain figure)
+   * - DR-10
+     - A probe to a gated bank opened the gate for its capture edge only, so the next edge was lost and the core
+       got a stale answer. Epoch broadcasts to gated banks were lost too.
+     - serious
+     - Each transfer holds the bank's gate open for the pipeline depth, broadcasts open every gate, ``busy`` covers
+       the rest, and reset and test force the gates on.
+     - ``+test=probes``, ``+test=epochs``, gate-level run of the routed netlist
+   * - DR-11
+     - A core reset in mid-traffic let handshakes complete just before the synchronous reset wiped them, and on
+       release a probe reached a bank still in reset.
+     - serious
+     - Ports close before the logic resets, and open only when every bank reports ``reset_done``. Superseded in
+       its mechanism by DR-19.
+     - ``+test=resets``
+   * - DR-12
+     - At 5 mW per SRAM and bumps 50 um apart the top's drop scaled to about 1.9%, over its share.
+     - serious
+     - 0.4% bank and 1.6% top, bump grid aligned so every SRAM lies under a VDD and a VSS bump.
+     - IR check of the sign-off at each level
+   * - DR-13
+     - A central response crossbar brought about 1,880 wires through the spine, 69% of M4 and M6.
+     - minor
+     - Two AND-OR response chains along the spine and probe requests selected beside each bank.
+     - global route of the top (spine congestion)
+   * - DR-14
+     - A committed tile line still buffered during an L2 stall had no effect on a later core store check, so the
+       core wrote L2 and the drain then overwrote the core's data with the older line.
+     - serious
+     - ``sc_wait`` output. It is 1 while an older version of the line is buffered, held or draining, and the core
+       holds its store until it clears.
+     - ``make model``, ``+test=drain``
+   * - DR-15
+     - A commit waited behind a held store that needed a credit that only the commit could free (full table of
+       two uncommitted epochs).
+     - serious
+     - Commits do not wait for stores. A bank records its last committed epoch, and stores of it that arrive
+       later enter as committed.
+     - ``make model`` (deadlock), ``+test=epochs``
+   * - DR-16
+     - A store waiting in a bank queue or the skid buffer had no table entry, so probes answered MISS and checks
+       missed the conflict for as long as it waited.
+     - serious
+     - Entry credits with allocation on arrival, and probes and checks also compared with stores held in the
+       ingress.
+     - ``make model``, ``+test=probes``
+   * - DR-17
+     - An epoch with more stores to one bank than the bank could hold could never be committed, because only
+       committed versions drain.
+     - serious
+     - The oldest epoch may commit before its last store. Later stores of it are late stores and drain.
+     - ``make model`` (deadlock), ``+test=epochs``
+   * - DR-18
+     - Old-stream stores accepted between the end of the squash and the replay handshake were kept, breaking the
+       table's epoch order.
+     - serious
+     - Every store accepted from the conflict through the handshake cycle is discarded. The matrix unit withdraws
+       pending old stores.
+     - ``make model``, ``+test=rollback``
+   * - DR-19
+     - The raw reset pin drove handshake outputs through logic, so they changed between clock edges into
+       neighbours that were still running.
+     - serious
+     - The ports close at a clock edge from the registered reset request, and the logic resets one edge later.
+       No raw reset reaches an output.
+     - ``+test=resets``, clock-domain crossing check of the sign-off

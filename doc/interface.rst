@@ -1,0 +1,811 @@
+=====================
+kalix-vwb interface
+=====================
+
+kalix-vwb buffers the speculative tile stores of one matrix unit as versions, tagged by epoch, until the core
+commits the epoch. Meanwhile it forwards buffered data to the core's load probes, answers the core's store
+checks, and drains committed lines to L2. This document states what is seen at the pins of ``kalix_vwb`` and at
+the ports of the bank partition ``vwb_bank``, fully enough to write a self-checking testbench and a reference
+model from it. Sizes and codes are those of the package ``vwb_pkg``.
+
+Conventions
+===========
+
+- Edge n is a rising edge of ``clk``. Cycle n is the interval that follows edge n. A signal "in cycle n" is
+  sampled at edge n+1.
+- A transfer on a valid/ready pair happens in a cycle in which both are high. Every ready output is a flop.
+- Probes have no ready. A probe is "sent" in a cycle in which ``prN_valid`` is high.
+- Addresses are line addresses (64-byte lines, 34 bits) except ``prN_addr``, which is a byte address.
+- Byte k of a line is bits ``8k+7:8k`` of ``st_data`` and ``dr_data``.
+- Distances between 3-bit sequence numbers are taken mod 8, written ``(a - b) mod 8``.
+
+Top-level ports
+===============
+
+Input and output delays are the external share of the period at the pins, counted from the mean clock arrival at
+the port registers, and apply in the functional mode. Minimum delays are 0 for every timed port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 9 10 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core-domain reset, active low, asserted asynchronously (section Resets).
+   * - ``st_valid``, ``st_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - 0.40 ns
+     - Tile store handshake from the matrix unit (west).
+   * - ``st_addr``
+     - in
+     - 34
+     - clk
+     - 0.40 ns
+     - Line address of the store.
+   * - ``st_epoch``
+     - in
+     - 2
+     - clk
+     - 0.40 ns
+     - Epoch code of the store (section Epochs).
+   * - ``st_data``
+     - in
+     - 512
+     - clk
+     - 0.40 ns
+     - The full line.
+   * - ``rp_valid``, ``rp_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - 0.40 ns
+     - Replay handshake to the matrix unit.
+   * - ``rp_epoch``
+     - out
+     - 2
+     - clk
+     - 0.40 ns
+     - Epoch code from which the matrix unit replays. Stable while ``rp_valid`` is high.
+   * - ``pr0_valid``, ``pr1_valid``
+     - in
+     - 1
+     - clk
+     - 0.45 ns
+     - Load probe sent (south, core LSU). No ready.
+   * - ``pr0_addr``, ``pr1_addr``
+     - in
+     - 40
+     - clk
+     - 0.45 ns
+     - Byte address. Bits 39:6 are the line, bits 5:4 the 16-byte chunk, bits 3:0 are ignored.
+   * - ``pr0_epoch``, ``pr1_epoch``
+     - in
+     - 2
+     - clk
+     - 0.45 ns
+     - Epoch code of the probe.
+   * - ``pr0_status``, ``pr1_status``
+     - out
+     - 2
+     - clk
+     - 0.45 ns
+     - Answer, exactly ``PROBE_LATENCY`` = 7 cycles after the probe (section Probes).
+   * - ``pr0_data``, ``pr1_data``
+     - out
+     - 128
+     - clk
+     - 0.45 ns
+     - Forwarded chunk with FORWARD, 0 otherwise.
+   * - ``sc_valid``, ``sc_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - 0.45 ns
+     - Store check handshake.
+   * - ``sc_addr``
+     - in
+     - 34
+     - clk
+     - 0.45 ns
+     - Line address of the core store.
+   * - ``sc_epoch``
+     - in
+     - 2
+     - clk
+     - 0.45 ns
+     - Epoch code of the core store.
+   * - ``sc_conflict``, ``sc_wait``
+     - out
+     - 1, 1
+     - clk
+     - 0.45 ns
+     - Result, exactly ``CHECK_LATENCY`` = 7 cycles after the check's transfer, 0 in other cycles.
+   * - ``ec_valid``, ``ec_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - 0.45 ns
+     - Epoch commit handshake.
+   * - ``ec_epoch``
+     - in
+     - 2
+     - clk
+     - 0.45 ns
+     - Epoch code to commit.
+   * - ``dr_valid``, ``dr_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - 0.55 ns
+     - Drain handshake to L2 (east).
+   * - ``dr_addr``
+     - out
+     - 34
+     - clk
+     - 0.55 ns
+     - Line address of the drained line.
+   * - ``dr_data``
+     - out
+     - 512
+     - clk
+     - 0.55 ns
+     - The drained line.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - Ring clock, 250 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Ring-domain reset, active low, asserted asynchronously.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - 2.0 ns
+     - Ring bytes from the previous node (north).
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - 2.0 ns
+     - Ring bytes to the next node.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - static
+     - Scan shift enable and test mode. Both 0 in the functional mode and 1 in the shift mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 122, 122
+     - both
+     - 5.0 ns
+     - ``SCAN_CHAINS`` = 122 chains (section Scan). Timed in the shift mode only.
+
+Epochs
+======
+
+The matrix unit tags each store with a 2-bit epoch code. A core operation (probe or check) tagged e is ordered
+after the matrix unit's stores of older epochs and before its stores of epoch e. At most three uncommitted epochs
+hold stores, and a fourth code means "after the youngest". The epoch manager turns each code into a 3-bit
+sequence number when the request enters the top, and the banks compare sequence numbers only.
+
+Epoch state
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - name
+     - after reset
+     - meaning
+   * - O
+     - 0
+     - Sequence number of the oldest uncommitted epoch.
+   * - S
+     - 7
+     - Sequence number of the last accepted store. ``(S - O) mod 8`` lies in {6, 7, 0, 1, 2}, and in
+       {3, 4, 5} only while the store that set it waits beyond the window.
+   * - E
+     - none
+     - Sequence number of the epoch being rolled back, from a conflict until the replay handshake.
+
+Stores
+------
+
+A store with code c, accepted in cycle n, decodes with S and O as they stand in cycle n:
+
+- ``d = (c - S[1:0]) mod 4`` and ``seq = S + d``. S becomes seq.
+- The store is late when its epoch is already committed, that is when ``(O - seq) mod 8`` is 1 or 2. A late store
+  enters as committed.
+- With ``d >= 1`` the store opens epoch seq. Epochs between S and seq stay empty.
+- The window holds stores up to epoch O+2. A store with ``(seq - O) mod 8`` in {3, 4, 5} is accepted but waits in
+  the ingress, beyond the window, and ``st_ready`` stays low until commits bring seq within O+2.
+- From a conflict until the replay handshake every accepted store is discarded (section Rollback).
+
+No store code is a protocol error. The matrix unit must not advance by more than three epochs between two
+consecutive stores, since a 2-bit code cannot tell d from d+4.
+
+While a store is held in the ingress (skid buffer or store-bus registers), the ingress keeps two flags for it.
+It is committed when it arrived late or when the commit of its epoch was accepted while it waited. It is
+beyond the window until commits bring it within O+2. A held committed store counts as older than every core
+operation. A held store beyond the window counts as younger than every core operation.
+
+Core operations
+---------------
+
+A probe or check with code c, accepted in cycle n, decodes to ``seq = O + ((c - O[1:0]) mod 4)`` with O as it
+stands in cycle n. The four values are O, O+1 and O+2 (open or not yet opened epochs) and O+3 (after the
+youngest). An operation sent in the cycle of an accepted commit of epoch e decodes with O before that commit,
+and the core must not give it the code of e.
+
+Commits
+-------
+
+``ec_ready`` is high in a cycle only when all of the following hold:
+
+- the ports are open (section Resets);
+- ``(S - O) mod 8`` is not 6, so the matrix unit has sent a store of epoch O-1 or later;
+- no earlier commit is still on its way to the banks;
+- no check that decoded to O is waiting for its result, one accepted in the previous cycle included.
+
+A commit with code c, accepted in cycle a, decodes like a core operation. Its fate is decided at acceptance:
+
+- If seq differs from O, the commit is ignored and ``ERR_COMMIT_ORDER`` is set.
+- Otherwise, if a rollback of seq is in progress (seq equals E), the commit is dropped and
+  ``ERR_COMMIT_ROLLED_BACK`` is set.
+- Otherwise epoch O is committed and O becomes O+1 at edge a+1. Operations and stores accepted from cycle a+1
+  decode with the new O. Held stores of the committed epoch become committed.
+
+A commit does not wait for the stores of its epoch. Stores of that epoch that arrive later are late stores. The
+epoch closes when the first store of a later epoch is accepted.
+
+The commit reaches the banks at least 4 cycles after acceptance, after the table compare of every probe and check
+accepted up to cycle a. Until then a bank still holds the versions of the committed epoch as uncommitted, with
+their old sequence number.
+
+Relative age
+------------
+
+For an uncommitted version of sequence number v and a core operation of sequence number p:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - relation
+     - condition
+     - note
+   * - version older than the operation
+     - ``(p - v) mod 8`` in {1, 2, 3, 4}
+     - Distance 4 occurs only between a commit's acceptance and its arrival at the banks.
+   * - version of the same or a younger epoch
+     - ``(v - p) mod 8`` in {0, 1, 2}
+     -
+
+Committed versions are older than every core operation and never conflict. No other distance occurs.
+
+Probes
+======
+
+A probe sent in cycle m is answered on ``prN_status`` and ``prN_data`` in cycle m+7. In a cycle without an answer
+both outputs are 0 (MISS and 0), except while the ports are closed.
+
+The line is ``pr_addr[39:6]``, the chunk ``pr_addr[5:4]`` and the half ``pr_addr[5]``. The bank is
+``bank_of(line)``: bit i of the bank is the XOR of line bits i, i+3, i+6 and so on up to bit 33. The tag is
+``line[33:3]``.
+
+.. list-table:: Probe status codes
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - status
+     - code
+     - meaning
+   * - MISS
+     - 2'b00
+     - No buffered version is older than the probe. The core reads L2.
+   * - FORWARD
+     - 2'b01
+     - ``prN_data`` holds bytes 16·chunk to 16·chunk+15 of the selected version.
+   * - WAIT
+     - 2'b10
+     - An older version exists but its data is not yet readable. The core sends the probe again later.
+   * - RETRY
+     - 2'b11
+     - The probe was not served. The core sends it again.
+
+The answer is the first that applies:
+
+1. RETRY if any of these holds:
+
+   - the ports were closed in cycle m or are closed in cycle m+7;
+   - probe 0 is sent in the same cycle to the same bank (probe 1 retries, whatever probe 0's answer);
+   - the bank has been sent a probe in each of cycles m-4 to m-1 (the fifth consecutive probe retries, and a cycle
+     in which the bank is sent no probe, a retried cycle included, ends the run);
+   - a rollback of E is in progress in cycle m (from the cycle in which ``sc_conflict`` shows the conflict through
+     the handshake cycle) and ``(p - E) mod 8`` is in {0, 1, 2, 3}.
+
+2. WAIT if a store of the same line is held in the ingress and is older than the probe (committed, or
+   uncommitted and older by the table above).
+3. Otherwise the bank selects the youngest valid version of the line that is older than the probe. None gives
+   MISS. If the selected version's half is written, FORWARD. If not, WAIT.
+
+While the ports are closed ``prN_status`` is RETRY in every cycle and ``prN_data`` is 0. A probe of E or younger
+sent in the six cycles before the conflict shows on ``sc_conflict`` may get either RETRY or its normal answer.
+
+Store checks
+============
+
+A check transferred in cycle m gives ``sc_conflict`` and ``sc_wait`` in cycle m+7. ``sc_ready`` is low while the
+ports are closed and from the cycle in which ``sc_conflict`` shows a conflict through the replay handshake cycle.
+
+- ``sc_conflict`` is 1 if an uncommitted version of the line of the same or a younger epoch than the check exists
+  in the bank's table or is held in the ingress (a held store beyond the window counts).
+- ``sc_wait`` is 1 if a version of the line older than the check exists in the table (draining versions
+  included until the bank gets ``dr_done``) or is held in the ingress (held committed stores count). The core
+  must hold its store and check again later, because the older version will otherwise overwrite the store in L2
+  when it drains.
+
+Both can be 1 together. A conflict starts a rollback of the check's sequence number c unless a rollback of c or an
+older epoch is in progress, that is unless ``(c - E) mod 8`` is in {0, 1, 2}. A conflict of an older epoch starts
+a new rollback of c, which replaces the one in progress.
+
+Rollback and replay
+===================
+
+A rollback of E starts in the cycle in which ``sc_conflict`` shows the conflict:
+
+- Every store of E or younger is squashed wherever it is: skid buffer, store bus, bank input register, bank queue
+  and table. Each bank frees those versions, a suffix of its table.
+- Until the replay handshake, every store accepted at the west port is discarded, ``sc_ready`` is low, probes of
+  E or younger get RETRY, and a commit of E is dropped. Commits of older epochs are processed normally.
+- ``rp_valid`` rises with ``rp_epoch = E[1:0]`` once every bank has reported the rollback done, no squashed store
+  is left, and every check accepted before ``sc_ready`` fell has given its result. ``rp_valid`` then stays high,
+  with ``rp_epoch`` stable, until ``rp_ready``.
+- In the handshake cycle S becomes E-1, so the first replayed store of E opens E again. The rollback ends after
+  the handshake cycle.
+
+The matrix unit withdraws any store of its old stream still pending at the handshake and replays from epoch E.
+Stores of epochs older than E cannot arrive after the conflict, because the conflicting version was already
+accepted, so discarding every store is safe.
+
+Drain
+=====
+
+Each bank drains its committed versions in table order, once both halves are written. The top chooses among the
+banks that offer a line in round-robin order and sends the line to L2 with ``dr_addr = {tag, low bits}``, where the
+low bits are ``bank XOR bank_of({tag, 3'b000})``. Lines of one bank reach L2 in table order. Lines of different
+banks may reach L2 in any order.
+
+A draining version stays valid, and can be forwarded and seen by checks, until L2 has accepted its line.
+``dr_valid`` follows the valid/ready rules, except that a core reset drops it (section Resets).
+
+Requests that meet
+==================
+
+A store "accepted in cycle n" below is the transfer at ``st_``. Windows count the cycles in which the other
+request is sent or transferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - requests
+     - outcome
+   * - store and probe of one line
+     - The store is seen by every probe sent in cycle n+2 or later and by none sent in cycle n-1 or earlier. In
+       cycles n and n+1 the order is free. Seen means the store takes part in the WAIT and selection rules,
+       wherever it is.
+   * - store and check of one line
+     - Same window as for probes, for checks transferred in those cycles.
+   * - check and commit
+     - A commit of epoch O is accepted only after every check of O has given its result. A conflict of O is
+       therefore known at the commit's acceptance, and the commit is then dropped.
+   * - commit and stores in flight
+     - The commit does not wait. Stores of the committed epoch that are held or arrive later enter as committed.
+   * - commit and probes or checks
+     - Operations accepted up to the commit's cycle see the epoch as uncommitted, those accepted later see it as
+       older, whether or not the commit has reached the banks.
+   * - rollback and stores
+     - Stores of E or younger are squashed wherever they are. Stores accepted from the conflict cycle through the
+       handshake are discarded. Stores of older epochs are kept.
+   * - rollback and probes
+     - Probes of E or younger get RETRY from the conflict cycle through the handshake. Those sent in the six
+       cycles before may get either answer. Probes of older epochs are unaffected.
+   * - rollback and checks
+     - No check is accepted from the conflict cycle through the handshake. Results of checks accepted before
+       still come. Their conflicts only start a rollback of an older epoch.
+   * - rollback and commits
+     - A commit of E is dropped with ``ERR_COMMIT_ROLLED_BACK``. Commits of older epochs are processed.
+   * - rollback and drains
+     - Unaffected. Committed versions are never rolled back.
+   * - probe and a draining line
+     - The version is forwarded as long as it is valid. A line accepted by L2 in cycle n is seen by every probe and
+       check sent in cycle n or earlier, by none sent in cycle n+8 or later, and by either in between. It was the
+       line's oldest version, so a probe that no longer sees it gets MISS only if no other version qualifies, and
+       L2 then holds the line.
+   * - probe and a freed version
+     - A version freed (drained or squashed) between a probe's compare and its SRAM read is left out of that
+       probe's selection. The probe answers as if the version had been freed before.
+   * - two probes to one bank
+     - In the same cycle, probe 1 gets RETRY. In consecutive cycles, a bank takes at most four, then one RETRY.
+   * - probes, writes and drains at a bank's SRAM
+     - Probe reads come first, then line writes (two cycles a line), then drain reads (two cycles a line). A
+       probe answered MISS or WAIT needs no read. Latency of probes never changes. WAIT ends once the half is
+       written, which the run limit guarantees within a bounded time.
+   * - window full
+     - A store beyond O+2 is held with ``st_ready`` low until commits make room. It counts as younger than every
+       core operation meanwhile.
+   * - sequence numbers wrapping
+     - Sequence numbers are taken mod 8. Every distance used above lies within the ranges given, so a wrap is not
+       visible at the pins.
+
+Protocol errors
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - error
+     - outcome
+   * - commit of an epoch that is not the oldest
+     - Ignored, ``ERR_COMMIT_ORDER`` set.
+   * - commit of an epoch being rolled back
+     - Dropped, ``ERR_COMMIT_ROLLED_BACK`` set. The core commits the epoch again after the replay.
+   * - core operation with the code of an epoch it already committed
+     - Decodes as "after the youngest".
+   * - store more than three epochs after the previous store
+     - Decodes as d mod 4. Not detected.
+   * - valid/ready handshake withdrawn by the neighbour
+     - Not defined.
+
+The error flags stay set until cleared through the ``ERRORS`` register or by a core reset.
+
+Resets
+======
+
+Each clock domain has its own reset pin, synchronized by two flops in the top. Past the synchronizer all resets
+are synchronous. A port never accepts a transfer while the logic behind it is in reset.
+
+Core domain
+-----------
+
+Let edge r be the first ``clk`` edge at which the synchronized reset request is 1. This is the second or third
+edge after ``rst_n`` falls.
+
+- From edge r+1 the ports are closed: ``st_ready``, ``sc_ready``, ``ec_ready``, ``dr_valid`` and ``rp_valid`` are
+  0 and every probe answer is RETRY. These outputs change only at ``clk`` edges.
+- At edge r+2 the core logic resets. The reset reaches every bank through registers of equal depth.
+- A core reset loses every version, held store, probe, check, commit, rollback and line in the egress. O returns
+  to 0, S to 7, and the error flags, counters and ``SCRATCH`` to 0.
+- A check transferred before the close whose result cycle falls after edge r+1 gives 0 and 0.
+- A line shown on ``dr_valid`` and not yet accepted is withdrawn, and so is a pending ``rp_valid``.
+- The ports open when the synchronized request is 0, the core logic is out of reset and every bank reports
+  ``reset_done``. Until then probes get RETRY. A transfer in the first cycle after the opening is served.
+- A core reset alone does not disturb the ring. Frames for other nodes pass unchanged. Frames for this node are
+  answered with error while the ports are closed. Within 3 ring cycles of the closing or the opening either
+  answer may be given.
+
+Ring domain
+-----------
+
+- Let edge r be the first ``ring_clk`` edge at which the synchronized ring reset request is 1. From edge r+1
+  ``ring_out_valid`` is 0, and at edge r+2 the ring logic resets.
+- Bytes that enter while the ring domain is in reset are dropped. After the release ``ring_out_valid`` stays 0
+  until the first byte that entered after the release leaves, 8 ring cycles later.
+- A ring reset alone does not touch the buffer, the core domain or the core-domain registers. An access in
+  flight is abandoned. A write in flight may or may not take effect.
+
+Register ring
+=============
+
+The ring carries 4-byte frames on ``ring_clk``. A frame is four bytes on consecutive cycles with
+``ring_in_valid`` high. A new frame starts at the first valid byte after a cycle without one or after the fourth
+byte of a frame. Every byte leaves on ``ring_out_valid`` and ``ring_out_data`` exactly ``RING_DELAY`` = 8 ring
+cycles after it entered, with ``ring_out_valid`` high.
+
+.. list-table:: Frame format
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - byte
+     - request
+     - answer from this node
+   * - 0
+     - node id
+     - unchanged
+   * - 1
+     - bit 7 write, bit 6 response (0), bits 5:0 register address
+     - bit 6 set, the rest unchanged
+   * - 2
+     - write data (any value for a read)
+     - read data, or the written value for a write, 0x00 with error status
+   * - 3
+     - status, 0x00
+     - 0x00 done, 0x01 error
+
+A frame passes unchanged unless byte 0 equals ``RING_NODE_ID`` (0x5A) and byte 1 has bit 6 clear. Such a frame
+leaves as the answer. The answer is an error when the core domain is in reset or not yet open, the address is not
+in the register table, a write goes to a read-only register, or the core domain has not acknowledged the access
+by the time byte 2 must leave. A write answered with error for the last reason may or may not have taken effect.
+A frame cut short (valid low before its fourth byte) passes unchanged, and an access it started still completes.
+
+The access crosses into the core domain by a four-phase request and acknowledge with two-flop synchronizers. It
+starts when byte 2 has entered. Every access finishes in time when frames for this node are at least 8 ring
+cycles apart. Closer frames for this node may be answered with error.
+
+.. list-table:: Registers (core domain, 8 bits)
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - addr
+     - name
+     - access
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xB7.
+   * - 0x01
+     - ``CONFIG``
+     - RO
+     - ``VERSIONS`` (32).
+   * - 0x02
+     - ``EPOCH``
+     - RO
+     - Bit 7 is 0, bit 6 rollback in progress, bits 5:4 O[1:0], bits 3:2 S[1:0], bits 1:0 open epochs. Open
+       epochs is ``(S - O) mod 8 + 1`` when that distance is 0, 1 or 2, else 0.
+   * - 0x03
+     - ``ERRORS``
+     - RW1C
+     - Bit 0 ``ERR_COMMIT_ORDER``, bit 1 ``ERR_COMMIT_ROLLED_BACK``. Writing 1 to a bit clears it.
+   * - 0x04
+     - ``STORES``
+     - RO
+     - Stores transferred at the west port, discarded ones included, mod 256.
+   * - 0x05
+     - ``DRAINS``
+     - RO
+     - Lines accepted by L2, mod 256.
+   * - 0x06
+     - ``PROBES``
+     - RO
+     - Probes answered FORWARD, WAIT or MISS, mod 256.
+   * - 0x07
+     - ``CHECKS``
+     - RO
+     - Checks transferred, mod 256.
+   * - 0x08
+     - ``CONFLICTS``
+     - RO
+     - Check results with ``sc_conflict`` 1, mod 256.
+   * - 0x09
+     - ``RETRIES``
+     - RO
+     - Probes answered RETRY while the core logic is out of reset, mod 256.
+   * - 0x0F
+     - ``SCRATCH``
+     - RW
+     - Any value, 0x00 after a core reset.
+
+Counters count while the core logic is out of reset. A read returns the value in the core cycle in which the
+access is performed.
+
+Scan
+====
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Chains hold at most 400
+flops, and no chain leaves a partition or mixes clock domains. Bank b uses ``scan_in`` and ``scan_out`` bits
+``b*14`` to ``b*14+13`` (``BANK_CHAINS`` = 14). The top's own chains are the last ``TOP_CHAINS`` = 10 bits,
+112 to 121. With ``test_mode`` high every clock gate is open. Synchronizer flops are not in
+any chain.
+
+Bank ports
+==========
+
+Every bank input is captured in the bank's input register and every bank output leaves from a register, so no
+path crosses the bank combinationally. Budgets count from the mean clock arrival at the bank's port registers.
+The same budgets hold for every placed and mirrored copy. All bank ports except the scan ports are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 14 54
+
+   * - port
+     - dir
+     - width
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Gated core clock from the bank's clock gate in the top.
+   * - ``rst_n``
+     - in
+     - 1
+     - in 0.40 ns
+     - Synchronous reset from the top's reset pipeline, active low.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 14, 14
+     - shift mode
+     - The bank's ``BANK_CHAINS`` chains.
+   * - ``st_valid``
+     - in
+     - 1
+     - in 0.40 ns
+     - A store for this bank, one cycle per line.
+   * - ``st_tag``, ``st_seq``
+     - in
+     - 31, 3
+     - in 0.40 ns
+     - Tag (line[33:3]) and sequence number. A committed store is sent with seq O-1.
+   * - ``st_data``
+     - in
+     - 512
+     - in 0.40 ns
+     - The line.
+   * - ``st_credit``
+     - out
+     - 1
+     - out 0.55 ns
+     - One-cycle pulse per store-queue line freed (written to the SRAM or squashed).
+   * - ``st_free``
+     - out
+     - 1
+     - out 0.55 ns
+     - One-cycle pulse per version entry freed (drained, squashed, or a store squashed on arrival).
+   * - ``pr_valid``
+     - in
+     - 1
+     - in 0.40 ns
+     - A probe for this bank, already past the top's RETRY decisions.
+   * - ``pr_tag``, ``pr_chunk``, ``pr_seq``
+     - in
+     - 31, 2, 3
+     - in 0.40 ns
+     - Tag, chunk and sequence number of the probe.
+   * - ``pr_status``, ``pr_data``
+     - out
+     - 2, 128
+     - out 0.55 ns
+     - MISS, FORWARD or WAIT and the chunk. MISS and 0 without a probe.
+   * - ``sc_valid``, ``sc_tag``, ``sc_seq``
+     - in
+     - 1, 31, 3
+     - in 0.40 ns
+     - A check for this bank.
+   * - ``sc_conflict``, ``sc_wait``
+     - out
+     - 1, 1
+     - out 0.55 ns
+     - The check's table result. 0 without a check.
+   * - ``ep_commit_valid``, ``ep_commit_seq``
+     - in
+     - 1, 3
+     - in 0.40 ns
+     - Commit broadcast, the same cycle at every bank.
+   * - ``ep_rollback_valid``, ``ep_rollback_seq``
+     - in
+     - 1, 3
+     - in 0.40 ns
+     - Rollback broadcast, the same cycle at every bank.
+   * - ``ep_rollback_done``
+     - out
+     - 1
+     - out 0.55 ns
+     - One pulse per rollback, once nothing of it is pending.
+   * - ``dr_valid``, ``dr_tag``, ``dr_data``
+     - out
+     - 1, 31, 512
+     - out 0.55 ns
+     - The bank's next line to drain, from its head drain register.
+   * - ``dr_ready``
+     - in
+     - 1
+     - in 0.40 ns
+     - Take pulse from the drain arbiter.
+   * - ``dr_done``
+     - in
+     - 1
+     - in 0.40 ns
+     - L2 has accepted this bank's oldest taken line.
+   * - ``busy``
+     - out
+     - 1
+     - out 0.55 ns
+     - The bank would change state without a new input. Keeps its clock gate open.
+   * - ``reset_done``
+     - out
+     - 1
+     - out 0.55 ns
+     - 0 from reset until the bank is idle and empty after it, then 1.
+
+Bank timing
+-----------
+
+Let edge k be the edge that loads a request into the bank's input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - request
+     - behaviour
+   * - store
+     - Allocated at edge k+1 at the table's tail (valid, tag, seq, written bits 0). The data enters the store
+       queue. The version is committed on arrival when ``(last_committed - seq) mod 8`` is in {0, 1, 2, 3}. The
+       top sends a store only while it holds a queue credit and an entry credit. Its counters start at
+       ``QUEUE_LINES`` = 4 and ``VERSIONS`` = 32.
+   * - probe
+     - Hit vector at edge k+1 from the table after edge k. Youngest-older select and SRAM address at edge k+2, with
+       slots freed or reallocated since the compare masked. SRAM data, chunk select and ``pr_status`` and
+       ``pr_data`` registered at edge k+3.
+   * - check
+     - ``sc_conflict`` and ``sc_wait`` registered at edge k+3, from the table after edge k.
+   * - commit
+     - At edge k+1 the uncommitted versions with seq equal to the commit's become committed, and
+       ``last_committed`` takes the commit's seq. A store allocated at the same edge with that seq is committed
+       too. ``last_committed`` is 7 after reset.
+   * - rollback
+     - At edge k+1 the suffix of uncommitted versions of the same or a younger epoch is freed, their queue lines
+       are dropped, and a store allocated at that edge with such a seq is squashed. ``ep_rollback_done`` pulses
+       once, at most 8 cycles later.
+   * - drain take
+     - ``dr_ready`` is a one-cycle pulse, only in a cycle in which ``dr_valid`` is high, never to one bank in two
+       consecutive cycles. The top captures ``dr_tag`` and ``dr_data`` at the edge that ends that cycle. The bank
+       shows its next line, or ``dr_valid`` low, from the second cycle after the take.
+   * - dr_done
+     - One pulse per line accepted by L2, in the order taken. The bank frees its oldest draining version.
+   * - credits
+     - Several credits or frees owed in one cycle are returned one per cycle.
+
+The bank drains its oldest committed version that is not yet draining, once both halves are written, into one of
+two drain registers with two SRAM reads. Its single SRAM port serves probe reads first, then line writes (words
+2i and 2i+1 of slot i), then drain reads.
+
+``busy`` is high while the bank has queue or SRAM work pending, committed versions not yet read for drain, a
+drain read in progress, credit or free pulses owed, a rollback in progress, or a probe or check in its pipeline.
+Versions waiting for a commit, drain registers waiting for a take and taken lines waiting for ``dr_done`` do not
+count, because each of these ends with a transfer that opens the gate.
+
+Clock gating
+============
+
+The top has one clock gate for each bank, beside the bank's clock pin. Its enable is high while the bank's
+transfer hold counter is non-zero, ``busy`` is high, an epoch broadcast is in flight, the core reset or its
+pipeline is active, or not every bank reports ``reset_done``. Every transfer to a bank (store, probe, check, drain
+take, ``dr_done``) loads that bank's counter with the bank's pipeline depth, at least 6 cycles. Every commit or
+rollback loads all eight. ``test_mode`` forces every gate open. Gating is not visible at the pins, except in
+power.
