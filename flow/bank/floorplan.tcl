@@ -1,0 +1,159 @@
+source [file dirname [info script]]/load.tcl
+
+# NETLIST
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# AREA OF THE TRIAL NETLIST
+# Flops count at the size of the scan flop that replaces them after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster SDFHx${drive}_$flavour]
+        incr flops
+    }
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# OUTLINE
+# The core holds cells, taps and the SRAM at CORE_UTILIZATION. The top places two rows of four banks
+# around the spine, so its die is 4 w + G wide and 2 h + S tall, G being the channels and the crossbar
+# column and S the spine. A die of TOP_ASPECT:1 with w h = A gives
+#   2 r h^2 + (r S - G) h - 4 A = 0   (r = TOP_ASPECT)
+# for the bank's core height h. Taps (two ends of each row and one in every TAP_DISTANCE over two rows)
+# are estimated from a first outline and the sum is solved again.
+set site_width 0.054
+set row_height 0.270
+set margin $::env(CORE_MARGIN)
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set ratio $::env(TOP_ASPECT)
+set spine $::env(TOP_SPINE)
+set gaps $::env(TOP_GAPS)
+set tap_area [expr {[micron [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]] * $row_height}]
+set taps 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+    set b [expr {$ratio * $spine - $gaps}]
+    set height [expr {(-$b + sqrt($b * $b + 32.0 * $ratio * $area)) / (4.0 * $ratio)}]
+    set width [expr {$area / $height}]
+    set taps [expr {int(ceil($height / $row_height)) * (2 + $width / $::env(TAP_DISTANCE) / 2)}]
+}
+set sites [expr {int(round($width / $site_width))}]
+set rows [expr {2 * int(round($height / $row_height / 2.0))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set top_width [expr {4 * $die_width + $gaps}]
+set top_height [expr {2 * $die_height + $spine}]
+puts [format "Floorplan: cells %.1f um2 (%d flops as scan flops), SRAM %.1f um2, about %.0f taps" \
+    $cell_area $flops $macro_area $taps]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
+    $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "Floorplan: top die about %.1f x %.1f um, %.2f:1" $top_width $top_height \
+    [expr {$top_width / $top_height}]]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SRAM
+# Against the south edge in the east corner, so that its pins, all on its west edge, face the logic.
+set core [$block getCoreArea]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] != 1} {
+    error "Floorplan: expected one $::env(SRAM_MASTER), found [llength $srams]"
+}
+set sram [lindex $srams 0]
+set sram_width [micron [[$sram getMaster] getWidth]]
+set sram_height [micron [[$sram getMaster] getHeight]]
+set sram_x [expr {[micron [$core xMax]] - $sram_width}]
+set sram_y [micron [$core yMin]]
+place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+$sram setPlacementStatus FIRM
+
+# KEEP-OUT AT THE SRAM PINS
+# Rows stop SRAM_HALO short of the SRAM. Beyond that a strip of SRAM_PIN_STRIP is kept free in global
+# placement only, so that hold buffers for the SRAM inputs find sites next to the pins after the clock tree.
+set strip_x [expr {$sram_x - $::env(SRAM_HALO) - $::env(SRAM_PIN_STRIP)}]
+set strip [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $strip_x] [ord::microns_to_dbu $sram_y] \
+    [ord::microns_to_dbu [expr {$sram_x - $::env(SRAM_HALO)}]] \
+    [ord::microns_to_dbu [expr {$sram_y + $sram_height}]]]
+$strip setSoft
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(SRAM_HALO) \
+    -halo_width_y $::env(SRAM_HALO)
+
+# PINS
+# All ports on the north edge, grouped by interface in the order of the data flow, each group on a stretch
+# of the edge in proportion to its pin count.
+set groups [list \
+    store  {st_valid st_tag[*] st_seq[*] st_data[*] st_credit st_free} \
+    probe  {pr_valid pr_tag[*] pr_chunk[*] pr_seq[*] pr_status[*] pr_data[*]} \
+    check  {sc_valid sc_tag[*] sc_seq[*] sc_conflict sc_wait} \
+    clock  {clk rst_n} \
+    epoch  {ep_commit_valid ep_commit_seq[*] ep_rollback_valid ep_rollback_seq[*] ep_rollback_done} \
+    drain  {dr_valid dr_ready dr_tag[*] dr_data[*] dr_done} \
+    status {busy reset_done} \
+    scan   {scan_en test_mode scan_in[*] scan_out[*]}]
+set total 0
+foreach {name patterns} $groups {
+    set ports($name) [get_ports $patterns]
+    incr total [llength $ports($name)]
+}
+if {$total != [llength [get_ports *]]} {
+    error "Floorplan: the pin groups hold $total of [llength [get_ports *]] ports"
+}
+set edge_start [expr {$margin + 1.0}]
+set edge_length [expr {$die_width - 2 * $edge_start}]
+set x $edge_start
+foreach {name patterns} $groups {
+    set length [expr {$edge_length * [llength $ports($name)] / $total}]
+    set names [lmap port $ports($name) {get_full_name $port}]
+    set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $x [expr {$x + $length}]]
+    puts [format "Floorplan: %-6s %4d pins on x %.1f to %.1f um" $name [llength $names] $x [expr {$x + $length}]]
+    set x [expr {$x + $length}]
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1
+
+# UTILIZATION
+set tap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+        incr tap_count
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "Floorplan: %d taps, utilization %.1f%% (cells at scan size, taps and SRAM over the core)" \
+    $tap_count [expr {100.0 * ($cell_area + $macro_area + $tap_count * $tap_area) / $core_area}]]
+
+save_stage 1_floorplan
