@@ -1,0 +1,59 @@
+# PLATFORM
+set platform $::env(PLATFORM_DIR)
+set tech_lef $::env(TECH_LEF)
+set cell_lefs $::env(SC_LEF)
+set cell_libs $::env(LIB_FILES)
+set PLACE_SITE asap7sc7p5t
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set DONT_USE_CELLS {*_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# BANK VIEWS
+set bank_lef $::env(BANK_VIEWS)/vwb_bank.lef
+set bank_lib $::env(BANK_VIEWS)/vwb_bank_slow.lib
+set bank_def $::env(BANK_DEF)                ;# the placed bank, for its SRAM's place
+
+# FLOORPLAN
+set SPINE_HEIGHT 75.0
+set COLUMN_WIDTH 40.0                      ;# nominal, both rounded to the bump grid
+set CHANNEL_WIDTH 10.0
+set CHANNEL_WIDTH_MAX 12.0
+set BANK_GRID_X 1.728                      ;# site, M3, M5 and M7 pitches in common
+set ROW_GRID_Y 0.27
+set MACRO_ROWS_HALO_X 1.08
+set MACRO_ROWS_HALO_Y 0.54
+set SOUTH_ROW_ORIENT R0
+set NORTH_ROW_ORIENT MX
+set BUMP_PITCH 50.0                        ;# per rail, VDD and VSS alternate every half pitch
+
+# PINS
+set IO_PLACER_H {M4 M6}
+set IO_PLACER_V {M5 M7}
+
+# POWER
+set BUMP_PAD 16.0
+set M7_STRAP_WIDTH 0.544
+set M7_STRAP_PITCH 10.8
+set M8_STRAP_WIDTH 1.6
+set M8_STRAP_PITCH 12.5
+set M9_STRAP_WIDTH 1.6
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set TOP_SUPPLY_LAYER M9
+
+# SCAN
+set TOP_CHAINS 18
+set RING_CHAINS 1                          ;# the last of the top's chains
+set SCAN_CHAIN_MAX_FLOPS 400
+set SCAN_EXCLUDE {u_reset_sync.* u_ring_reset_sync.*}   ;# reset synchronizers stay out of the chains
+set SCAN_NOT_LAST {*_sync.first_stage*}   ;# no chain ends on a synchronizer's first stage
+
+# PLACEMENT
+set PLACE_DENSITY 0.60
+set FOOT_REGISTERS {u_probe_xbar.probe_*}                            ;# south end of the column
+set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine crossing
+
+# CLOCK TREE
+# clk enters at the foot of the column. The tree is to be balanced to the banks' clock-pin latency from their
+# slow timing view, since a bank's own tree lies behind its clock pin.
