@@ -259,32 +259,35 @@ Core operations
 
 A probe or check with code c, accepted in cycle n, decodes to ``seq = O + ((c - O[1:0]) mod 4)`` with O as it
 stands in cycle n. The four values are O, O+1 and O+2 (open or not yet opened epochs) and O+3 (after the
-youngest). An operation sent in the cycle of an accepted commit of epoch e decodes with O before that commit,
-and the core must not give it the code of e.
+youngest). An operation accepted before a commit is processed decodes with O as it stood before that commit
+(section Commits).
 
 Commits
 -------
 
-``ec_ready`` is high in a cycle only when all of the following hold:
+``ec_ready`` is a flop. It is high in a cycle only when all of the following hold:
 
 - the ports are open (section Resets);
 - ``(S - O) mod 8`` is not 6, so the matrix unit has sent a store of epoch O-1 or later;
-- no earlier commit is still on its way to the banks;
-- no check that decoded to O is waiting for its result, one accepted in the previous cycle included.
+- no earlier commit is still waiting to be processed.
 
-A commit with code c, accepted in cycle a, decodes like a core operation. Its fate is decided at acceptance:
+A commit with code c, accepted in cycle a, decodes like a core operation. It is processed at edge a+8, after the
+result of every check accepted up to cycle a, and ``ec_ready`` stays low until then:
 
 - If seq differs from O, the commit is ignored and ``ERR_COMMIT_ORDER`` is set.
-- Otherwise, if a rollback of seq is in progress (seq equals E), the commit is dropped and
-  ``ERR_COMMIT_ROLLED_BACK`` is set.
-- Otherwise epoch O is committed and O becomes O+1 at edge a+1. Operations and stores accepted from cycle a+1
+- Otherwise, if a rollback of seq or an older epoch is in progress, the commit is dropped and
+  ``ERR_COMMIT_ROLLED_BACK`` is set. This covers a conflict of a check of the same epoch accepted up to cycle a.
+- Otherwise epoch O is committed and O becomes O+1 at edge a+8. Operations and stores accepted from cycle a+8
   decode with the new O. Held stores of the committed epoch become committed.
+
+Between sending ``ec(e)`` and seeing ``ec_ready`` high again the core sends no operation whose code would stand
+for e+4 (the code of e), because it still decodes as e until the commit is processed.
 
 A commit does not wait for the stores of its epoch. Stores of that epoch that arrive later are late stores. The
 epoch closes when the first store of a later epoch is accepted.
 
-The commit reaches the banks at least 4 cycles after acceptance, after the table compare of every probe and check
-accepted up to cycle a. Until then a bank still holds the versions of the committed epoch as uncommitted, with
+The commit reaches the banks at edge a+10, after the table compare of every probe and check accepted up to
+cycle a. Until then a bank still holds the versions of the committed epoch as uncommitted, with
 their old sequence number.
 
 Relative age
@@ -312,7 +315,7 @@ Probes
 ======
 
 A probe sent in cycle m is answered on ``prN_status`` and ``prN_data`` in cycle m+7. In a cycle without an answer
-both outputs are 0 (MISS and 0), except while the ports are closed.
+both outputs are 0 (MISS and 0), also while the ports are closed.
 
 The line is ``pr_addr[39:6]``, the chunk ``pr_addr[5:4]`` and the half ``pr_addr[5]``. The bank is
 ``bank_of(line)``: bit i of the bank is the XOR of line bits i, i+3, i+6 and so on up to bit 33. The tag is
@@ -354,7 +357,7 @@ The answer is the first that applies:
 3. Otherwise the bank selects the youngest valid version of the line that is older than the probe. None gives
    MISS. If the selected version's half is written, FORWARD. If not, WAIT.
 
-While the ports are closed ``prN_status`` is RETRY in every cycle and ``prN_data`` is 0. A probe of E or younger
+Every probe answered while the ports are closed gets RETRY with ``prN_data`` 0. A probe of E or younger
 sent in the six cycles before the conflict shows on ``sc_conflict`` may get either RETRY or its normal answer.
 
 Store checks
@@ -445,7 +448,7 @@ request is sent or transferred.
      - Unaffected. Committed versions are never rolled back.
    * - probe and a draining line
      - The version is forwarded as long as it is valid. A line accepted by L2 in cycle n is seen by every probe and
-       check sent in cycle n or earlier, by none sent in cycle n+8 or later, and by either in between. It was the
+       check sent in cycle n-1 or earlier, by none sent in cycle n+8 or later, and by either in between. It was the
        line's oldest version, so a probe that no longer sees it gets MISS only if no other version qualifies, and
        L2 then holds the line.
    * - probe and a freed version
@@ -544,7 +547,7 @@ cycles after it entered, with ``ring_out_valid`` high.
      - bit 6 set, the rest unchanged
    * - 2
      - write data (any value for a read)
-     - read data, or the written value for a write, 0x00 with error status
+     - read data, or the written value for a write; with error status the request's byte 2 unchanged
    * - 3
      - status, 0x00
      - 0x00 done, 0x01 error
