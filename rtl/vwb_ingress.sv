@@ -1,0 +1,279 @@
+// Store ingress: skid buffer, epoch decode, bank credits, store bus and the ingress compare.
+module vwb_ingress
+  import vwb_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          port_close,
+  input  logic                          logic_reset,
+  input  logic                          ports_open,
+
+  // WEST PORT
+  input  logic                          st_valid,
+  output logic                          st_ready,
+  input  logic [LINE_ADDR_W-1:0]        st_addr,
+  input  logic [EPOCH_W-1:0]            st_epoch,
+  input  logic [LINE_W-1:0]             st_data,
+
+  // EPOCHS
+  input  logic [SEQ_W-1:0]              oldest_seq,
+  input  logic [SEQ_W-1:0]              store_epoch_seq,
+  input  logic                          rollback_active,
+  input  logic                          rollback_pulse,
+  input  logic [SEQ_W-1:0]              rollback_seq,
+  output logic                          store_taken,
+  output logic [SEQ_W-1:0]              store_seq,
+
+  // STORE BUS
+  output logic [BANKS-1:0]              bank_st_valid,
+  output logic [TAG_W-1:0]              bus_tag,
+  output logic [SEQ_W-1:0]              bus_seq,
+  output logic [LINE_W-1:0]             bus_data,
+  input  logic [BANKS-1:0]              bank_st_credit,
+  input  logic [BANKS-1:0]              bank_st_free,
+
+  // INGRESS COMPARE
+  input  logic [2:0]                    lookup_valid,      // probe 0, probe 1, check
+  input  logic [2:0][BANK_W-1:0]        lookup_bank,
+  input  logic [2:0][TAG_W-1:0]         lookup_tag,
+  input  logic [2:0][SEQ_W-1:0]         lookup_seq,
+  output logic [2:0]                    lookup_older,      // a held store of the line is older
+  output logic                          check_younger,     // a held uncommitted store is the check's epoch or younger
+
+  output logic                          store_event
+);
+
+  localparam int HELD = 4;                                 // skid entries, west and column bus registers
+  localparam int ENTRY_CREDIT_W = $clog2(VERSIONS + 1);
+  localparam int QUEUE_CREDIT_W = $clog2(QUEUE_LINES + 1);
+
+  // A held store is squashed by a rollback when it is uncommitted and of the rolled-back epoch or younger.
+  // Distances 3 to 5 from the oldest epoch are stores waiting for room in the window.
+  function automatic logic rolled_back(input logic [SEQ_W-1:0] seq,
+                                       input logic [SEQ_W-1:0] oldest,
+                                       input logic [SEQ_W-1:0] rolled);
+    logic [SEQ_W-1:0] version_distance;
+    logic [SEQ_W-1:0] rollback_distance;
+    version_distance  = seq - oldest;
+    rollback_distance = rolled - oldest;
+    return version_distance < 3'd6 && version_distance >= rollback_distance;
+  endfunction
+
+  // INPUT DECODE
+  logic                          accept;
+  logic                          keep;
+  logic [TAG_W-1:0]              new_tag;
+  logic [BANK_W-1:0]             new_bank;
+  logic [EPOCH_W-1:0]            new_step;
+  logic [SEQ_W-1:0]              new_seq;
+
+  always_comb begin
+    accept   = st_valid && st_ready;
+    keep     = accept && !rollback_active;              // the old stream is discarded during a rollback
+    new_tag  = st_addr[LINE_ADDR_W-1:3];
+    new_bank = bank_of(st_addr);
+    new_step = st_epoch - store_epoch_seq[EPOCH_W-1:0];
+    new_seq  = store_epoch_seq + SEQ_W'(new_step);
+  end
+
+  assign store_taken = keep;
+  assign store_seq   = new_seq;
+
+  // SKID BUFFER
+  logic [1:0]                    entry_valid;
+  logic [1:0][TAG_W-1:0]         entry_tag;
+  logic [1:0][BANK_W-1:0]        entry_bank;
+  logic [1:0][SEQ_W-1:0]         entry_seq;
+  logic [1:0][LINE_W-1:0]        entry_data;
+
+  // BANK CREDITS
+  logic [BANKS-1:0][QUEUE_CREDIT_W-1:0] queue_credit;
+  logic [BANKS-1:0][ENTRY_CREDIT_W-1:0] entry_credit;
+  logic [BANKS-1:0]              credit_back;
+  logic [BANKS-1:0]              free_back;
+  logic [BANKS-1:0]              credit_take;
+  logic [BANKS-1:0]              squash_return;
+
+  // ISSUE
+  logic [SEQ_W-1:0]              head_distance;
+  logic                          head_in_window;
+  logic                          head_has_credit;
+  logic [1:0]                    entry_squash;
+  logic                          issue;
+  logic                          remain_head;
+  logic                          remain_tail;
+
+  always_comb begin
+    head_distance   = entry_seq[0] - oldest_seq;
+    head_in_window  = head_distance <= 3'd2 || head_distance >= 3'd6;
+    head_has_credit = queue_credit[entry_bank[0]] != 0 && entry_credit[entry_bank[0]] != 0;
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_squash[entry] = rollback_pulse && rolled_back(entry_seq[entry], oldest_seq, rollback_seq);
+    end
+    issue       = entry_valid[0] && head_in_window && head_has_credit && !entry_squash[0];
+    remain_head = entry_valid[0] && !issue && !entry_squash[0];
+    remain_tail = entry_valid[1] && !entry_squash[1];
+    credit_take = issue ? BANKS'(1) << entry_bank[0] : '0;
+  end
+
+  // A ready store can only meet one held entry, so at most two remain after the edge.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid[0] <= remain_head || remain_tail || keep;
+      entry_valid[1] <= (remain_head && remain_tail) || ((remain_head || remain_tail) && keep);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!remain_head && remain_tail) begin
+      entry_tag[0]  <= entry_tag[1];
+      entry_bank[0] <= entry_bank[1];
+      entry_seq[0]  <= entry_seq[1];
+      entry_data[0] <= entry_data[1];
+    end else if (!remain_head && keep) begin
+      entry_tag[0]  <= new_tag;
+      entry_bank[0] <= new_bank;
+      entry_seq[0]  <= new_seq;
+      entry_data[0] <= st_data;
+    end
+    if ((remain_head || remain_tail) && keep) begin
+      entry_tag[1]  <= new_tag;
+      entry_bank[1] <= new_bank;
+      entry_seq[1]  <= new_seq;
+      entry_data[1] <= st_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_close) begin
+      st_ready <= 1'b0;
+    end else begin
+      st_ready <= ports_open && !((remain_head && remain_tail) || ((remain_head || remain_tail) && keep));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      store_event <= 1'b0;
+    end else begin
+      store_event <= accept;
+    end
+  end
+
+  // STORE BUS, WEST REGISTER
+  logic [BANKS-1:0]              west_valid;
+  logic [BANK_W-1:0]             west_bank;
+  logic [TAG_W-1:0]              west_tag;
+  logic [SEQ_W-1:0]              west_seq;
+  logic [LINE_W-1:0]             west_data;
+  logic                          west_squash;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      west_valid <= '0;
+    end else begin
+      west_valid <= credit_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      west_bank <= entry_bank[0];
+      west_tag  <= entry_tag[0];
+      west_seq  <= entry_seq[0];
+      west_data <= entry_data[0];
+    end
+  end
+
+  // STORE BUS, COLUMN REGISTER
+  // A store leaving this register meets the rollback in the bank input register, and the bank squashes it.
+  logic [BANKS-1:0]              column_valid;
+  logic [BANK_W-1:0]             column_bank;
+
+  assign west_squash   = rollback_pulse && rolled_back(west_seq, oldest_seq, rollback_seq);
+  assign squash_return = west_squash ? west_valid : '0;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      column_valid <= '0;
+    end else begin
+      column_valid <= west_squash ? '0 : west_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_valid != 0) begin
+      column_bank <= west_bank;
+      bus_tag     <= west_tag;
+      bus_seq     <= west_seq;
+      bus_data    <= west_data;
+    end
+  end
+
+  assign bank_st_valid = column_valid;
+
+  // CREDIT COUNTERS
+  // Pulses of a bank still running after the core reset are dropped until the ports open.
+  always_ff @(posedge clk) begin
+    if (logic_reset || !ports_open) begin
+      credit_back  <= '0;
+      free_back    <= '0;
+      queue_credit <= {BANKS{QUEUE_CREDIT_W'(QUEUE_LINES)}};
+      entry_credit <= {BANKS{ENTRY_CREDIT_W'(VERSIONS)}};
+    end else begin
+      credit_back <= bank_st_credit;
+      free_back   <= bank_st_free;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        queue_credit[bank] <= queue_credit[bank] - QUEUE_CREDIT_W'(credit_take[bank])
+                              + QUEUE_CREDIT_W'(credit_back[bank]) + QUEUE_CREDIT_W'(squash_return[bank]);
+        entry_credit[bank] <= entry_credit[bank] - ENTRY_CREDIT_W'(credit_take[bank])
+                              + ENTRY_CREDIT_W'(free_back[bank]) + ENTRY_CREDIT_W'(squash_return[bank]);
+      end
+    end
+  end
+
+  // INGRESS COMPARE
+  logic [HELD-1:0]               held_valid;
+  logic [HELD-1:0][BANK_W-1:0]   held_bank;
+  logic [HELD-1:0][TAG_W-1:0]    held_tag;
+  logic [HELD-1:0][SEQ_W-1:0]    held_seq;
+  logic [2:0]                    older;
+  logic                          younger;
+  logic [SEQ_W-1:0]              request_distance;
+  logic [SEQ_W-1:0]              held_distance;
+
+  always_comb begin
+    held_valid = {column_valid != 0, west_valid != 0, entry_valid};
+    held_bank  = {column_bank, west_bank, entry_bank};
+    held_tag   = {bus_tag, west_tag, entry_tag};
+    held_seq   = {bus_seq, west_seq, entry_seq};
+    older      = '0;
+    younger    = 1'b0;
+    for (int request = 0; request < 3; request++) begin
+      request_distance = lookup_seq[request] - oldest_seq;
+      for (int held = 0; held < HELD; held++) begin
+        held_distance = held_seq[held] - oldest_seq;
+        if (lookup_valid[request] && held_valid[held]
+            && held_bank[held] == lookup_bank[request] && held_tag[held] == lookup_tag[request]) begin
+          if (held_distance >= 3'd6 || held_distance < request_distance) begin
+            older[request] = 1'b1;
+          end else if (request == 2) begin
+            younger = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      lookup_older  <= '0;
+      check_younger <= 1'b0;
+    end else begin
+      lookup_older  <= older;
+      check_younger <= younger;
+    end
+  end
+
+endmodule
