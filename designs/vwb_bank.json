@@ -1,0 +1,91 @@
+{
+  "top": "vwb_bank",
+  "files": [
+    "rtl/vwb_pkg.sv",
+    "rtl/vwb_clock_gate.sv",
+    "rtl/vwb_sram.sv",
+    "rtl/vwb_bank_table.sv",
+    "rtl/vwb_bank_match.sv",
+    "rtl/vwb_bank_queue.sv",
+    "rtl/vwb_bank_port.sv",
+    "rtl/vwb_bank_drain.sv",
+    "rtl/vwb_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kalix_vwb_tb",
+    "files": [
+      "rtl/kalix_vwb.sv",
+      "rtl/vwb_bank_gate.sv",
+      "rtl/vwb_drain_arb.sv",
+      "rtl/vwb_epoch_mgr.sv",
+      "rtl/vwb_ingress.sv",
+      "rtl/vwb_probe_xbar.sv",
+      "rtl/vwb_reset_ctrl.sv",
+      "rtl/vwb_reset_sync.sv",
+      "rtl/vwb_ring_regs.sv",
+      "rtl/vwb_ring_slave.sv",
+      "rtl/vwb_sync.sv",
+      "tb/vwb_tb_pkg.sv",
+      "tb/vwb_tb_edge_check.sv",
+      "tb/vwb_tb_matrix.sv",
+      "tb/vwb_tb_core.sv",
+      "tb/vwb_tb_l2.sv",
+      "tb/vwb_tb_ring.sv",
+      "tb/vwb_tb_scoreboard.sv",
+      "tb/vwb_tb_trace.sv",
+      "tb/kalix_vwb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=probes",
+      "+test=epochs",
+      "+test=rollback",
+      "+test=drain",
+      "+test=resets",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vwb_ref.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/vwb_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

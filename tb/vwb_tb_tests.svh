@@ -1,0 +1,1370 @@
+  // SUSTAINED WORKLOAD
+  line_t       recent_line[BANKS][$];
+  int          recent_cycle[BANKS][$];
+  logic [2:0]  recent_seq[BANKS][$];
+
+  function automatic line_t tile_line(input int pattern, input line_t base, input int index);
+    case (pattern)
+      0:       return base + line_t'(index);                               // sequential lines
+      1:       return base + line_t'((index / 4) * 8 + index % 4);          // 512 B row pitch
+      default: return base + line_t'((index / 4) * 64 + index % 4);         // 4 KiB row pitch
+    endcase
+  endfunction
+
+  function automatic void remember(input line_t line, input logic [2:0] seq);
+    automatic int bank = int'(bank_of(line));
+    recent_line[bank].push_back(line);
+    recent_cycle[bank].push_back(cycle);
+    recent_seq[bank].push_back(seq);
+    if (recent_line[bank].size() > 48) begin
+      void'(recent_line[bank].pop_front());
+      void'(recent_cycle[bank].pop_front());
+      void'(recent_seq[bank].pop_front());
+    end
+  endfunction
+
+  // A line of this bank stored at least age cycles ago, or a line that was never stored.
+  function automatic line_t workload_line(input int bank, input int age);
+    for (int i = recent_line[bank].size() - 1; i >= 0; i--)
+      if (cycle - recent_cycle[bank][i] >= age)
+        return recent_line[bank][i];
+    return absent_line(bank);
+  endfunction
+
+  // A probe tag after the oldest epoch, never the code of an epoch whose commit is still settling.
+  function automatic logic [1:0] workload_code();
+    logic [1:0] code;
+    do
+      code = 2'(u_scoreboard.oldest + 3'($urandom_range(1, 3)));
+    while (!u_scoreboard.code_allowed(code) || (blocked_valid && code == u_scoreboard.oldest[1:0]));
+    return code;
+  endfunction
+
+  // Cycles from a probe on the pins to its answer, measured at the pins.
+  task automatic measure_latency(input int port, input line_t line, input logic [2:0] seq, output int latency);
+    int tag0;
+    int tag1;
+    int sent;
+    latency = 99;
+    if (port == 0)
+      u_core.push_slot(1'b1, probe_addr(line, 2'd1), seq[1:0], 1'b0, '0, '0, tag0, tag1);
+    else
+      u_core.push_slot(1'b0, '0, '0, 1'b1, probe_addr(line, 2'd1), seq[1:0], tag0, tag1);
+    sent = -1;
+    for (int waited = 0; waited < 24 && latency == 99; waited++) begin
+      @(posedge clk);
+      if (sent < 0 && (port == 0 ? pr0_valid : pr1_valid))
+        sent = cycle;
+      else if (sent >= 0 && (port == 0 ? pr0_status : pr1_status) != ST_MISS)
+        latency = cycle - sent;
+    end
+    step();
+  endtask
+
+  task automatic test_workload();
+    localparam int WARMUP = 400;
+    localparam int WINDOW = 4000;
+    int          pattern;
+    line_t       base;
+    int          index;
+    logic [2:0]  seq;
+    int          order[BANKS];
+    int          start;
+    int          latency[BANKS];
+    int          worst;
+    int          best;
+    int          tag0;
+    int          tag1;
+    bit          stopping;
+
+    u_core.keep_answers = 0;
+    u_l2.keep_log = 0;
+    u_l2.mode = u_l2.L2_READY;
+    seq = next_epoch();
+    pattern = 0;
+    index = 0;
+    base = {8'h04, 14'($urandom), 12'h000};
+    stopping = 0;
+    start = cycle + WARMUP;
+    u_scoreboard.window_start = start;
+    u_scoreboard.window_end = start + WINDOW;
+    blocked_valid = 0;
+
+    while (!(stopping && index == 0)) begin
+      step();
+      if (cycle >= start + WINDOW)
+        stopping = 1;
+
+      // matrix unit: one 64-line tile per epoch, a line a cycle
+      while (u_matrix.depth() < 3 && !(stopping && index == 0)) begin
+        automatic line_t line = tile_line(pattern, base, index);
+        void'(u_matrix.push(line, seq[1:0]));
+        remember(line, seq);
+        index++;
+        if (index == 64) begin
+          index = 0;
+          pattern = (pattern + 1) % 3;
+          base = {8'h04, 14'($urandom), 12'h000};
+          if (!stopping)
+            seq = seq + 3'd1;
+        end
+      end
+
+      // core: commit each epoch once the matrix unit has moved on
+      if (blocked_valid && u_core.commits.size() == 0)
+        blocked_valid = 0;
+      if (!blocked_valid && !stopping && !u_scoreboard.commit_pending && !u_scoreboard.settling &&
+          rel(u_scoreboard.current, u_scoreboard.oldest) inside {[1:5]}) begin
+        blocked_valid = 1;
+        u_core.push_commit(u_scoreboard.oldest[1:0]);
+      end
+
+      // core: two probes to different banks and one check per cycle
+      if (cycle % 4 == 0) begin
+        for (int b = 0; b < BANKS; b++)
+          order[b] = b;
+        for (int b = BANKS - 1; b > 0; b--) begin
+          automatic int other = $urandom_range(0, b);
+          automatic int kept = order[b];
+          order[b] = order[other];
+          order[other] = kept;
+        end
+      end
+      if (!stopping) begin
+        automatic int slot = cycle % 4;
+        automatic line_t line0 = ($urandom_range(0, 1) == 0) ? workload_line(order[2 * slot], 48) :
+                                 absent_line(order[2 * slot]);
+        automatic line_t line1 = ($urandom_range(0, 1) == 0) ? workload_line(order[2 * slot + 1], 48) :
+                                 absent_line(order[2 * slot + 1]);
+        u_core.push_slot(1'b1, probe_addr(line0, 2'($urandom)), workload_code(), 1'b1,
+                         probe_addr(line1, 2'($urandom)), workload_code(), tag0, tag1);
+        if (u_core.checks.size() < 2)
+          void'(u_core.push_check(($urandom_range(0, 1) == 0) ? workload_line($urandom_range(0, BANKS - 1), 0) :
+                                  absent_line($urandom_range(0, BANKS - 1)),
+                                  u_scoreboard.code_allowed(2'(u_scoreboard.oldest + 3'd3)) ? 2'(u_scoreboard.oldest + 3'd3) :
+                                                                             2'(u_scoreboard.oldest + 3'd2)));
+      end
+      if (cycle > start + WINDOW + 2000) begin
+        fail("workload did not wind down");
+        break;
+      end
+    end
+
+    $display("FIGURE store_lines_per_kcycle %0d", u_scoreboard.window_stores * 1000 / WINDOW);
+    $display("FIGURE drain_lines_per_kcycle %0d", u_scoreboard.window_drains * 1000 / WINDOW);
+    $display("FIGURE probes_per_kcycle %0d", u_scoreboard.window_probes * 1000 / WINDOW);
+    $display("FIGURE checks_per_kcycle %0d", u_scoreboard.window_checks * 1000 / WINDOW);
+
+    // latency of every bank on both probe ports, against the last tile, left uncommitted
+    wait_stores();
+    for (int waited = 0; waited < 400 && (u_core.checks.size() > 0 || u_core.commits.size() > 0); waited++)
+      step();
+    for (int k = 0; k < 4 && rel(u_scoreboard.current, u_scoreboard.oldest) inside {[1:5]}; k++)
+      commit_epoch(u_scoreboard.oldest);
+    step(200);
+    u_core.keep_answers = 1;
+    worst = 0;
+    best = 99;
+    for (int b = 0; b < BANKS; b++) begin
+      automatic line_t line = absent_line(b);
+      for (int i = recent_line[b].size() - 1; i >= 0; i--)
+        if (recent_seq[b][i] == u_scoreboard.current) begin
+          line = recent_line[b][i];
+          break;
+        end
+      latency[b] = 0;
+      for (int port = 0; port < 2; port++) begin
+        int measured;
+        measure_latency(port, line, u_scoreboard.current + 3'd1, measured);
+        step(4);
+        if (measured > latency[b])
+          latency[b] = measured;
+      end
+      if (latency[b] > worst)
+        worst = latency[b];
+      if (latency[b] < best)
+        best = latency[b];
+      expect_true(latency[b] == PROBE_LATENCY, $sformatf("probe latency of bank %0d is %0d cycles", b, latency[b]));
+    end
+    $display("FIGURE probe_latency_cycles %0d", worst);
+    $display("FIGURE probe_latency_spread_cycles %0d", worst - best);
+    drain_all();
+    expect_true(u_scoreboard.window_stores * 1000 / WINDOW >= 990, "workload: fewer than 990 stores per kcycle");
+    expect_true(u_scoreboard.window_drains * 1000 / WINDOW >= 990, "workload: fewer than 990 drains per kcycle");
+    expect_true(u_scoreboard.window_probes * 1000 / WINDOW >= 1980, "workload: fewer than 1980 probes per kcycle");
+    expect_true(u_scoreboard.window_checks * 1000 / WINDOW >= 990, "workload: fewer than 990 checks per kcycle");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // PROBE OUTCOMES ON EVERY BANK
+  task automatic probe_run(input int port, input line_t lines[6], input logic [2:0] seq, input int other_bank,
+                           input int unsigned serials[6]);
+    int tags[6][2];
+    for (int k = 0; k < 6; k++) begin
+      automatic line_t other = absent_line((other_bank + k % 2) % BANKS);
+      if (port == 0)
+        u_core.push_slot(1'b1, probe_addr(lines[k], 2'(k)), seq[1:0], 1'b1, probe_addr(other, 2'd0), seq[1:0],
+                         tags[k][0], tags[k][1]);
+      else
+        u_core.push_slot(1'b1, probe_addr(other, 2'd0), seq[1:0], 1'b1, probe_addr(lines[k], 2'(k)), seq[1:0],
+                         tags[k][0], tags[k][1]);
+    end
+    for (int k = 0; k < 6; k++) begin
+      logic [1:0] status;
+      logic [CHUNK_W-1:0] data;
+      wait_answer(tags[k][port], status, data);
+      check_answer($sformatf("run of probes on port %0d, probe %0d", port, k + 1), status, data,
+                   k == 4 ? ST_RETRY : ST_FORWARD, serials[k], 2'(k));
+      wait_answer(tags[k][1 - port], status, data);
+      check_answer($sformatf("probe on port %0d beside a run", 1 - port), status, data, ST_MISS, 0, 2'd0);
+    end
+  endtask
+
+  task automatic test_probes();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [2:0]  e;
+      int          bank_waits;
+      line_t       fill[32];
+      int unsigned fill_serial[32];
+      line_t       held;
+      line_t       behind;
+      int unsigned held_serial;
+      int tag0;
+      int tag1;
+      logic [1:0] status;
+      logic [CHUNK_W-1:0] data;
+      line_t       run_lines[6];
+      int unsigned run_serials[6];
+
+      bank_waits = 0;
+      // a probe two cycles after a store must see it, most likely before its second half is written
+      e = next_epoch();
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        automatic line_t fresh = line_of(bank, 8'h13, bank * 16 + attempt);
+        automatic int tags[4];
+        for (int waited = 0; waited < 20 && !st_ready; waited++)
+          step();
+        void'(store(fresh, e));
+        for (int k = 0; k < 4; k++)
+          u_core.push_slot(k >= 2, probe_addr(fresh, 2'(2 + k % 2)), 2'(e + 3'd1), 1'b0, '0, '0, tags[k], tag1);
+        for (int k = 2; k < 4; k++) begin
+          wait_answer(tags[k], status, data);
+          if (status == ST_WAIT)
+            bank_waits++;
+        end
+        step(8);
+      end
+
+      // 32 versions fill the bank, the 33rd store may wait in the ingress for an entry credit
+      u_l2.mode = u_l2.L2_STALL;
+      for (int i = 0; i < 32; i++) begin
+        fill[i] = line_of(bank, 8'h10, bank * 256 + i);
+        fill_serial[i] = store(fill[i], e);
+      end
+      held = line_of(bank, 8'h10, bank * 256 + 100);
+      held_serial = store(held, e);
+      behind = line_of((bank + 3) % BANKS, 8'h10, bank * 256 + 101);
+      void'(store(behind, e));
+      settle(60);
+      if (u_matrix.depth() <= 1) begin
+        expect_probe($sformatf("bank %0d: probe of a store held in the ingress", bank), 0, held, 2'd0, e + 3'd1,
+                     ST_WAIT);
+        bank_waits++;
+      end else begin
+        note($sformatf("bank %0d: the 33rd store was not accepted, so no store waits in the ingress", bank));
+        expect_probe($sformatf("bank %0d: probe of a store not accepted", bank), 0, held, 2'd0, e + 3'd1, ST_MISS);
+        probe_answer(1, fill[31], 2'd3, e + 3'd1, status, data);
+        if (status == ST_WAIT)
+          bank_waits++;
+      end
+      expect_true(bank_waits > 0, $sformatf("bank %0d never answered WAIT", bank));
+
+      expect_probe($sformatf("bank %0d: forward", bank), 0, fill[0], 2'd1, e + 3'd1, ST_FORWARD, fill_serial[0]);
+      expect_probe($sformatf("bank %0d: forward on probe 1", bank), 1, fill[1], 2'd2, e + 3'd1, ST_FORWARD,
+                   fill_serial[1]);
+      expect_probe($sformatf("bank %0d: miss", bank), 0, absent_line(bank), 2'd3, e + 3'd1, ST_MISS);
+      expect_probe($sformatf("bank %0d: a version of the probe's own epoch is not older", bank), 1, fill[2], 2'd0, e,
+                   ST_MISS);
+
+      // two probes to the bank in one cycle: probe 1 retries
+      u_core.push_slot(1'b1, probe_addr(fill[3], 2'd0), 2'(e + 3'd1), 1'b1, probe_addr(fill[4], 2'd3),
+                       2'(e + 3'd1), tag0, tag1);
+      wait_answer(tag0, status, data);
+      check_answer($sformatf("bank %0d: probe 0 of a same-bank pair", bank), status, data, ST_FORWARD, fill_serial[3],
+                   2'd0);
+      wait_answer(tag1, status, data);
+      check_answer($sformatf("bank %0d: probe 1 of a same-bank pair", bank), status, data, ST_RETRY, 0, 2'd0);
+
+      // six consecutive probes to the bank: the fifth retries, the sixth starts a new run
+      for (int k = 0; k < 6; k++) begin
+        run_lines[k] = fill[5 + k];
+        run_serials[k] = fill_serial[5 + k];
+      end
+      probe_run(0, run_lines, e + 3'd1, (bank + 5) % BANKS, run_serials);
+      for (int k = 0; k < 6; k++) begin
+        run_lines[k] = fill[11 + k];
+        run_serials[k] = fill_serial[11 + k];
+      end
+      probe_run(1, run_lines, e + 3'd1, (bank + 6) % BANKS, run_serials);
+
+      commit_epoch(e);
+      u_l2.mode = u_l2.L2_READY;
+      for (int waited = 0; waited < 800 && (u_scoreboard.buffered() > 0 || u_matrix.depth() > 0); waited++)
+        step();
+      expect_true(u_scoreboard.buffered() == 0, $sformatf("bank %0d: lines still buffered after the commit", bank));
+    end
+
+    dr6_probe_stream();
+    dr10_idle_bank();
+    drain_all();
+  endtask
+
+  // DR-6: a probe every cycle to one bank must leave room for its writes and drains.
+  task automatic dr6_probe_stream();
+    logic [2:0]  e;
+    line_t       hot;
+    int unsigned hot_serial;
+    int unsigned serials[16];
+    int          tags[$];
+    int          retried;
+    int          tag0;
+    int          tag1;
+
+    $display("CASE DR-6 probe stream to one bank with stores pending");
+    drain_all();
+    e = next_epoch();
+    hot = line_of(5, 8'h11, 0);
+    hot_serial = store(hot, e);
+    settle(40);
+    for (int k = 0; k < 500; k++) begin
+      u_core.push_slot(1'b1, probe_addr(hot, 2'(k)), 2'(e + 3'd1), 1'b0, '0, '0, tag0, tag1);
+      tags.push_back(tag0);
+      if (k == 20)
+        for (int i = 0; i < 16; i++)
+          serials[i] = store(line_of(5, 8'h11, 1 + i), e);
+      if (k == 80)
+        u_core.push_commit(e[1:0]);
+      step();
+    end
+    step(PROBE_LATENCY + 2);
+    retried = 0;
+    foreach (tags[i]) begin
+      if (u_core.answers.exists(tags[i])) begin
+        if (u_core.answers[tags[i]].status == ST_RETRY)
+          retried++;
+        u_core.answers.delete(tags[i]);
+      end
+    end
+    expect_true(retried >= 90 && retried <= 110, $sformatf("DR-6: %0d of 500 probes retried, expected 100", retried));
+    expect_true(u_l2.drained_serial(hot_serial), "DR-6: the probed line was not drained");
+    for (int i = 0; i < 16; i++)
+      expect_true(u_l2.drained_serial(serials[i]), $sformatf("DR-6: store %0d to the probed bank did not land", i));
+  endtask
+
+  // DR-10: a probe and a commit that reach a bank whose clock gate has long been closed.
+  task automatic dr10_idle_bank();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned serial;
+
+    $display("CASE DR-10 probe and commit to an idle bank");
+    drain_all();
+    step(300);
+    e = next_epoch();
+    line = line_of(3, 8'h12, 0);
+    serial = store(line, e);
+    step(300);
+    expect_probe("DR-10: probe to an idle bank", 0, line, 2'd3, e + 3'd1, ST_FORWARD, serial);
+    expect_probe("DR-10: probe 1 to an idle bank", 1, line_of(6, 8'h12, 1), 2'd0, e + 3'd1, ST_MISS);
+    step(300);
+    commit_epoch(e);
+    step(300);
+    expect_true(u_l2.drained_serial(serial), "DR-10: line not drained after a commit to an idle bank");
+  endtask
+
+  // EPOCHS
+  task automatic test_epochs();
+    dr1_operation_order();
+    dr2_commit_during_probe();
+    dr3_commit_over_held_store();
+    dr15_commit_behind_credits();
+    dr17_long_epoch();
+    epoch_wrap_directed();
+    full_window();
+    commit_out_of_order();
+    begin
+      traffic_t mix;
+      mix = traffic_defaults();
+      mix.tile_min = 1;
+      mix.tile_max = 6;
+      mix.commit_percent = 40;
+      mix.risky_percent = 10;
+      mix.wrong_commit_percent = 2;
+      make_pool(24, 8'h2f);
+      u_l2.mode = u_l2.L2_BURSTS;
+      u_l2.stall_min = 20;
+      u_l2.stall_max = 150;
+      run_traffic(mix, 3000);
+      traffic_quiesce();
+      drain_all();
+    end
+  endtask
+
+  // DR-1: a probe or check tagged e is ordered after the stores of e-1 and before those of e.
+  task automatic dr1_operation_order();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned serial[3];
+    int          replays;
+
+    $display("CASE DR-1 load and check tagged e against versions of e-1, e and e+1");
+    drain_all();
+    e = next_epoch();
+    line = line_of(1, 8'h20, 0);
+    for (int k = 0; k < 3; k++)
+      serial[k] = store(line, e + 3'(k));
+    settle(40);
+    expect_probe("DR-1: probe tagged e-1", 0, line, 2'd0, e, ST_MISS);
+    expect_probe("DR-1: probe tagged e", 0, line, 2'd1, e + 3'd1, ST_FORWARD, serial[0]);
+    expect_probe("DR-1: probe tagged e+1", 1, line, 2'd2, e + 3'd2, ST_FORWARD, serial[1]);
+    expect_probe("DR-1: probe after the youngest", 0, line, 2'd3, e + 3'd3, ST_FORWARD, serial[2]);
+    expect_check("DR-1: check after the youngest", line, e + 3'd3, 1'b0, 1'b1);
+    replays = u_matrix.replays;
+    expect_check("DR-1: check tagged e", line, e + 3'd1, 1'b1, 1'b1);
+    for (int waited = 0; waited < 200 && u_matrix.replays == replays; waited++)
+      step();
+    expect_true(u_matrix.replays == replays + 1, "DR-1: no replay after the conflict");
+    expect_true(u_matrix.last_replay_epoch == 2'(e + 3'd1), "DR-1: replay of the wrong epoch");
+    step(4);
+    expect_probe("DR-1: after the rollback only e-1 is left", 0, line, 2'd0, e + 3'd3, ST_FORWARD, serial[0]);
+    drain_all();
+    expect_true(u_l2.drained_serial(serial[0]) && !u_l2.drained_serial(serial[1]) && !u_l2.drained_serial(serial[2]),
+                "DR-1: L2 got a rolled-back version");
+  endtask
+
+  // DR-2: probes on both sides of a commit, with three epochs open.
+  task automatic dr2_commit_during_probe();
+    logic [2:0]  e;
+    line_t       line;
+    line_t       other;
+    int unsigned serial[3];
+    int          tags[6];
+    int          commit_at;
+    logic [1:0]  status;
+    logic [CHUNK_W-1:0] data;
+
+    $display("CASE DR-2 probe in the cycle of a commit, window full");
+    drain_all();
+    e = next_epoch();
+    line = line_of(2, 8'h21, 0);
+    other = line_of(6, 8'h21, 1);
+    serial[0] = store(line, e);
+    serial[1] = store(other, e + 3'd1);
+    serial[2] = store(line, e + 3'd2);
+    settle(40);
+    expect_true(u_scoreboard.open_epochs() == 3, "DR-2: window not full");
+    for (int waited = 0; waited < 50 && !ec_ready; waited++)
+      step();
+
+    // the last probe tagged e goes one cycle ahead of the commit, others go with it and after it
+    u_core.push_slot(1'b1, probe_addr(line, 2'd0), e[1:0], 1'b1, probe_addr(other, 2'd1), 2'(e + 3'd3),
+                     tags[0], tags[1]);
+    step();
+    commit_at = cycle;
+    u_core.push_slot(1'b1, probe_addr(line, 2'd1), 2'(e + 3'd1), 1'b1, probe_addr(other, 2'd2), 2'(e + 3'd3),
+                     tags[2], tags[3]);
+    u_core.push_commit(e[1:0]);
+    u_core.push_slot(1'b1, probe_addr(line, 2'd2), 2'(e + 3'd2), 1'b1, probe_addr(other, 2'd3), 2'(e + 3'd2),
+                     tags[4], tags[5]);
+    wait_answer(tags[0], status, data);
+    check_answer("DR-2: last probe tagged e before its commit", status, data, ST_MISS, 0, 2'd0);
+    wait_answer(tags[1], status, data);
+    check_answer("DR-2: probe after the youngest before the commit", status, data, ST_FORWARD, serial[1], 2'd1);
+    wait_answer(tags[2], status, data);
+    check_answer("DR-2: probe tagged e+1 in the commit cycle", status, data, ST_FORWARD, serial[0], 2'd1);
+    wait_answer(tags[3], status, data);
+    check_answer("DR-2: probe after the youngest in the commit cycle", status, data, ST_FORWARD, serial[1], 2'd2);
+    wait_answer(tags[4], status, data);
+    check_answer("DR-2: probe tagged e+2 after the commit", status, data, ST_FORWARD, serial[0], 2'd2);
+    wait_answer(tags[5], status, data);
+    check_answer("DR-2: probe tagged e+2 of the other line after the commit", status, data, ST_FORWARD, serial[1],
+                 2'd3);
+    expect_true(u_core.last_commit_cycle == commit_at, "DR-2: commit not accepted in the cycle of the probes");
+    for (int waited = 0; waited < 40 && (u_scoreboard.commit_pending || u_scoreboard.settling); waited++)
+      step();
+    expect_probe("DR-2: after the commit", 0, line, 2'd2, e + 3'd1, ST_FORWARD, serial[0]);
+    expect_probe("DR-2: code of e after its commit is after the youngest", 1, line, 2'd3, e + 3'd4, ST_FORWARD,
+                 serial[2]);
+    drain_all();
+  endtask
+
+  // Fill one bank with 32 versions of epoch e and leave one more store of e waiting for an entry.
+  task automatic fill_bank(input int bank, input logic [7:0] region, input logic [2:0] e, output line_t held,
+                           output int unsigned held_serial, output int unsigned serials[32]);
+    for (int i = 0; i < 32; i++)
+      serials[i] = store(line_of(bank, region, i), e);
+    held = line_of(bank, region, 100);
+    held_serial = store(held, e);
+    settle(40);
+    if (u_matrix.depth() > 0)
+      note($sformatf("bank %0d full: the next store waits at the pins", bank));
+  endtask
+
+  // DR-3: commit while a store of that epoch is held by back-pressure.
+  task automatic dr3_commit_over_held_store();
+    logic [2:0]  e;
+    line_t       held;
+    int unsigned held_serial;
+    int unsigned serials[32];
+
+    $display("CASE DR-3 commit while a store of that epoch is held by back-pressure");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    fill_bank(2, 8'h22, e, held, held_serial, serials);
+    commit_epoch(e, 100);
+    expect_check("DR-3: check of the held store after the commit", held, e + 3'd1, 1'b0, u_matrix.depth() == 0);
+    u_l2.mode = u_l2.L2_READY;
+    step(400);
+    expect_true(u_l2.drained_serial(held_serial), "DR-3: the held store was not drained");
+    drain_all();
+  endtask
+
+  // DR-15: a commit while stores of the next epoch wait for credits.
+  task automatic dr15_commit_behind_credits();
+    logic [2:0]  e;
+    int unsigned serials[16];
+
+    $display("CASE DR-15 commit while stores wait for credits");
+    drain_all();
+    e = next_epoch();
+    for (int i = 0; i < 16; i++)
+      serials[i] = store(line_of(0, 8'h23, i), e);
+    for (int i = 0; i < 20; i++)
+      void'(store(line_of(0, 8'h23, 16 + i), e + 3'd1));
+    settle(60);
+    commit_epoch(e, 200);
+    wait_stores(400);
+    expect_true(u_matrix.depth() == 0, "DR-15: stores of the next epoch never landed");
+    step(100);
+    for (int i = 0; i < 16; i++)
+      expect_true(u_l2.drained_serial(serials[i]), $sformatf("DR-15: line %0d of the committed epoch not drained", i));
+    drain_all();
+  endtask
+
+  // DR-17: 40 stores of one epoch to one line of one bank, committed before the last store.
+  task automatic dr17_long_epoch();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned serials[40];
+
+    $display("CASE DR-17 40 stores of one epoch to one bank");
+    drain_all();
+    e = next_epoch();
+    line = line_of(0, 8'h24, 0);
+    for (int i = 0; i < 40; i++)
+      serials[i] = store(line, e);
+    settle(60);
+    if (u_matrix.depth() == 0)
+      note("DR-17: all 40 stores were accepted before the commit");
+    commit_epoch(e, 200);
+    wait_stores(600);
+    expect_true(u_matrix.depth() == 0, "DR-17: stores after the commit never landed");
+    step(20);
+    expect_probe("DR-17: probe after the last store", 0, line, 2'd2, e + 3'd1, ST_FORWARD, serials[39]);
+    step(200);
+    for (int i = 0; i < 40; i++)
+      expect_true(u_l2.drained_serial(serials[i]), $sformatf("DR-17: version %0d not drained", i));
+    drain_all();
+  endtask
+
+  // A committed version waits for L2 while its sequence number comes round again.
+  task automatic epoch_wrap_directed();
+    logic [2:0]  first;
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned old_serial;
+    int unsigned new_serial;
+
+    $display("CASE epoch wrap with a committed version still buffered");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    first = next_epoch();
+    line = line_of(1, 8'h25, 0);
+    old_serial = store(line, first);
+    commit_epoch(first);
+    for (int k = 1; k < 8; k++) begin
+      e = next_epoch();
+      void'(store(line_of(k % BANKS, 8'h25, k), e));
+      step(4);
+      commit_epoch(e);
+    end
+    e = next_epoch();
+    expect_true(e == first, "epoch wrap: sequence number did not come round");
+    new_serial = store(line, e);
+    settle(40);
+    expect_probe("epoch wrap: probe tagged with the reused epoch", 0, line, 2'd0, e, ST_FORWARD, old_serial);
+    expect_probe("epoch wrap: probe of the next epoch", 1, line, 2'd1, e + 3'd1, ST_FORWARD, new_serial);
+    expect_check("epoch wrap: check of the next epoch", line, e + 3'd1, 1'b0, 1'b1);
+    expect_check("epoch wrap: check after the youngest", line, e + 3'd3, 1'b0, 1'b1);
+    drain_all();
+  endtask
+
+  // Three epochs open and a store of a fourth waiting for the oldest to commit.
+  task automatic full_window();
+    logic [2:0]  e;
+    line_t       lines[4];
+    int unsigned serials[4];
+
+    $display("CASE full window with a fourth epoch waiting");
+    drain_all();
+    e = next_epoch();
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = line_of(k * 2, 8'h26, k);
+      serials[k] = store(lines[k], e + 3'(k));
+    end
+    settle(40);
+    expect_probe("full window: the fourth epoch is not older than any probe", 0, lines[3], 2'd0, e + 3'd3, ST_MISS);
+    expect_probe("full window: the third epoch", 1, lines[2], 2'd0, e + 3'd3, ST_FORWARD, serials[2]);
+    commit_epoch(e);
+    step(40);
+    expect_true(u_matrix.depth() == 0, "full window: the fourth epoch did not enter after the commit");
+    expect_probe("full window: the fourth epoch after the commit", 0, lines[3], 2'd1, e + 3'd4, ST_FORWARD,
+                 serials[3]);
+    drain_all();
+    for (int k = 0; k < 4; k++)
+      expect_true(u_l2.drained_serial(serials[k]), $sformatf("full window: epoch %0d not drained", k));
+  endtask
+
+  // A commit of an epoch that is not the oldest is ignored.
+  task automatic commit_out_of_order();
+    logic [2:0]  e;
+    int unsigned serials[2];
+    int          drained;
+
+    $display("CASE commit of an epoch that is not the oldest");
+    drain_all();
+    e = next_epoch();
+    serials[0] = store(line_of(3, 8'h27, 0), e);
+    serials[1] = store(line_of(4, 8'h27, 1), e + 3'd1);
+    step(20);
+    drained = u_l2.drained;
+    commit_epoch(e + 3'd1);
+    step(60);
+    expect_true(u_l2.drained == drained, "out-of-order commit: L2 got an uncommitted line");
+    expect_true(u_scoreboard.err_order, "out-of-order commit: not seen as an ordering error");
+    commit_epoch(e);
+    step(60);
+    expect_true(u_l2.drained_serial(serials[0]) && !u_l2.drained_serial(serials[1]),
+                "out-of-order commit: wrong lines drained after the commit of the oldest");
+    drain_all();
+  endtask
+
+  // ROLLBACK AND REPLAY
+  task automatic wait_replay(input string label, input int replays, input int limit = 300);
+    for (int waited = 0; waited < limit && u_matrix.replays == replays; waited++)
+      step();
+    expect_true(u_matrix.replays > replays, $sformatf("%s: no replay handshake", label));
+    step(2);
+  endtask
+
+  task automatic test_rollback();
+    traffic_t mix;
+
+    rollback_full_bank();
+    rollback_full_window();
+    dr4_commit_after_conflict();
+    commit_in_handshake_cycle();
+    dr5_full_bank_and_window();
+    dr16_store_in_ingress();
+    dr18_old_stream();
+
+    $display("CASE conflicts, rollback and replay in mid-traffic");
+    mix = traffic_defaults();
+    mix.check_percent = 40;
+    mix.risky_percent = 45;
+    mix.tile_max = 16;
+    mix.pool_size = 24;
+    mix.commit_percent = 15;
+    mix.replay_delay_max = 40;
+    make_pool(mix.pool_size, 8'h3f);
+    u_l2.mode = u_l2.L2_RANDOM;
+    u_l2.ready_percent = 60;
+    run_traffic(mix, 3000);
+    traffic_quiesce();
+    drain_all();
+    expect_true(u_scoreboard.rollbacks_done >= 10, $sformatf("only %0d rollbacks in mid-traffic", u_scoreboard.rollbacks_done));
+  endtask
+
+  // A conflict in a bank whose 32 entries are taken, with a store of the epoch waiting for a credit.
+  task automatic rollback_full_bank();
+    logic [2:0]  e;
+    int unsigned first[16];
+    int unsigned replayed[4];
+    int          replays;
+
+    $display("CASE rollback with a full bank");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    for (int i = 0; i < 16; i++)
+      first[i] = store(line_of(4, 8'h30, i), e);
+    for (int i = 16; i < 33; i++)
+      void'(store(line_of(4, 8'h30, i), e + 3'd1));
+    settle(40);
+    replays = u_matrix.replays;
+    expect_check("full bank: check of the younger epoch", line_of(4, 8'h30, 20), e + 3'd1, 1'b1, 1'b0);
+    wait_replay("full bank", replays);
+    expect_true(u_matrix.last_replay_epoch == 2'(e + 3'd1), "full bank: replay of the wrong epoch");
+    for (int i = 0; i < 4; i++)
+      replayed[i] = store(line_of(4, 8'h30, 16 + i), e + 3'd1);
+    step(20);
+    expect_probe("full bank: replayed version", 0, line_of(4, 8'h30, 17), 2'd1, e + 3'd2, ST_FORWARD, replayed[1]);
+    expect_probe("full bank: squashed line", 1, line_of(4, 8'h30, 30), 2'd1, e + 3'd2, ST_MISS);
+    drain_all();
+    for (int i = 0; i < 16; i++)
+      expect_true(u_l2.drained_serial(first[i]), "full bank: a version of the older epoch was lost");
+  endtask
+
+  // A conflict of the oldest epoch with a fourth epoch waiting: everything goes, the waiting store too.
+  task automatic rollback_full_window();
+    logic [2:0]  e;
+    line_t       lines[4];
+    int unsigned again;
+    int          replays;
+    int          drained;
+
+    $display("CASE rollback with a full window");
+    drain_all();
+    e = next_epoch();
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = line_of(k + 1, 8'h31, k);
+      void'(store(lines[k], e + 3'(k)));
+    end
+    settle(40);
+    replays = u_matrix.replays;
+    drained = u_l2.drained;
+    expect_check("full window: check of the oldest epoch", lines[0], e, 1'b1, 1'b0);
+    wait_replay("full window", replays);
+    expect_true(u_matrix.last_replay_epoch == e[1:0], "full window: replay of the wrong epoch");
+    again = store(lines[0], e);
+    step(20);
+    expect_probe("full window: the waiting store was squashed", 0, lines[3], 2'd0, e + 3'd3, ST_MISS);
+    expect_probe("full window: replayed store", 1, lines[0], 2'd0, e + 3'd1, ST_FORWARD, again);
+    drain_all();
+    expect_true(u_l2.drained == drained + 1, "full window: L2 got a squashed line");
+  endtask
+
+  // DR-4: a commit of the conflicting epoch that follows the conflict is dropped.
+  task automatic dr4_commit_after_conflict();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned first;
+    int unsigned again;
+    int          replays;
+    int          commits;
+    int          tag;
+
+    $display("CASE DR-4 conflict followed by commit of the same epoch");
+    drain_all();
+    e = next_epoch();
+    line = line_of(5, 8'h32, 0);
+    first = store(line, e);
+    settle(30);
+    replays = u_matrix.replays;
+    u_matrix.replay_delay = 30;
+    commits = u_core.commits_accepted;
+    tag = u_core.push_check(line, e[1:0]);
+    while (u_core.checks.size() > 0)
+      step();
+    step(2);
+    u_core.push_commit(e[1:0]);
+    wait_replay("DR-4", replays);
+    u_matrix.replay_delay = 0;
+    if (u_core.commits_accepted > commits && u_core.last_commit_cycle <= u_matrix.last_replay_cycle)
+      expect_true(u_scoreboard.err_rolled, "DR-4: the commit during the rollback was not dropped");
+    else
+      note("DR-4: the commit was held until the replay handshake");
+    expect_true(u_core.check_done.exists(tag) && u_core.check_done[tag].conflict, "DR-4: no conflict");
+    while (u_core.commits.size() > 0)
+      step();
+    step(10);
+    again = store(line, e);
+    settle(20);
+    commit_all();
+    step(100);
+    expect_true(u_l2.drained_serial(again), "DR-4: the replayed epoch was not committed again");
+    expect_true(!u_l2.drained_serial(first), "DR-4: L2 got the rolled-back version");
+    drain_all();
+  endtask
+
+  // A commit of the rolled-back epoch in the replay handshake cycle is still dropped.
+  task automatic commit_in_handshake_cycle();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned again;
+    int          replays;
+    int          handshake_at;
+
+    $display("CASE DR-4 commit of the rolled-back epoch in the replay handshake cycle");
+    drain_all();
+    e = next_epoch();
+    line = line_of(3, 8'h36, 0);
+    void'(store(line, e));
+    settle(20);
+    replays = u_matrix.replays;
+    u_matrix.replay_delay = 1000;
+    expect_check("handshake commit: conflict", line, e, 1'b1, 1'b0);
+    for (int waited = 0; waited < 100 && !(rp_valid && ec_ready); waited++)
+      step();
+    if (rp_valid && ec_ready) begin
+      handshake_at = cycle;
+      u_matrix.replay_delay = 0;
+      u_core.push_commit(e[1:0]);
+      step(2);
+      expect_true(u_matrix.last_replay_cycle == handshake_at && u_core.last_commit_cycle == handshake_at,
+                  "handshake commit: replay handshake and commit not in one cycle");
+      expect_true(u_scoreboard.err_rolled, "handshake commit: the commit was not counted as dropped");
+    end else begin
+      note("handshake commit: ec_ready stays low while rp_valid waits, so no commit meets the handshake");
+      u_matrix.replay_delay = 0;
+    end
+    wait_replay("handshake commit", replays);
+    again = store(line, e);
+    settle(20);
+    u_l2.mode = u_l2.L2_READY;
+    step(60);
+    expect_true(!u_l2.drained_serial(again), "handshake commit: the replayed epoch drained before its new commit");
+    drain_all();
+    expect_true(u_l2.drained_serial(again), "handshake commit: the replayed epoch was not drained after its commit");
+  endtask
+
+  // DR-5: a conflict while a bank is full and the window is full.
+  task automatic dr5_full_bank_and_window();
+    logic [2:0]  e;
+    int unsigned keep[10];
+    int unsigned replayed[3];
+    int          replays;
+
+    $display("CASE DR-5 conflict with a full bank and a full window");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    for (int i = 0; i < 10; i++)
+      keep[i] = store(line_of(6, 8'h33, i), e);
+    for (int i = 10; i < 21; i++)
+      void'(store(line_of(6, 8'h33, i), e + 3'd1));
+    for (int i = 21; i < 33; i++)
+      void'(store(line_of(6, 8'h33, i), e + 3'd2));
+    void'(store(line_of(1, 8'h33, 40), e + 3'd3));
+    settle(40);
+    replays = u_matrix.replays;
+    expect_check("DR-5: check of the middle epoch", line_of(6, 8'h33, 12), e + 3'd1, 1'b1, 1'b0);
+    wait_replay("DR-5", replays, 200);
+    expect_true(u_matrix.last_replay_epoch == 2'(e + 3'd1), "DR-5: replay of the wrong epoch");
+    for (int i = 0; i < 3; i++)
+      replayed[i] = store(line_of(6, 8'h33, 10 + i), e + 3'd1);
+    u_l2.mode = u_l2.L2_READY;
+    drain_all();
+    for (int i = 0; i < 10; i++)
+      expect_true(u_l2.drained_serial(keep[i]), "DR-5: a version of the oldest epoch was lost");
+    for (int i = 0; i < 3; i++)
+      expect_true(u_l2.drained_serial(replayed[i]), "DR-5: a replayed version was lost");
+  endtask
+
+  // DR-16: a check conflicts with a store that waits in the ingress for an entry credit.
+  task automatic dr16_store_in_ingress();
+    logic [2:0]  e;
+    line_t       held;
+    int unsigned held_serial;
+    int unsigned serials[32];
+    int          replays;
+
+    $display("CASE DR-16 probe and check of a store held in the ingress");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    fill_bank(7, 8'h34, e, held, held_serial, serials);
+    if (u_matrix.depth() == 0) begin
+      expect_probe("DR-16: probe of the held store", 1, held, 2'd2, e + 3'd1, ST_WAIT);
+      expect_check("DR-16: check after the held store", held, e + 3'd1, 1'b0, 1'b1);
+      replays = u_matrix.replays;
+      expect_check("DR-16: check of the held store's epoch", held, e, 1'b1, 1'b0);
+      wait_replay("DR-16", replays);
+    end
+    u_matrix.flush();
+    u_l2.mode = u_l2.L2_READY;
+    drain_all();
+    expect_true(!u_l2.drained_serial(held_serial), "DR-16: the squashed held store reached L2");
+  endtask
+
+  // DR-18: the matrix unit keeps sending its old stream while rp_ready is low.
+  task automatic dr18_old_stream();
+    logic [2:0]  e;
+    line_t       a[4];
+    line_t       b[6];
+    line_t       c[6];
+    int unsigned again_a[4];
+    int unsigned again_c;
+    int          replays;
+    int          tag;
+
+    $display("CASE DR-18 old stores before the replay handshake are discarded");
+    drain_all();
+    e = next_epoch();
+    for (int i = 0; i < 4; i++) begin
+      a[i] = line_of(i, 8'h35, i);
+      void'(store(a[i], e));
+    end
+    settle(20);
+    replays = u_matrix.replays;
+    u_matrix.replay_delay = 40;
+    u_matrix.withdraw_on_replay = 1;
+    tag = u_core.push_check(a[0], e[1:0]);
+    while (u_core.checks.size() > 0)
+      step();
+    for (int i = 0; i < 6; i++) begin
+      b[i] = line_of(i + 2, 8'h35, 10 + i);
+      void'(store(b[i], e));
+    end
+    for (int i = 0; i < 6; i++) begin
+      c[i] = line_of(i + 1, 8'h35, 20 + i);
+      void'(store(c[i], e + 3'd1));
+    end
+    wait_replay("DR-18", replays);
+    u_matrix.replay_delay = 0;
+    for (int i = 0; i < 4; i++)
+      again_a[i] = store(a[i], e);
+    again_c = store(c[0], e + 3'd1);
+    settle(30);
+    for (int i = 0; i < 6; i++)
+      expect_probe($sformatf("DR-18: old store %0d of the rolled-back epoch", i), i % 2, b[i], 2'd0, e + 3'd3,
+                   ST_MISS);
+    expect_probe("DR-18: replayed store of the next epoch", 0, c[0], 2'd1, e + 3'd3, ST_FORWARD, again_c);
+    for (int i = 1; i < 6; i++)
+      expect_probe($sformatf("DR-18: old store %0d of the next epoch", i), i % 2, c[i], 2'd1, e + 3'd3, ST_MISS);
+
+    // rolling back the next epoch must leave the replayed oldest epoch in place
+    replays = u_matrix.replays;
+    expect_check("DR-18: check of the next epoch", c[0], e + 3'd1, 1'b1, 1'b0);
+    wait_replay("DR-18 second rollback", replays);
+    for (int i = 0; i < 4; i++)
+      expect_probe($sformatf("DR-18: replayed line %0d after the second rollback", i), 0, a[i], 2'd2, e + 3'd1,
+                   ST_FORWARD, again_a[i]);
+    drain_all();
+    for (int i = 0; i < 4; i++)
+      expect_true(u_l2.drained_serial(again_a[i]), "DR-18: a replayed line of the oldest epoch was lost");
+  endtask
+
+  // DRAIN BACK-PRESSURE
+  task automatic test_drain();
+    traffic_t mix;
+
+    dr8_egress_probes();
+    dr14_wait_on_buffered_line();
+    drain_order();
+
+    $display("CASE drain back-pressure in mid-traffic");
+    mix = traffic_defaults();
+    mix.tile_max = 40;
+    mix.store_percent = 90;
+    mix.commit_percent = 30;
+    mix.risky_percent = 5;
+    make_pool(64, 8'h4f);
+    u_l2.mode = u_l2.L2_RANDOM;
+    u_l2.ready_percent = 25;
+    run_traffic(mix, 1500);
+    u_l2.mode = u_l2.L2_BURSTS;
+    u_l2.stall_min = 40;
+    u_l2.stall_max = 300;
+    run_traffic(mix, 2000);
+    traffic_quiesce();
+    drain_all();
+  endtask
+
+  // DR-8: a line taken from its bank stays visible to probes until L2 accepts it.
+  task automatic dr8_egress_probes();
+    logic [2:0]  e;
+    line_t       lines[12];
+    int unsigned serials[12];
+    line_t       head;
+    int          tags[$];
+    int          sent[$];
+    int          tag0;
+    int          tag1;
+    int          taken;
+
+    $display("CASE DR-8 probes to lines held in the egress by dr_ready low");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    for (int i = 0; i < 12; i++) begin
+      lines[i] = line_of(i % BANKS, 8'h40, i);
+      serials[i] = store(lines[i], e);
+    end
+    settle(20);
+    commit_epoch(e);
+    step(80);
+    expect_true(dr_valid, "DR-8: no line offered to L2");
+    head = dr_addr;
+    for (int i = 0; i < 12; i++)
+      expect_probe($sformatf("DR-8: committed line %0d waiting for L2", i), i % 2, lines[i], 2'(i), e + 3'd1,
+                   ST_FORWARD, serials[i]);
+
+    // probes on both sides of the acceptance, four cycles in five to stay below the retry run
+    for (int k = 0; k < 40; k++) begin
+      if (k % 5 != 4) begin
+        u_core.push_slot(1'b1, probe_addr(head, 2'(k)), 2'(e + 3'd1), 1'b0, '0, '0, tag0, tag1);
+        tags.push_back(tag0);
+      end else begin
+        u_core.push_slot(1'b0, '0, '0, 1'b0, '0, '0, tag0, tag1);
+      end
+    end
+    step(14);
+    u_l2.mode = u_l2.L2_READY;
+    step();
+    u_l2.mode = u_l2.L2_STALL;
+    step(40);
+    taken = u_l2.last_drain_cycle;
+    foreach (tags[i]) begin
+      if (u_core.answers.exists(tags[i])) begin
+        automatic int at = u_core.answers[tags[i]].cycle;
+        automatic logic [1:0] status = u_core.answers[tags[i]].status;
+        if (at <= taken - 3)
+          expect_true(status == ST_FORWARD, $sformatf("DR-8: probe %0d cycles before L2 took the line: %s", taken - at,
+                                                      status_name(status)));
+        u_core.answers.delete(tags[i]);
+      end
+    end
+    expect_true(u_l2.log_q.size() > 0 && u_l2.log_q[u_l2.log_q.size() - 1].line == head,
+                "DR-8: L2 did not take the line offered first");
+    expect_probe("DR-8: probe long after L2 took the line", 0, head, 2'd0, e + 3'd1, ST_MISS);
+    drain_all();
+  endtask
+
+  // DR-14: a check must wait while an older version of its line is still buffered.
+  task automatic dr14_wait_on_buffered_line();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned serial;
+
+    $display("CASE DR-14 sc_wait while an older version is buffered behind dr_ready low");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    line = line_of(3, 8'h41, 0);
+    serial = store(line, e);
+    settle(20);
+    commit_epoch(e);
+    step(40);
+    expect_check("DR-14: check while the committed line waits for L2", line, e + 3'd1, 1'b0, 1'b1);
+    expect_probe("DR-14: load while the committed line waits for L2", 0, line, 2'd2, e + 3'd1, ST_FORWARD, serial);
+    u_l2.mode = u_l2.L2_READY;
+    step(60);
+    expect_true(u_l2.drained_serial(serial), "DR-14: line not drained");
+    expect_check("DR-14: check after L2 took the line", line, e + 3'd1, 1'b0, 1'b0);
+  endtask
+
+  // Versions of one line leave in order, each once.
+  task automatic drain_order();
+    logic [2:0]  e;
+    line_t       line;
+    int unsigned serials[6];
+
+    $display("CASE versions of one line drain in order");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    line = line_of(2, 8'h42, 0);
+    for (int k = 0; k < 6; k++) begin
+      e = next_epoch();
+      serials[k] = store(line, e);
+      void'(store(line_of(2, 8'h42, 1 + k), e));
+      step(10);
+      commit_epoch(e);
+    end
+    e = next_epoch();
+    step(10);
+    expect_probe("drain order: youngest committed version", 0, line, 2'd0, u_scoreboard.oldest + 3'd1, ST_FORWARD, serials[5]);
+    drain_all();
+    for (int k = 0; k < 6; k++)
+      expect_true(u_l2.drained_serial(serials[k]), $sformatf("drain order: version %0d lost", k));
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    traffic_t mix;
+    line_t    first_line;
+    int unsigned first_serial;
+    logic [7:0] data;
+    logic [7:0] status;
+
+    mix = traffic_defaults();
+    mix.risky_percent = 15;
+    make_pool(32, 8'h5f);
+    u_l2.mode = u_l2.L2_RANDOM;
+    u_l2.ready_percent = 50;
+
+    // core reset alone: in mid-traffic, during a rollback, and with L2 stalled
+    for (int round = 0; round < 3; round++) begin
+      $display("CASE DR-11 and DR-19 core reset %0d", round + 1);
+      run_traffic(mix, 400);
+      if (round == 1) begin
+        logic [2:0] e;
+        traffic_quiesce();
+        e = next_epoch();
+        void'(store(line_of(6, 8'h51, 0), e));
+        step(10);
+        u_matrix.replay_delay = 500;
+        void'(u_core.push_check(line_of(6, 8'h51, 0), e[1:0]));
+        for (int waited = 0; waited < 100 && !rp_valid; waited++)
+          step();
+        expect_true(rp_valid, "no rollback in progress before the reset");
+        run_traffic(mix, 20);
+      end
+      if (round == 2) begin
+        u_l2.mode = u_l2.L2_STALL;
+        run_traffic(mix, 200);
+      end
+      first_line = line_of(4, 8'h50, round);
+      fork
+        begin
+          core_reset(60, round == 1 ? 0.7 : 0.3);
+          u_matrix.replay_delay = 0;
+          u_l2.mode = u_l2.L2_STALL;
+
+          // the first cycle after the reset: a store, a check, a commit and two probes wait for the ports
+          u_matrix.flush();
+          u_core.checks.delete();
+          u_core.commits.delete();
+          u_core.slots.delete();
+          first_serial = store(first_line, 3'd0);
+          void'(u_core.push_check(line_of(5, 8'h50, round), 2'd1));
+          u_core.push_commit(2'd0);
+          while (1) begin
+            int tag0;
+            int tag1;
+            u_core.push_slot(1'b1, probe_addr(line_of(0, 8'h50, 10), 2'd0), 2'd1, 1'b1,
+                             probe_addr(line_of(7, 8'h50, 11), 2'd0), 2'd1, tag0, tag1);
+            if (st_ready || sc_ready || ec_ready)
+              break;
+            step();
+          end
+        end
+        begin
+          // probes to every bank while the ports are closed
+          step(2);
+          for (int k = 0; k < 40; k++) begin
+            int tag0;
+            int tag1;
+            u_core.push_slot(1'b1, probe_addr(pool_line_in((2 * k) % BANKS), 2'd0), 2'd1, 1'b1,
+                             probe_addr(pool_line_in((2 * k + 1) % BANKS), 2'd1), 2'd2, tag0, tag1);
+            step();
+          end
+        end
+        begin
+          step(6);
+          ring_read(6'h00, data, status);
+          expect_true(status == 8'h01, $sformatf("register access during core reset: status %02h, expected 01",
+                                                  status));
+        end
+      join
+      step(3);
+      expect_true(u_matrix.last_accept_cycle == u_scoreboard.first_st_open, "store not accepted in the first cycle after reset");
+      expect_true(u_core.last_check_cycle == u_scoreboard.first_sc_open, "check not accepted in the first cycle after reset");
+      expect_true(u_core.last_commit_cycle == u_scoreboard.first_ec_open, "commit not accepted in the first cycle after reset");
+      step(40);
+      expect_probe("first store after reset", 0, first_line, 2'd0, 3'd1, ST_FORWARD, first_serial);
+      u_l2.mode = u_l2.L2_READY;
+      step(40);
+      expect_true(u_l2.drained_serial(first_serial), "first store after reset was not drained");
+      u_l2.mode = u_l2.L2_RANDOM;
+    end
+    run_traffic(mix, 300);
+    traffic_quiesce();
+
+    // ring reset alone, in mid-traffic; the core keeps running
+    for (int round = 0; round < 2; round++) begin
+      $display("CASE DR-11 and DR-19 ring reset %0d in mid-traffic", round + 1);
+      ring_write(6'h0f, 8'h5c + 8'(round), data, status);
+      expect_true(status == 8'h00 && data == 8'h5c + 8'(round), "scratch write before the ring reset");
+      fork
+        run_traffic(mix, 300);
+        begin
+          repeat (10) begin
+            void'(u_ring.send_frame(8'h11, 8'($urandom), 8'($urandom), 8'($urandom), $urandom_range(0, 2)));
+            void'(u_ring.send_frame(RING_NODE_ID, 8'h00, 8'h00, 8'h00, 0));
+          end
+          repeat (12)
+            @(posedge ring_clk);
+          ring_reset(10);
+          u_ring.slots.delete();
+          repeat (3)
+            @(posedge ring_clk);
+          ring_read(6'h0f, data, status);
+          expect_true(status == 8'h00 && data == 8'h5c + 8'(round),
+                      $sformatf("first access after the ring reset: %02h status %02h", data, status));
+          expect_register("ID after the ring reset", 6'h00, 8'hb7);
+        end
+      join
+      traffic_quiesce();
+    end
+    drain_all();
+  endtask
+
+  // REGISTER RING
+  function automatic logic [1:0] open_field();
+    automatic int distance = rel(u_scoreboard.current, u_scoreboard.oldest);
+    return distance <= 2 ? 2'(distance + 1) : 2'd0;
+  endfunction
+
+  task automatic test_ring();
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] expected;
+    logic [2:0] e;
+    line_t      line;
+    int unsigned serial;
+    int         replays;
+
+    $display("CASE ring registers");
+    expect_register("ID", 6'h00, 8'hb7);
+    expect_register("CONFIG", 6'h01, 8'(VERSIONS));
+    expect_register("SCRATCH after reset", 6'h0f, 8'h00);
+    ring_write(6'h0f, 8'ha5, data, status);
+    expect_true(status == 8'h00 && data == 8'ha5, $sformatf("SCRATCH write answered %02h status %02h", data, status));
+    expect_register("SCRATCH", 6'h0f, 8'ha5);
+    ring_write(6'h0f, 8'h3c, data, status);
+    expect_register("SCRATCH again", 6'h0f, 8'h3c);
+    expect_register("ERRORS after reset", 6'h03, 8'h00);
+    ring_read(6'h20, data, status);
+    expect_true(status == 8'h01, $sformatf("unknown address 20: status %02h", status));
+    ring_read(6'h3e, data, status);
+    expect_true(status == 8'h01, $sformatf("unknown address 3e: status %02h", status));
+    ring_write(6'h00, 8'h12, data, status);
+    expect_true(status == 8'h01, $sformatf("write to ID: status %02h", status));
+    expect_register("ID after a refused write", 6'h00, 8'hb7);
+
+    // frames for other nodes, and answers, pass unchanged
+    for (int i = 0; i < 30; i++)
+      void'(u_ring.send_frame(8'($urandom_range(0, 89)), 8'($urandom), 8'($urandom), 8'($urandom),
+                              $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 3)));
+    void'(u_ring.send_frame(RING_NODE_ID, 8'h40, 8'h77, 8'h00, 0));
+    void'(u_ring.send_frame(RING_NODE_ID, 8'hc3, 8'h66, 8'h01, 2));
+    u_ring.wait_idle();
+
+    // a frame for this node cut short passes unchanged; one cut after byte 2 still performs its write
+    void'(u_ring.send_frame(RING_NODE_ID, 8'h00, 8'h00, 8'h00, 3, 2));
+    void'(u_ring.send_frame(RING_NODE_ID, 8'h8f, 8'h96, 8'h00, 3, 3));
+    u_ring.wait_idle();
+    repeat (4)
+      @(posedge ring_clk);
+    expect_register("SCRATCH after a write frame cut after its data byte", 6'h0f, 8'h96);
+
+    // epoch state and counters after some traffic
+    e = next_epoch();
+    line = line_of(2, 8'h60, 0);
+    serial = store(line, e);
+    void'(store(line_of(3, 8'h60, 1), e + 3'd1));
+    settle(30);
+    expect_probe("ring test probe", 0, line, 2'd0, e + 3'd1, ST_FORWARD, serial);
+    expect_check("ring test check", line, e + 3'd3, 1'b0, 1'b1);
+    commit_epoch(e);
+    step(100);
+    expected = {1'b0, 1'b0, u_scoreboard.oldest[1:0], u_scoreboard.current[1:0], open_field()};
+    expect_register("EPOCH", 6'h02, expected);
+    expect_register("STORES", 6'h04, 8'(u_scoreboard.stores_accepted));
+    expect_register("DRAINS", 6'h05, 8'(u_scoreboard.drains_accepted));
+    expect_register("PROBES", 6'h06, 8'(u_scoreboard.probes_answered));
+    expect_register("CHECKS", 6'h07, 8'(u_scoreboard.checks_accepted));
+    expect_register("CONFLICTS", 6'h08, 8'(u_scoreboard.conflicts));
+    expect_register("RETRIES", 6'h09, 8'(u_scoreboard.retries));
+
+    // ERR_COMMIT_ORDER, then clearing it
+    $display("CASE ring ERRORS after an out-of-order commit");
+    commit_epoch(u_scoreboard.oldest + 3'd2);
+    step(20);
+    expect_register("ERRORS after an out-of-order commit", 6'h03, 8'h01);
+    ring_write(6'h03, 8'h00, data, status);
+    expect_register("ERRORS after writing 0", 6'h03, 8'h01);
+    ring_write(6'h03, 8'h01, data, status);
+    expect_true(status == 8'h00 && data == 8'h01, "ERRORS write answer");
+    expect_register("ERRORS cleared", 6'h03, 8'h00);
+
+    // ERR_COMMIT_ROLLED_BACK while a rollback waits for rp_ready
+    $display("CASE ring EPOCH during a rollback and ERR_COMMIT_ROLLED_BACK");
+    commit_all();
+    e = next_epoch();
+    line = line_of(6, 8'h61, 0);
+    void'(store(line, e));
+    settle(20);
+    replays = u_matrix.replays;
+    u_matrix.replay_delay = 400;
+    expect_check("ring test conflict", line, e, 1'b1, 1'b0);
+    u_core.push_commit(e[1:0]);
+    step(40);
+    expected = {1'b0, 1'b1, u_scoreboard.oldest[1:0], u_scoreboard.current[1:0], open_field()};
+    expect_register("EPOCH during a rollback", 6'h02, expected);
+    expect_register("CONFLICTS during a rollback", 6'h08, 8'(u_scoreboard.conflicts));
+    u_matrix.replay_delay = 0;
+    wait_replay("ring test", replays, 500);
+    while (u_core.commits.size() > 0)
+      step();
+    step(20);
+    expect_register("ERRORS after a commit during the rollback", 6'h03, u_scoreboard.err_rolled ? 8'h02 : 8'h00);
+    ring_write(6'h03, 8'h02, data, status);
+    expect_register("ERRORS cleared again", 6'h03, 8'h00);
+
+    // core reset: register accesses fail, then the core half starts from its reset values
+    $display("CASE ring during core reset");
+    fork
+      core_reset(60);
+      begin
+        step(8);
+        ring_read(6'h00, data, status);
+        expect_true(status == 8'h01, $sformatf("read during core reset: status %02h", status));
+      end
+    join
+    wait_open();
+    step(10);
+    expect_register("SCRATCH after core reset", 6'h0f, 8'h00);
+    expect_register("STORES after core reset", 6'h04, 8'h00);
+    drain_all();
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    traffic_t mix;
+    int mode;
+
+    mix = traffic_defaults();
+    mix.tile_max = $urandom_range(4, 48);
+    mix.pool_size = $urandom_range(16, 96);
+    mix.store_percent = $urandom_range(40, 95);
+    mix.probe_percent = $urandom_range(30, 90);
+    mix.check_percent = $urandom_range(10, 50);
+    mix.risky_percent = $urandom_range(5, 40);
+    mix.commit_percent = $urandom_range(5, 40);
+    mix.early_commit_percent = $urandom_range(0, 3);
+    mix.wrong_commit_percent = $urandom_range(0, 2);
+    mix.skip_percent = $urandom_range(0, 10);
+    mix.pair_percent = $urandom_range(0, 20);
+    mix.run_percent = $urandom_range(0, 4);
+    mix.replay_delay_max = $urandom_range(0, 60);
+    make_pool(mix.pool_size, 8'h7f);
+    for (int phase = 0; phase < 4; phase++) begin
+      mode = $urandom_range(0, 3);
+      u_l2.mode = mode == 0 ? u_l2.L2_READY : (mode == 1 ? u_l2.L2_RANDOM : u_l2.L2_BURSTS);
+      u_l2.ready_percent = $urandom_range(20, 90);
+      u_l2.stall_min = 10;
+      u_l2.stall_max = $urandom_range(30, 250);
+      $display("CASE random phase %0d: L2 mode %0d", phase, u_l2.mode);
+      fork
+        run_traffic(mix, 1500);
+        repeat (40)
+          void'(u_ring.send_frame(8'($urandom_range(0, 89)), 8'($urandom), 8'($urandom), 8'($urandom),
+                                  $urandom_range(0, 8)));
+      join
+    end
+    traffic_quiesce();
+    drain_all();
+  endtask
