@@ -128,6 +128,7 @@ module kalix_vwb
   logic [SEQ_W-1:0]                  store_epoch_seq;
   logic                              rollback_active;
   logic [SEQ_W-1:0]                  rollback_seq;
+  logic                              rollback_pulse;
   logic [1:0]                        open_count;
   logic                              store_taken;
   logic [SEQ_W-1:0]                  store_seq;
@@ -164,8 +165,8 @@ module kalix_vwb
     .oldest_seq      (oldest_seq),
     .store_epoch_seq (store_epoch_seq),
     .rollback_active (rollback_active),
-    .rollback_pulse  (ep_rollback_valid),
-    .rollback_seq    (ep_rollback_seq),
+    .rollback_pulse  (rollback_pulse),
+    .rollback_seq    (rollback_seq),
     .store_taken     (store_taken),
     .store_seq       (store_seq),
     .bank_st_valid   (bank_st_valid),
@@ -235,6 +236,7 @@ module kalix_vwb
     .store_epoch_seq    (store_epoch_seq),
     .rollback_active    (rollback_active),
     .rollback_seq       (rollback_seq),
+    .rollback_pulse     (rollback_pulse),
     .open_count         (open_count),
     .lookup_valid       (lookup_valid[2]),
     .lookup_bank        (lookup_bank[2]),

@@ -30,6 +30,7 @@ module vwb_epoch_mgr
   output logic [SEQ_W-1:0]              store_epoch_seq,
   output logic                          rollback_active,
   output logic [SEQ_W-1:0]              rollback_seq,
+  output logic                          rollback_pulse,    // first cycle of a rollback, a cycle before the banks
   output logic [1:0]                    open_count,
 
   // CHECK LOOKUP AND BANK CHECKS
@@ -61,15 +62,16 @@ module vwb_epoch_mgr
   localparam int LAST = CHECK_LATENCY - 1;
 
   // CHECK INPUT REGISTER
+  // A decoded sequence number keeps the code as its low bits and carries into bit 2 when the code wraps below O.
   logic                          check_take;
   logic [BANK_W-1:0]             check_bank;
-  logic [EPOCH_W-1:0]            check_step;
-  logic [EPOCH_W-1:0]            commit_step;
+  logic [SEQ_W-1:0]              check_seq;
+  logic [SEQ_W-1:0]              commit_code_seq;
 
-  assign check_take  = sc_valid && sc_ready;
-  assign check_bank  = bank_of(sc_addr);
-  assign check_step  = sc_epoch - oldest_seq[EPOCH_W-1:0];
-  assign commit_step = ec_epoch - oldest_seq[EPOCH_W-1:0];
+  assign check_take      = sc_valid && sc_ready;
+  assign check_bank      = bank_of(sc_addr);
+  assign check_seq       = {oldest_seq[EPOCH_W] ^ (sc_epoch < oldest_seq[EPOCH_W-1:0]), sc_epoch};
+  assign commit_code_seq = {oldest_seq[EPOCH_W] ^ (ec_epoch < oldest_seq[EPOCH_W-1:0]), ec_epoch};
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -84,7 +86,7 @@ module vwb_epoch_mgr
   always_ff @(posedge clk) begin
     lookup_bank <= check_bank;
     lookup_tag  <= sc_addr[LINE_ADDR_W-1:3];
-    lookup_seq  <= oldest_seq + SEQ_W'(check_step);
+    lookup_seq  <= check_seq;
   end
 
   // CHECK PIPELINE
@@ -174,15 +176,19 @@ module vwb_epoch_mgr
   logic                          checks_in_flight;
   logic                          rollback_next;
 
+  // The banks get the rollback a cycle after it starts, together with the ingress's west copy, so
+  // a store leaving the west register in the start cycle still meets it in the bank input register.
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       rollback_active   <= 1'b0;
       rollback_seq      <= '0;
+      rollback_pulse    <= 1'b0;
       ep_rollback_valid <= 1'b0;
       ep_rollback_seq   <= '0;
     end else begin
-      ep_rollback_valid <= rollback_start;
-      ep_rollback_seq   <= conflict_seq;
+      rollback_pulse    <= rollback_start;
+      ep_rollback_valid <= rollback_pulse;
+      ep_rollback_seq   <= rollback_seq;
       if (rollback_start) begin
         rollback_active <= 1'b1;
         rollback_seq    <= conflict_seq;
@@ -220,7 +226,8 @@ module vwb_epoch_mgr
       rp_valid <= 1'b0;
     end else if (handshake) begin
       rp_valid <= 1'b0;
-    end else if (rollback_active && !rollback_start && !ep_rollback_valid && done_all && !checks_in_flight) begin
+    end else if (rollback_active && !rollback_start && !rollback_pulse && !ep_rollback_valid && done_all
+                 && !checks_in_flight) begin
       rp_valid <= 1'b1;
     end
   end
@@ -260,20 +267,43 @@ module vwb_epoch_mgr
   logic                          commit_due;
   logic                          commit_in_order;
   logic                          commit_rolled;
+  logic                          commit_rolled_now;
+  logic                          commit_rolled_seen;
+  logic                          take_rolled;
   logic                          commit_apply;
   logic [SEQ_W-1:0]              oldest_next;
   logic                          pending_next;
   logic                          store_lagging;
+  logic                          lagging_handshake;
+  logic                          lagging_hold;
+  logic [3:0]                    lagging_code;
 
+  // S lagging O by two after the edge. The cases are formed from flops, so the store and replay pins
+  // only select among them.
   always_comb begin
-    commit_take     = ec_valid && ec_ready;
-    commit_due      = commit_pending && commit_age == 3'(CHECK_LATENCY - 1);
-    commit_in_order = commit_seq == oldest_seq;
-    commit_rolled   = rollback_active && SEQ_W'(commit_seq - oldest_seq) >= SEQ_W'(rollback_seq - oldest_seq);
-    commit_apply    = commit_due && commit_in_order && !commit_rolled;
-    oldest_next     = commit_apply ? oldest_seq + 1'b1 : oldest_seq;
-    pending_next    = commit_take || (commit_pending && !commit_due);
-    store_lagging   = SEQ_W'(store_epoch_next - oldest_next) == 3'd6;
+    commit_take       = ec_valid && ec_ready;
+    commit_due        = commit_pending && commit_age == 3'(CHECK_LATENCY - 1);
+    commit_in_order   = commit_seq == oldest_seq;
+    take_rolled       = rollback_active
+                        && SEQ_W'(commit_code_seq - oldest_seq) >= SEQ_W'(rollback_seq - oldest_seq);
+    commit_rolled_now = rollback_active && SEQ_W'(commit_seq - oldest_seq) >= SEQ_W'(rollback_seq - oldest_seq);
+    commit_rolled     = commit_rolled_seen || commit_rolled_now;
+    commit_apply      = commit_due && commit_in_order && !commit_rolled;
+    oldest_next       = commit_apply ? oldest_seq + 1'b1 : oldest_seq;
+    pending_next      = commit_take || (commit_pending && !commit_due);
+    lagging_handshake = SEQ_W'(rollback_seq - 1'b1 - oldest_next) == 3'd6;
+    lagging_hold      = SEQ_W'(store_epoch_seq - oldest_next) == 3'd6;
+    for (int code = 0; code < 4; code++) begin
+      lagging_code[code] = SEQ_W'({store_epoch_seq[EPOCH_W] ^ (EPOCH_W'(code) < store_epoch_seq[EPOCH_W-1:0]),
+                                   EPOCH_W'(code)} - oldest_next) == 3'd6;
+    end
+    if (handshake) begin
+      store_lagging = lagging_handshake;
+    end else if (store_taken) begin
+      store_lagging = lagging_code[store_seq[EPOCH_W-1:0]];
+    end else begin
+      store_lagging = lagging_hold;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -303,7 +333,19 @@ module vwb_epoch_mgr
 
   always_ff @(posedge clk) begin
     if (commit_take) begin
-      commit_seq <= oldest_seq + SEQ_W'(commit_step);
+      commit_seq <= commit_code_seq;
+    end
+  end
+
+  // A rollback of the commit's epoch or an older one at any time from its acceptance to its processing
+  // drops it, also when the replay handshake comes first.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      commit_rolled_seen <= 1'b0;
+    end else if (commit_take) begin
+      commit_rolled_seen <= take_rolled;
+    end else if (commit_pending) begin
+      commit_rolled_seen <= commit_rolled;
     end
   end
 
@@ -323,13 +365,7 @@ module vwb_epoch_mgr
 
   always_comb begin
     open_distance = store_epoch_seq - oldest_seq;
-    if (open_distance >= 3'd6) begin
-      open_count = 2'd0;
-    end else if (open_distance >= 3'd2) begin
-      open_count = 2'd3;
-    end else begin
-      open_count = 2'(open_distance + 1'b1);
-    end
+    open_count    = open_distance <= 3'd2 ? 2'(open_distance + 1'b1) : 2'd0;
   end
 
 endmodule

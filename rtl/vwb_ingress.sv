@@ -18,7 +18,7 @@ module vwb_ingress
   input  logic [SEQ_W-1:0]              oldest_seq,
   input  logic [SEQ_W-1:0]              store_epoch_seq,
   input  logic                          rollback_active,
-  input  logic                          rollback_pulse,
+  input  logic                          rollback_pulse,    // a cycle ahead of the bank broadcast
   input  logic [SEQ_W-1:0]              rollback_seq,
   output logic                          store_taken,
   output logic [SEQ_W-1:0]              store_seq,
@@ -58,12 +58,32 @@ module vwb_ingress
     return version_distance < 3'd6 && version_distance >= rollback_distance;
   endfunction
 
+  // WEST COPIES
+  // The skid buffer and the west register squash with the rollback as the banks receive it, from copies
+  // registered at the west end, so no path runs from the column into the skid's enables.
+  logic                          west_rollback;
+  logic [SEQ_W-1:0]              west_rollback_seq;
+  logic [SEQ_W-1:0]              west_oldest;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      west_rollback <= 1'b0;
+    end else begin
+      west_rollback <= rollback_pulse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_rollback_seq <= rollback_seq;
+    west_oldest       <= oldest_seq;
+  end
+
   // INPUT DECODE
+  // The sequence number keeps the code as its low bits and carries into bit 2 when the code wraps below S.
   logic                          accept;
   logic                          keep;
   logic [TAG_W-1:0]              new_tag;
   logic [BANK_W-1:0]             new_bank;
-  logic [EPOCH_W-1:0]            new_step;
   logic [SEQ_W-1:0]              new_seq;
 
   always_comb begin
@@ -71,8 +91,7 @@ module vwb_ingress
     keep     = accept && !rollback_active;              // the old stream is discarded during a rollback
     new_tag  = st_addr[LINE_ADDR_W-1:3];
     new_bank = bank_of(st_addr);
-    new_step = st_epoch - store_epoch_seq[EPOCH_W-1:0];
-    new_seq  = store_epoch_seq + SEQ_W'(new_step);
+    new_seq  = {store_epoch_seq[EPOCH_W] ^ (st_epoch < store_epoch_seq[EPOCH_W-1:0]), st_epoch};
   end
 
   assign store_taken = keep;
@@ -103,11 +122,11 @@ module vwb_ingress
   logic                          remain_tail;
 
   always_comb begin
-    head_distance   = entry_seq[0] - oldest_seq;
+    head_distance   = entry_seq[0] - west_oldest;
     head_in_window  = head_distance <= 3'd2 || head_distance >= 3'd6;
     head_has_credit = queue_credit[entry_bank[0]] != 0 && entry_credit[entry_bank[0]] != 0;
     for (int entry = 0; entry < 2; entry++) begin
-      entry_squash[entry] = rollback_pulse && rolled_back(entry_seq[entry], oldest_seq, rollback_seq);
+      entry_squash[entry] = west_rollback && rolled_back(entry_seq[entry], west_oldest, west_rollback_seq);
     end
     issue       = entry_valid[0] && head_in_window && head_has_credit && !entry_squash[0];
     remain_head = entry_valid[0] && !issue && !entry_squash[0];
@@ -115,7 +134,8 @@ module vwb_ingress
     credit_take = issue ? BANKS'(1) << entry_bank[0] : '0;
   end
 
-  // A ready store can only meet one held entry, so at most two remain after the edge.
+  // A ready store can only meet one held entry, so at most two remain after the edge. The free entry
+  // loads the pins whenever st_ready is high, so st_valid drives no data enable.
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       entry_valid <= '0;
@@ -131,13 +151,13 @@ module vwb_ingress
       entry_bank[0] <= entry_bank[1];
       entry_seq[0]  <= entry_seq[1];
       entry_data[0] <= entry_data[1];
-    end else if (!remain_head && keep) begin
+    end else if (!remain_head && st_ready) begin
       entry_tag[0]  <= new_tag;
       entry_bank[0] <= new_bank;
       entry_seq[0]  <= new_seq;
       entry_data[0] <= st_data;
     end
-    if ((remain_head || remain_tail) && keep) begin
+    if ((remain_head || remain_tail) && st_ready) begin
       entry_tag[1]  <= new_tag;
       entry_bank[1] <= new_bank;
       entry_seq[1]  <= new_seq;
@@ -191,7 +211,7 @@ module vwb_ingress
   logic [BANKS-1:0]              column_valid;
   logic [BANK_W-1:0]             column_bank;
 
-  assign west_squash   = rollback_pulse && rolled_back(west_seq, oldest_seq, rollback_seq);
+  assign west_squash   = west_rollback && rolled_back(west_seq, west_oldest, west_rollback_seq);
   assign squash_return = west_squash ? west_valid : '0;
 
   always_ff @(posedge clk) begin

@@ -40,55 +40,58 @@ module vwb_probe_xbar
   localparam int LAST = PROBE_LATENCY - 1;
   localparam int BANK_OUT = 5;
 
-  // RETRY DECISIONS
-  logic [1:0][BANK_W-1:0]        target_bank;
-  logic [1:0][SEQ_W-1:0]         target_seq;
-  logic [1:0]                    rollback_hit;
-  logic [1:0]                    run_full;
-  logic [1:0]                    retry;
-  logic [1:0]                    send;
-  logic [1:0][BANKS-1:0]         select;
-  logic [1:0][EPOCH_W-1:0]       target_step;
+  // RETRY STATE
+  // Everything the retry rules need besides the pins comes from flops, so the pins see only the bank fold,
+  // a decoder and a few gates before the select flops.
   logic [SEQ_W-1:0]              rollback_distance;
-  logic [BANKS-1:0][2:0]         run_length;
-  logic [BANKS-1:0]              run_at_limit;
+  logic [3:0][EPOCH_W-1:0]       code_step;
+  logic [3:0]                    rollback_code;
+  logic [BANKS-1:0]              sent_last;
+  logic [BANKS-1:0][2:0]         run_before;
+  logic [BANKS-1:0]              bank_open;
+  logic [BANK_OUT:1][1:0][BANKS-1:0] select_stage;
 
-  // The distance of a probe from the oldest epoch is its decoded step, and the run limit is a flop per bank,
-  // so no adder or compare sits behind the pins.
   always_comb begin
     rollback_distance = rollback_seq - oldest_seq;
-    for (int port = 0; port < 2; port++) begin
-      target_bank[port]  = bank_of(probe_addr[port][PROBE_ADDR_W-1:6]);
-      target_step[port]  = probe_epoch[port] - oldest_seq[EPOCH_W-1:0];
-      target_seq[port]   = oldest_seq + SEQ_W'(target_step[port]);
-      rollback_hit[port] = rollback_active && SEQ_W'(target_step[port]) >= rollback_distance;
-      run_full[port]     = run_at_limit[target_bank[port]];
+    for (int code = 0; code < 4; code++) begin
+      code_step[code]     = EPOCH_W'(code) - oldest_seq[EPOCH_W-1:0];
+      rollback_code[code] = rollback_active && SEQ_W'(code_step[code]) >= rollback_distance;
     end
-    retry[0] = ports_closed || rollback_hit[0] || run_full[0];
-    retry[1] = ports_closed || rollback_hit[1] || run_full[1]
-               || (probe_valid[0] && target_bank[0] == target_bank[1]);
-    for (int port = 0; port < 2; port++) begin
-      send[port]   = probe_valid[port] && !retry[port];
-      select[port] = send[port] ? BANKS'(1) << target_bank[port] : '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sent_last[bank] = select_stage[1][0][bank] || select_stage[1][1][bank];
+      bank_open[bank] = !ports_closed && !(sent_last[bank] && run_before[bank] == 3'(RETRY_RUN - 1));
     end
   end
 
-  // A bank run ends in every cycle without a probe sent to it, the retried cycle included.
+  // The run before the last cycle, counted from the select flops. A cycle in which a bank is sent no probe
+  // ends its run, the retried cycle included.
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      run_length   <= '0;
-      run_at_limit <= '0;
+      run_before <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (select[0][bank] || select[1][bank]) begin
-          run_length[bank]   <= run_length[bank] + 1'b1;
-          run_at_limit[bank] <= run_length[bank] == 3'(RETRY_RUN - 1);
-        end else begin
-          run_length[bank]   <= '0;
-          run_at_limit[bank] <= 1'b0;
-        end
+        run_before[bank] <= sent_last[bank] ? run_before[bank] + 1'b1 : '0;
       end
     end
+  end
+
+  // RETRY DECISIONS
+  logic [1:0][BANK_W-1:0]        target_bank;
+  logic [1:0][SEQ_W-1:0]         target_seq;
+  logic [1:0][BANKS-1:0]         target;
+  logic [1:0]                    rollback_hit;
+  logic [1:0][BANKS-1:0]         select;
+
+  // The sequence number keeps the code as its low bits and carries into bit 2 when the code wraps below O.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      target_bank[port]  = bank_of(probe_addr[port][PROBE_ADDR_W-1:6]);
+      target[port]       = probe_valid[port] ? BANKS'(1) << target_bank[port] : '0;
+      target_seq[port]   = {oldest_seq[EPOCH_W] ^ (probe_epoch[port] < oldest_seq[EPOCH_W-1:0]), probe_epoch[port]};
+      rollback_hit[port] = rollback_code[probe_epoch[port]];
+    end
+    select[0] = rollback_hit[0] ? '0 : target[0] & bank_open;
+    select[1] = rollback_hit[1] ? '0 : target[1] & bank_open & ~target[0];
   end
 
   // INPUT REGISTER
@@ -96,7 +99,6 @@ module vwb_probe_xbar
   logic [1:0][1:0]               request_chunk;
   logic [1:0][SEQ_W-1:0]         request_seq;
   logic [1:0][BANK_W-1:0]        request_bank;
-  logic [BANK_OUT:1][1:0][BANKS-1:0] select_stage;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
@@ -135,15 +137,24 @@ module vwb_probe_xbar
   // Every probe is answered, so these flops follow the pins without a reset. An answer given while the
   // ports are closed is RETRY, which covers probes caught in flight by a reset.
   logic [LAST:1][1:0]            valid_stage;
-  logic [LAST:1][1:0]            retry_stage;
+  logic [1:0]                    retry_first;
+  logic [LAST:2][1:0]            retry_stage;
   logic [LAST:3][1:0]            wait_stage;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      retry_first[port] = valid_stage[1][port] && select_stage[1][port] == 0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     valid_stage[1] <= probe_valid;
-    retry_stage[1] <= retry;
+    retry_stage[2] <= retry_first;
     wait_stage[3]  <= ingress_wait;
     for (int stage = 2; stage <= LAST; stage++) begin
       valid_stage[stage] <= valid_stage[stage - 1];
+    end
+    for (int stage = 3; stage <= LAST; stage++) begin
       retry_stage[stage] <= retry_stage[stage - 1];
     end
     for (int stage = 4; stage <= LAST; stage++) begin
@@ -153,7 +164,7 @@ module vwb_probe_xbar
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      lookup_valid[port] = valid_stage[1][port] && !retry_stage[1][port];
+      lookup_valid[port] = select_stage[1][port] != 0;
       lookup_bank[port]  = request_bank[port];
       lookup_tag[port]   = request_tag[port];
       lookup_seq[port]   = request_seq[port];

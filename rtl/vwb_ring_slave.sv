@@ -254,24 +254,33 @@ module vwb_ring_slave
   end
 
   // ANSWER INSERTION
+  // Bytes 1 and 2 are changed only once the rest of their frame is seen behind them in the delay line,
+  // so a frame cut short leaves unchanged. The answer is settled when byte 2 leaves.
   logic                  insert_write;
-  logic                  insert_read_ok;
+  logic                  insert_ok;
   logic                  result_match;
-  logic                  answer_ok;
+  logic                  result_ok;
+  logic                  frame_whole;
   logic [7:0]            answer;
 
   always_comb begin
     result_match = result_valid && result_tag == line_tag[LINE_LAST];
-    answer_ok    = insert_write ? result_match && !result_error : insert_read_ok;
+    result_ok    = result_match && !result_error;
     // The last byte of a frame retires its own result and any older one left by a cut frame.
     consume      = line_valid[LINE_LAST] && line_ours[LINE_LAST] && line_position[LINE_LAST] == 2'd3
                    && 3'(line_tag[LINE_LAST] - result_tag) < 3'd5;
-    answer       = line_data[LINE_LAST];
-    if (line_valid[LINE_LAST] && line_ours[LINE_LAST]) begin
+    case (line_position[LINE_LAST])
+      2'd1:    frame_whole = line_valid[LINE_LAST - 1] && line_valid[LINE_LAST - 2]
+                             && line_position[LINE_LAST - 2] == 2'd3;
+      2'd2:    frame_whole = line_valid[LINE_LAST - 1] && line_position[LINE_LAST - 1] == 2'd3;
+      default: frame_whole = 1'b1;
+    endcase
+    answer = line_data[LINE_LAST];
+    if (line_valid[LINE_LAST] && line_ours[LINE_LAST] && frame_whole) begin
       case (line_position[LINE_LAST])
         2'd1:    answer = line_data[LINE_LAST] | 8'h40;
-        2'd2:    answer = insert_write ? line_data[LINE_LAST] : (result_match ? result_data : 8'h00);
-        2'd3:    answer = {7'b0, !answer_ok};
+        2'd2:    answer = result_ok && !insert_write ? result_data : line_data[LINE_LAST];
+        2'd3:    answer = {7'b0, !insert_ok};
         default: answer = line_data[LINE_LAST];
       endcase
     end
@@ -282,7 +291,7 @@ module vwb_ring_slave
       insert_write <= line_data[LINE_LAST][7];
     end
     if (line_valid[LINE_LAST] && line_ours[LINE_LAST] && line_position[LINE_LAST] == 2'd2) begin
-      insert_read_ok <= result_match && !result_error;
+      insert_ok <= result_ok;
     end
   end
 
