@@ -1,0 +1,42 @@
+# kalix-vwb: RTL, bench, models, layout of both levels and sign-off.
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/tb.mk
+include model/model.mk
+
+SIGNOFF = signoff
+CI_OUT = build/ci
+
+.PHONY: help ci ci-function ci-flow ci-early ci-floorplan signoff
+
+help:
+	@echo "make ci            the checks that run on every landing"
+	@echo "make bench-run     every run of the testbench in Verilator"
+	@echo "make model         protocol models and the reference model's self-test (outside CI)"
+	@echo "make bank-place    bank partition to placement; make bank-views for the top's views"
+	@echo "make top-place     top level to placement"
+	@echo "make signoff       both levels and the sign-off command (outside CI)"
+
+# CI
+# Function checks of both levels, the bank flow through global placement with its checks and the
+# equivalence of that netlist, the early sign-off of each level and the floorplan check.
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/vwb_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/vwb_bank.function
+	$(SIGNOFF) run signoff/kalix_vwb.toml --only lock,design,bench,mutants --out $(CI_OUT)/kalix_vwb.function
+
+ci-flow: ci-flow-bank
+
+ci-early: $(BANK_RESULTS)/5_stitch.def top-synth
+	$(SIGNOFF) run signoff/vwb_bank.toml --early $(BANK_RESULTS)/5_stitch.def --out $(CI_OUT)/vwb_bank.early
+	$(SIGNOFF) run signoff/kalix_vwb.toml --early $(TOP_NETLIST) --out $(CI_OUT)/kalix_vwb.early
+
+ci-floorplan: $(BANK_RESULTS)/5_stitch.def
+	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/5_stitch.def

@@ -1,0 +1,255 @@
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import vwb_ref
+from vwb_ref import Mismatch, StimulusError, TraceChecker, bank_of
+
+LINE_X = 0x000001230
+LINE_Y = 0x000001238              # another line, a different bank
+ZERO = "0" * 32
+
+
+def line_data(value):
+    return "%0128x" % sum(value << (128 * chunk) for chunk in range(4))
+
+
+def chunk_data(value):
+    return "%032x" % value
+
+
+class Trace:
+    def __init__(self):
+        self.lines = ["TRACE 0 RST core", "TRACE 10 OPEN"]
+
+    def add(self, cycle, text):
+        self.lines.append("TRACE %d %s" % (cycle, text))
+        return self
+
+    def store(self, cycle, line, epoch, value):
+        return self.add(cycle, "ST %09x %d %s" % (line, epoch, line_data(value)))
+
+    def probe(self, cycle, line, epoch, status, value=0, number=0, chunk=0):
+        self.add(cycle, "PR %d %010x %d" % (number, (line << 6) | (chunk << 4), epoch))
+        return self.add(cycle + 7, "PA %d %s %s" % (number, status, chunk_data(value) if status == "FORWARD" else ZERO))
+
+    def check(self, cycle, line, epoch, conflict, wait):
+        self.add(cycle, "SC %09x %d" % (line, epoch))
+        return self.add(cycle + 7, "SR %d %d" % (conflict, wait))
+
+    def commit(self, cycle, epoch):
+        return self.add(cycle, "EC %d" % epoch)
+
+    def drain(self, cycle, line, value):
+        return self.add(cycle, "DR %09x %s" % (line, line_data(value)))
+
+    def run(self, proposed=False):
+        return TraceChecker(proposed).run(self.lines)
+
+
+class ProbeAndCheckRules(unittest.TestCase):
+    def setUp(self):
+        # epochs 0, 1 and 2 each write line X
+        self.trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).store(22, LINE_X, 2, 0xA2)
+
+    def test_dr1_probe_sees_strictly_older(self):
+        self.trace.probe(30, LINE_X, 1, "FORWARD", 0xA0).run()
+
+    def test_dr1_probe_same_epoch_rejected(self):
+        with self.assertRaises(Mismatch):
+            self.trace.probe(30, LINE_X, 1, "FORWARD", 0xA1).run()
+
+    def test_dr1_check_conflicts_with_same_and_younger(self):
+        self.trace.check(30, LINE_X, 1, 1, 1).add(40, "RP 1").run()
+
+    def test_dr1_check_without_conflict_rejected(self):
+        with self.assertRaises(Mismatch):
+            self.trace.check(30, LINE_X, 1, 0, 1).run()
+
+    def test_dr2_after_youngest(self):
+        self.trace.probe(30, LINE_X, 3, "FORWARD", 0xA2).run()
+
+    def test_dr2_probe_in_commit_cycle_with_committed_code(self):
+        self.trace.commit(30, 0).probe(30, LINE_X, 0, "MISS")
+        with self.assertRaises(StimulusError):
+            self.trace.run()
+
+    def test_probe_before_store_window(self):
+        # a store in the probe's cycle or the next may or may not be seen, two cycles later it must be
+        Trace().store(20, LINE_X, 0, 0xA0).probe(19, LINE_X, 1, "MISS").probe(21, LINE_X, 1, "MISS", number=1,
+                                                                              chunk=1).run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).probe(22, LINE_X, 1, "MISS").run()
+
+    def test_forward_data_is_the_chunk(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0)
+        trace.probe(30, LINE_X, 1, "FORWARD", 0xA0, chunk=2).run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).probe(30, LINE_X, 1, "FORWARD", 0xA1).run()
+
+
+class CommitAndDrain(unittest.TestCase):
+    def test_dr3_and_case4_late_store_enters_committed(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).store(22, LINE_X, 0, 0xB0)
+        trace.drain(40, LINE_X, 0xA0).drain(45, LINE_X, 0xB0).run()
+
+    def test_drain_of_uncommitted_rejected(self):
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).drain(40, LINE_X, 0xA0).run()
+
+    def test_drain_order_per_bank(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 0, 0xB0).commit(22, 0)
+        with self.assertRaises(Mismatch):
+            trace.drain(40, LINE_X, 0xB0).run()
+
+    def test_lines_of_different_banks_in_any_order(self):
+        self.assertNotEqual(bank_of(LINE_X), bank_of(LINE_Y))
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 0, 0xC0).commit(22, 0)
+        trace.drain(40, LINE_Y, 0xC0).drain(42, LINE_X, 0xA0).run()
+
+    def test_dr8_draining_version_stays_forwardable(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0)
+        trace.probe(60, LINE_X, 1, "FORWARD", 0xA0).drain(60, LINE_X, 0xA0).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
+        trace.probe(58, LINE_X, 1, "MISS")
+        with self.assertRaises(Mismatch):
+            trace.run()
+
+    def test_drained_version_gone_after_window(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
+        trace.probe(62, LINE_X, 1, "MISS").probe(80, LINE_X, 1, "MISS").run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
+        with self.assertRaises(Mismatch):
+            trace.probe(80, LINE_X, 1, "FORWARD", 0xA0).run()
+
+    def test_commit_order_and_store_pointer(self):
+        with self.assertRaises(Mismatch):
+            Trace().commit(20, 0).commit(40, 1).commit(60, 2).run()
+
+
+class RollbackAndReplay(unittest.TestCase):
+    def conflict(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).store(22, LINE_Y, 1, 0xC1)
+        return trace.check(30, LINE_X, 1, 1, 1)
+
+    def test_dr4_commit_of_rolled_back_epoch_dropped(self):
+        trace = self.conflict().commit(32, 0).commit(45, 1).add(50, "RP 1")
+        trace.store(52, LINE_X, 1, 0xD1).commit(60, 1).drain(80, LINE_X, 0xA0).drain(85, LINE_X, 0xD1).run()
+        trace = self.conflict().commit(32, 0).commit(45, 1).add(50, "RP 1").drain(80, LINE_X, 0xA0)
+        with self.assertRaises(Mismatch):
+            trace.drain(85, LINE_Y, 0xC1).run()
+
+    def test_dr5_replay_epoch(self):
+        with self.assertRaises(Mismatch):
+            self.conflict().add(50, "RP 0").run()
+
+    def test_probes_retry_during_rollback(self):
+        self.conflict().probe(40, LINE_Y, 2, "RETRY").probe(40, LINE_X, 0, "MISS", number=1).add(50, "RP 1").run()
+        with self.assertRaises(Mismatch):
+            self.conflict().probe(40, LINE_Y, 2, "FORWARD", 0xC1).add(50, "RP 1").run()
+
+    def test_check_during_rollback_rejected(self):
+        with self.assertRaises(Mismatch):
+            self.conflict().check(40, LINE_Y, 2, 0, 0).add(50, "RP 1").run()
+
+    def test_case5_stores_before_handshake_discarded(self):
+        # an old epoch 1 store accepted in the handshake cycle must never drain
+        trace = self.conflict().store(50, LINE_X, 1, 0xEE).add(50, "RP 1").store(51, LINE_X, 1, 0xD1)
+        trace.commit(55, 0).commit(70, 1).drain(90, LINE_X, 0xA0).drain(95, LINE_X, 0xD1).run()
+        trace = self.conflict().store(50, LINE_X, 1, 0xEE).add(50, "RP 1").store(51, LINE_X, 1, 0xD1)
+        trace.commit(55, 0).commit(70, 1).drain(90, LINE_X, 0xA0)
+        with self.assertRaises(Mismatch):
+            trace.drain(95, LINE_X, 0xEE).run()
+
+
+class IssueCases(unittest.TestCase):
+    def test_case1_wait_for_older_buffered_line(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0)
+        trace.check(40, LINE_X, 1, 0, 1).run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).check(40, LINE_X, 1, 0, 0).run()
+
+    def test_case1_wait_until_dr_done_window(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(50, LINE_X, 0xA0)
+        trace.check(50, LINE_X, 1, 0, 1).check(80, LINE_X, 1, 0, 0).run()
+
+    def test_case2_commit_does_not_wait_for_held_store(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(20, 0).store(21, LINE_X, 1, 0xA1).commit(40, 1)
+        trace.drain(60, LINE_X, 0xA0).drain(62, LINE_X, 0xA1).run()
+
+    def test_case3_held_store_seen_by_probe_and_check(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0)
+        trace.probe(22, LINE_X, 1, "WAIT").check(23, LINE_X, 0, 1, 0).add(40, "RP 0").run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).probe(22, LINE_X, 1, "MISS").run()
+
+    def test_case4_commit_before_last_store(self):
+        trace = Trace()
+        for cycle in range(20, 60):
+            trace.store(cycle, LINE_X, 0, cycle)
+        trace.commit(30, 0)
+        for number, cycle in enumerate(range(70, 110)):
+            trace.drain(cycle, LINE_X, 20 + number)
+        trace.run()
+
+    def test_case5_old_store_decoded_as_replay_rejected(self):
+        # the old stream's epoch 2 store before the handshake must not open epoch 2
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1)
+        trace.check(30, LINE_X, 1, 1, 1).store(45, LINE_Y, 2, 0xF2).add(50, "RP 1")
+        trace.store(51, LINE_Y, 1, 0xD1).commit(52, 0).commit(70, 1)
+        trace.drain(90, LINE_X, 0xA0).drain(91, LINE_Y, 0xD1).run()
+
+
+class RetryRules(unittest.TestCase):
+    def test_dr6_fifth_consecutive_probe_retries(self):
+        trace = Trace()
+        for cycle in range(20, 24):
+            trace.probe(cycle, LINE_X, 0, "MISS")
+        trace.probe(24, LINE_X, 0, "RETRY").probe(25, LINE_X, 0, "MISS").run()
+        trace = Trace()
+        for cycle in range(20, 25):
+            trace.probe(cycle, LINE_X, 0, "MISS")
+        with self.assertRaises(Mismatch):
+            trace.run()
+
+    def test_same_bank_probe_1_retries(self):
+        Trace().probe(20, LINE_X, 0, "MISS").probe(20, LINE_X, 0, "RETRY", number=1).run()
+        with self.assertRaises(Mismatch):
+            Trace().probe(20, LINE_X, 0, "MISS").probe(20, LINE_X, 0, "MISS", number=1).run()
+
+    def test_dr7_power_of_two_pitch_spreads_over_banks(self):
+        rows = [(0x100000 + row * 8) for row in range(8)]
+        self.assertEqual(sorted(bank_of(line) for line in rows), list(range(8)))
+
+    def test_reset_clears_and_retries(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(30, "RST core").add(45, "OPEN")
+        trace.probe(40, LINE_X, 1, "RETRY").probe(50, LINE_X, 1, "MISS").run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(30, "RST core").add(45, "OPEN")
+        with self.assertRaises(Mismatch):
+            trace.drain(60, LINE_X, 0xA0).run()
+
+
+class CommandLine(unittest.TestCase):
+    def run_trace(self, lines):
+        with tempfile.NamedTemporaryFile("w", suffix=".log", delete=False) as handle:
+            handle.write("\n".join(lines) + "\n")
+        try:
+            return subprocess.run([sys.executable, vwb_ref.__file__, "--trace", handle.name],
+                                  capture_output=True, text=True).returncode
+        finally:
+            os.unlink(handle.name)
+
+    def test_good_and_bad_trace(self):
+        good = Trace().store(20, LINE_X, 0, 0xA0).probe(30, LINE_X, 1, "WAIT").lines
+        bad = Trace().store(20, LINE_X, 0, 0xA0).probe(30, LINE_X, 1, "MISS").lines
+        self.assertEqual(self.run_trace(good), 0)
+        self.assertEqual(self.run_trace(bad), 1)
+        self.assertEqual(self.run_trace(["no records"]), 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,45 @@
+include = "signoff/vwb_bank.limits.toml"
+design = "designs/vwb_bank.json"
+
+[files]
+synth = "build/vwb_bank/synth/vwb_bank.v"
+def = "build/vwb_bank/final/vwb_bank.def"
+gds = "build/vwb_bank/final/vwb_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vwb_bank.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vwb_bank.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# PORT BUDGETS
+# Derived in the specification, section Partition port budgets, from the farthest bank copy.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
