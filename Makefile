@@ -34,9 +34,10 @@ ci-function:
 
 ci-flow: ci-flow-bank
 
-ci-early: $(BANK_RESULTS)/5_stitch.def top-synth
+ci-early: $(BANK_RESULTS)/5_stitch.odb top-synth
 	$(SIGNOFF) run signoff/vwb_bank.toml --early $(BANK_RESULTS)/5_stitch.def --out $(CI_OUT)/vwb_bank.early
 	$(SIGNOFF) run signoff/kalix_vwb.toml --early $(TOP_NETLIST) --out $(CI_OUT)/kalix_vwb.early
 
-ci-floorplan: $(BANK_RESULTS)/5_stitch.def
-	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/5_stitch.def
+ci-floorplan: $(BANK_RESULTS)/5_stitch.odb
+	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/5_stitch.def --settings flow/flow.mk \
+		--prefix BANK_ $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
