@@ -55,10 +55,10 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data}]
 
 # SCAN PORTS
-# Bits 0 to 128 carry the banks' chains and the top's core-clock chains, and bit 129 the top's ring-clock chain.
+# Bits 0 to 130 carry the banks' chains and the top's core-clock chains, and bit 131 the top's ring-clock chain.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 129} {incr bit} {
+for {set bit 0} {$bit < 131} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -66,10 +66,10 @@ set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[129]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[129]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[129]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[129]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[131]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[131]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[131]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[131]}]
 
 # RESETS
 # rst_n is asynchronous at the pin and feeds only the first stage of the core reset synchronizer. The bound keeps

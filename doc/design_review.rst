@@ -2,10 +2,14 @@
 Design review
 =====================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second reading of the plan added DR-14 to DR-19. Every serious row names the bench run (``+test=NAME`` of the
-top-level testbench), the protocol models (``make model``, messages and bank pipeline models) or the flow run that
-covers it. The rules named here are stated in the interface specification.
+We checked the plan before design work by working concrete cases through it, and a second reading added DR-14
+to DR-19. The protocol models then found the cases of DR-20 to DR-26. Every serious row names the bench run
+(``+test=NAME`` of the top-level testbench), the protocol model or the flow run that covers it. The rules named
+here are stated in the interface specification.
+
+``make model`` runs the messages model and the bank pipeline model with every rule in place, and both must pass.
+``make model-cases`` runs the messages model once with each rule's switch (``FIX_...``) turned off, and each run
+must end in a counterexample. A row that names a switch is covered by both runs unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +142,54 @@ covers it. The rules named here are stated in the interface specification.
      - The ports close at a clock edge from the registered reset request, and the logic resets one edge later.
        No raw reset reaches an output.
      - ``+test=resets``, clock-domain crossing check of the sign-off
+   * - DR-20
+     - A commit was accepted straight after reset, then a store of that epoch and a store three epochs later.
+       The second waited beyond the window, the commit waited for the ingress to empty, and nothing moved. This is
+       DR-15 again, without a full table.
+     - serious
+     - As DR-15. A commit never waits for stores.
+     - messages model, ``FIX_COMMIT_NO_WAIT``, ``+test=epochs``
+   * - DR-21
+     - While ``rp_valid`` waited for ``rp_ready``, an old-stream store decoded against S = E-1 as a late store of a
+       committed epoch, entered as committed and drained to L2.
+     - serious
+     - As DR-18. Every store accepted up to and including the handshake cycle is discarded.
+     - messages model, ``FIX_DISCARD``, ``+test=rollback``
+   * - DR-22
+     - A store held in the ingress while its epoch committed, or decoded into an epoch older than O, compared as
+       uncommitted. A probe then got MISS instead of WAIT, and after enough commits the store entered its bank
+       as uncommitted and never drained.
+     - serious
+     - The ingress marks such a store committed and the mark goes with it to the bank. Probes see it as older,
+       checks never conflict with it, and it drains.
+     - messages model, ``FIX_HELD_COMMIT``, ``+test=epochs``
+   * - DR-23
+     - A store decoded to O+3 or later waited beyond the window, and a check of its line tagged O compared with its
+       3-bit sequence number and missed the conflict.
+     - serious
+     - A store beyond the window is younger than every core operation. It conflicts with every check of its
+       line, is squashed by every rollback, and at most one more store is accepted behind it.
+     - messages model, ``FIX_AHEAD``, ``+test=epochs``
+   * - DR-24
+     - With two checks in flight, the younger conflicted first and ``rp_valid`` rose. The older then conflicted
+       too and changed E while ``rp_epoch`` showed the younger epoch.
+     - serious
+     - ``rp_valid`` rises only when no check accepted before it lacks its result.
+     - messages model, ``FIX_REPLAY_AFTER_CHECKS`` with two checks, ``+test=rollback``
+   * - DR-25
+     - A check tagged e found nothing and released the core's store to L2. A tile store of an older epoch arrived
+       after the check and later drained over it. A late store or a replay of an older epoch does the same.
+     - serious
+     - Integration rule, no change in the design. The buffer orders requests by acceptance, and the core sends an
+       operation tagged e only after the matrix unit's stores of every older epoch have been accepted, and after a
+       replay only after the replayed older stores.
+     - messages model, ``FIX_CORE_STORE`` off (``make model-cases``), which shows the case. The model's rule with
+       the switch on is a wait result the design does not have, so the integration rule itself is not modelled.
+   * - DR-26
+     - With rollbacks, a committed line waited for its drain reads without bound, because each rollback frees
+       entries for new stores and line writes outrank drain reads at the SRAM port.
+     - minor
+     - None. Only an endless stream of conflicts into one bank keeps the line waiting, and it drains once the
+       conflicts stop. Letting drains overtake writes would let WAIT last instead. Without rollbacks a drain waits
+       at most ``(RETRY_RUN + 1) x (2 VERSIONS - 1)`` cycles, 315 at 32 versions.
+     - bank pipeline model, starvation run without rollbacks (``make model``)

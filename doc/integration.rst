@@ -12,25 +12,32 @@ Core
 
 - Tag every probe and check with the epoch code of its place in program order. Send an operation tagged e only
   after the matrix unit's stores of every older epoch have been accepted at the west port, and at least two cycles
-  after the last of them, since a store accepted in cycle n is seen from cycle n+2 on.
-- Send ``ec(e)`` only for the oldest open epoch, and only in a cycle after the last probe and check tagged e. From
-  the cycle after the commit's acceptance the code of e means four epochs later.
+  after the last of them, since a store accepted in cycle n is seen from cycle n+2 on. After a replay from epoch
+  E, this means the replayed stores of epochs E to e-1.
+- The buffer orders requests by their acceptance and does not wait for a store that has not arrived. An older
+  tile store accepted after a check is not seen by it, and it will overwrite the core's store in L2 when it
+  drains. The buffer does not detect this, so the rule above is the core's to keep.
+- Send ``ec(e)`` only for the oldest open epoch, and only in a cycle after the last probe and check tagged e. Until
+  ``ec_ready`` is high again, send no operation with the code of e, since that code still means e until the
+  commit is processed.
 - Expect each probe's answer exactly 7 cycles after it was sent. Resend a probe answered RETRY or WAIT. A MISS means
   the line is to be read from L2.
 - Avoid sending both probes to one bank in one cycle, and more than four consecutive probes to one bank, since the
   extra ones get RETRY.
 - Hold a core store while its check returns ``sc_wait``, and check again later. The store may go to the cache or
   L2 only after a check with ``sc_conflict`` and ``sc_wait`` both 0.
-- On ``sc_conflict`` for epoch e, discard the core's own work of epoch e and younger. A commit of e sent before
-  the replay is dropped and flagged, so commit e again after the replay handshake.
+- On ``sc_conflict`` for epoch e, discard the core's own work of epoch e and younger. A commit of e accepted in
+  the 7 cycles before ``sc_conflict`` shows the conflict, or from then through the replay handshake, is dropped
+  and flagged, so commit e again after the handshake.
 - After a core-domain reset, restart the epoch numbering at code 0 together with the matrix unit.
 
 Matrix unit
 ===========
 
 - Send stores in epoch order, one full line per transfer, and advance by at most three epochs between two
-  consecutive stores. A store that would open a fourth uncommitted epoch is accepted and held, with ``st_ready``
-  low until the core commits.
+  consecutive stores. A store that would open a fourth uncommitted epoch is accepted and waits in the buffer until
+  the core commits. At most one more store is accepted behind it, and that store must be at most five epochs
+  after the oldest uncommitted one. Once it is accepted, ``st_ready`` stays low until the waiting store moves on.
 - Keep ``st_valid`` and the store stable until ``st_ready``, except across a core reset, which closes the port
   without a transfer.
 - On ``rp_valid``, stop the old stream. Every store accepted from the conflict up to and including the handshake
@@ -92,8 +99,8 @@ Scan
 
 - ``scan_en`` and ``test_mode`` are 0 in the functional mode and 1 in the shift mode. With ``test_mode`` high every
   clock gate is open.
-- ``scan_in`` and ``scan_out`` carry 122 chains of at most 400 flops each. Bits ``14b`` to ``14b+13`` belong to
-  bank b, and bits 112 to 121 to the top, bit 121 being the ring domain's chain. Chains on the ring domain shift
+- ``scan_in`` and ``scan_out`` carry 132 chains of at most 400 flops each. Bits ``14b`` to ``14b+13`` belong to
+  bank b, and bits 112 to 131 to the top, bit 131 being the ring domain's chain. Chains on the ring domain shift
   with ``ring_clk`` and the others with ``clk``.
 - Reset synchronizer flops are not in any chain.
 

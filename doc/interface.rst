@@ -199,10 +199,10 @@ the port registers, and apply in the functional mode. Minimum delays are 0 for e
      - Scan shift enable and test mode. Both 0 in the functional mode and 1 in the shift mode.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 122, 122
+     - 132, 132
      - both
      - 5.0 ns
-     - ``SCAN_CHAINS`` = 122 chains (section Scan). Timed in the shift mode only.
+     - ``SCAN_CHAINS`` = 132 chains (section Scan). Timed in the shift mode only.
 
 Epochs
 ======
@@ -211,6 +211,13 @@ The matrix unit tags each store with a 2-bit epoch code. A core operation (probe
 after the matrix unit's stores of older epochs and before its stores of epoch e. At most three uncommitted epochs
 hold stores, and a fourth code means "after the youngest". The epoch manager turns each code into a 3-bit
 sequence number when the request enters the top, and the banks compare sequence numbers only.
+
+The buffer orders requests by their acceptance and never waits for a store that has not arrived. The order above
+therefore holds only if the core sends an operation tagged e after the matrix unit's stores of every older epoch
+have been accepted, and, after a replay from E, after the replayed stores of epochs E to e-1. A store of an older
+epoch accepted later is not seen by an operation accepted before it. In particular a check may then give 0 and 0,
+and the older line will overwrite the core's store in L2 when it drains. Keeping to this order is an integration
+rule (the integration notes, section Core), and the buffer does not detect a breach.
 
 Epoch state
 -----------
@@ -239,20 +246,37 @@ Stores
 A store with code c, accepted in cycle n, decodes with S and O as they stand in cycle n:
 
 - ``d = (c - S[1:0]) mod 4`` and ``seq = S + d``. S becomes seq.
-- The store is late when its epoch is already committed, that is when ``(O - seq) mod 8`` is 1 or 2. A late store
-  enters as committed.
 - With ``d >= 1`` the store opens epoch seq. Epochs between S and seq stay empty.
-- The window holds stores up to epoch O+2. A store with ``(seq - O) mod 8`` in {3, 4, 5} is accepted but waits in
-  the ingress, beyond the window, and ``st_ready`` stays low until commits bring seq within O+2.
-- From a conflict until the replay handshake every accepted store is discarded (section Rollback).
+- The store is late when its epoch is already committed, that is when ``(O - seq) mod 8`` is 1 or 2, whatever d
+  is. A late store is marked committed (section Held stores).
+- The window holds stores up to epoch O+2. A store with ``(seq - O) mod 8`` in {3, 4, 5} is accepted but is
+  beyond the window, and waits in the skid buffer until commits bring seq within O+2.
+- From a conflict until the replay handshake every accepted store is discarded (section Rollback and replay).
 
-No store code is a protocol error. The matrix unit must not advance by more than three epochs between two
-consecutive stores, since a 2-bit code cannot tell d from d+4.
+The matrix unit must not advance by more than three epochs between two consecutive stores, since a 2-bit code
+cannot tell d from d+4. A store that decodes to O+6 or O+7 cannot be told from a late store. Only a store sent
+behind one that waits beyond the window can get there, so the matrix unit keeps that store within O+5 (section
+Held stores).
 
-While a store is held in the ingress (skid buffer or store-bus registers), the ingress keeps two flags for it.
-It is committed when it arrived late or when the commit of its epoch was accepted while it waited. It is
-beyond the window until commits bring it within O+2. A held committed store counts as older than every core
-operation. A held store beyond the window counts as younger than every core operation.
+Held stores
+-----------
+
+A store is held while it is in the skid buffer or in a store-bus register. The ingress compares probes and checks
+with every held store and keeps two marks with each.
+
+- Committed. Set at decode for a late store, and when the commit of the store's epoch is processed while it is
+  held. The mark goes with the store to its bank, which enters it as a committed version. A store marked
+  committed is older than every core operation, so a probe of its line gets WAIT while it is held, a check of its
+  line never conflicts with it and gets ``sc_wait``, no rollback squashes it, and it drains like any committed
+  version.
+- Beyond the window. Set at decode for a store beyond O+2, and cleared when commits bring the store within O+2.
+  Only then does the store leave the skid buffer. Until then it is younger than every core operation, so no
+  probe sees it, every check of its line conflicts with it, and every rollback squashes it.
+
+The ingress accepts at most one store behind a store that waits beyond the window. ``st_ready`` is low from the
+cycle after that second store's transfer, and is high again in the cycle after the waiting store has left the
+skid buffer or been squashed. If no second store comes, ``st_ready`` stays high. The second store decodes against
+the waiting store's S, so it lies beyond the window too, and it must decode to O+5 at the latest.
 
 Core operations
 ---------------
@@ -275,10 +299,12 @@ A commit with code c, accepted in cycle a, decodes like a core operation. It is 
 result of every check accepted up to cycle a, and ``ec_ready`` stays low until then:
 
 - If seq differs from O, the commit is ignored and ``ERR_COMMIT_ORDER`` is set.
-- Otherwise, if a rollback of seq or an older epoch is in progress, the commit is dropped and
-  ``ERR_COMMIT_ROLLED_BACK`` is set. This covers a conflict of a check of the same epoch accepted up to cycle a.
+- Otherwise, if a rollback of seq or an older epoch is in progress in any of cycles a to a+7, the commit is
+  dropped and ``ERR_COMMIT_ROLLED_BACK`` is set. The replay handshake cycle counts as in progress, so a rollback
+  that starts and ends within these cycles still drops the commit, and so does the conflict of a check of the
+  same epoch accepted up to cycle a.
 - Otherwise epoch O is committed and O becomes O+1 at edge a+8. Operations and stores accepted from cycle a+8
-  decode with the new O. Held stores of the committed epoch become committed.
+  decode with the new O. Held stores of the committed epoch are marked committed.
 
 Between sending ``ec(e)`` and seeing ``ec_ready`` high again the core sends no operation whose code would stand
 for e+4 (the code of e), because it still decodes as e until the commit is processed.
@@ -287,7 +313,7 @@ A commit does not wait for the stores of its epoch. Stores of that epoch that ar
 epoch closes when the first store of a later epoch is accepted.
 
 The commit reaches the banks at edge a+10, after the table compare of every probe and check accepted up to
-cycle a. Until then a bank still holds the versions of the committed epoch as uncommitted, with
+cycle a+7. Until then a bank still holds the versions of the committed epoch as uncommitted, with
 their old sequence number.
 
 Relative age
@@ -352,8 +378,8 @@ The answer is the first that applies:
    - a rollback of E is in progress in cycle m (from the cycle in which ``sc_conflict`` shows the conflict through
      the handshake cycle) and ``(p - E) mod 8`` is in {0, 1, 2, 3}.
 
-2. WAIT if a store of the same line is held in the ingress and is older than the probe (committed, or
-   uncommitted and older by the table above).
+2. WAIT if a store of the same line is held in the ingress and is older than the probe (marked committed, or
+   within the window and older by the table above).
 3. Otherwise the bank selects the youngest valid version of the line that is older than the probe. None gives
    MISS. If the selected version's half is written, FORWARD. If not, WAIT.
 
@@ -369,9 +395,9 @@ ports are closed and from the cycle in which ``sc_conflict`` shows a conflict th
 - ``sc_conflict`` is 1 if an uncommitted version of the line of the same or a younger epoch than the check exists
   in the bank's table or is held in the ingress (a held store beyond the window counts).
 - ``sc_wait`` is 1 if a version of the line older than the check exists in the table (draining versions
-  included until the bank gets ``dr_done``) or is held in the ingress (held committed stores count). The core
-  must hold its store and check again later, because the older version will otherwise overwrite the store in L2
-  when it drains.
+  included until the bank gets ``dr_done``) or is held in the ingress (stores marked committed count, stores
+  beyond the window never). The core must hold its store and check again later, because the older version will
+  otherwise overwrite the store in L2 when it drains.
 
 Both can be 1 together. A conflict starts a rollback of the check's sequence number c unless a rollback of c or an
 older epoch is in progress, that is unless ``(c - E) mod 8`` is in {0, 1, 2}. A conflict of an older epoch starts
@@ -382,13 +408,16 @@ Rollback and replay
 
 A rollback of E starts in the cycle in which ``sc_conflict`` shows the conflict:
 
-- Every store of E or younger is squashed wherever it is: skid buffer, store bus, bank input register, bank queue
-  and table. Each bank frees those versions, a suffix of its table.
+- Every uncommitted store of E or younger is squashed wherever it is: skid buffer, store bus, bank input
+  register, bank queue and table. Held stores beyond the window count as younger than E. Each bank frees those
+  versions, a suffix of its table.
 - Until the replay handshake, every store accepted at the west port is discarded, ``sc_ready`` is low, probes of
   E or younger get RETRY, and a commit of E is dropped. Commits of older epochs are processed normally.
 - ``rp_valid`` rises with ``rp_epoch = E[1:0]`` once every bank has reported the rollback done, no squashed store
-  is left, and every check accepted before ``sc_ready`` fell has given its result. ``rp_valid`` then stays high,
-  with ``rp_epoch`` stable, until ``rp_ready``.
+  is left, and no check accepted before it lacks its result. A later conflict of an older epoch can therefore no
+  longer change E. ``rp_valid`` then stays high, with ``rp_epoch`` stable, until ``rp_ready``.
+- ``rp_valid`` does not wait for the banks to return the credits of what the rollback freed (section Bank
+  timing). Replayed stores may wait in the skid buffer for them.
 - In the handshake cycle S becomes E-1, so the first replayed store of E opens E again. The rollback ends after
   the handshake cycle.
 
@@ -403,6 +432,9 @@ Each bank drains its committed versions in table order, once both halves are wri
 banks that offer a line in round-robin order and sends the line to L2 with ``dr_addr = {tag, low bits}``, where the
 low bits are ``bank XOR bank_of({tag, 3'b000})``. Lines of one bank reach L2 in table order. Lines of different
 banks may reach L2 in any order.
+
+The top takes a line from one bank at most once in six cycles. The east port therefore carries one line per
+cycle only while at least six banks offer lines.
 
 A draining version stays valid, and can be forwarded and seen by checks, until L2 has accepted its line.
 ``dr_valid`` follows the valid/ready rules, except that a core reset drops it (section Resets).
@@ -426,8 +458,8 @@ request is sent or transferred.
    * - store and check of one line
      - Same window as for probes, for checks transferred in those cycles.
    * - check and commit
-     - A commit of epoch O is accepted only after every check of O has given its result. A conflict of O is
-       therefore known at the commit's acceptance, and the commit is then dropped.
+     - A commit is processed after the result of every check accepted up to its own cycle. A conflict among
+       them on the commit's epoch or an older one drops the commit (section Commits).
    * - commit and stores in flight
      - The commit does not wait. Stores of the committed epoch that are held or arrive later enter as committed.
    * - commit and probes or checks
@@ -443,7 +475,8 @@ request is sent or transferred.
      - No check is accepted from the conflict cycle through the handshake. Results of checks accepted before
        still come. Their conflicts only start a rollback of an older epoch.
    * - rollback and commits
-     - A commit of E is dropped with ``ERR_COMMIT_ROLLED_BACK``. Commits of older epochs are processed.
+     - A commit of E is dropped with ``ERR_COMMIT_ROLLED_BACK`` if the rollback is in progress in any cycle from
+       the commit's acceptance to its processing. Commits of older epochs are processed.
    * - rollback and drains
      - Unaffected. Committed versions are never rolled back.
    * - probe and a draining line
@@ -461,8 +494,8 @@ request is sent or transferred.
        probe answered MISS or WAIT needs no read. Latency of probes never changes. WAIT ends once the half is
        written, which the run limit guarantees within a bounded time.
    * - window full
-     - A store beyond O+2 is held with ``st_ready`` low until commits make room. It counts as younger than every
-       core operation meanwhile.
+     - A store beyond O+2 waits in the skid buffer until commits make room, and at most one more store is
+       accepted behind it. It counts as younger than every core operation meanwhile.
    * - sequence numbers wrapping
      - Sequence numbers are taken mod 8. Every distance used above lies within the ranges given, so a wrap is not
        visible at the pins.
@@ -480,10 +513,14 @@ Protocol errors
      - Ignored, ``ERR_COMMIT_ORDER`` set.
    * - commit of an epoch being rolled back
      - Dropped, ``ERR_COMMIT_ROLLED_BACK`` set. The core commits the epoch again after the replay.
+   * - core operation tagged e sent before the matrix unit's stores of older epochs are accepted
+     - Answered over the stores accepted so far. Not detected.
    * - core operation with the code of an epoch it already committed
      - Decodes as "after the youngest".
    * - store more than three epochs after the previous store
      - Decodes as d mod 4. Not detected.
+   * - store that decodes to O+6 or O+7
+     - Taken as a late store of a committed epoch. Not detected.
    * - valid/ready handshake withdrawn by the neighbour
      - Not defined.
 
@@ -558,9 +595,9 @@ in the register table, a write goes to a read-only register, or the core domain 
 by the time byte 2 must leave. A write answered with error for the last reason may or may not have taken effect.
 A frame cut short (valid low before its fourth byte) passes unchanged, and an access it started still completes.
 
-The access crosses into the core domain by a four-phase request and acknowledge with two-flop synchronizers. It
-starts when byte 2 has entered. Every access finishes in time when frames for this node are at least 8 ring
-cycles apart. Closer frames for this node may be answered with error.
+The access crosses into the core domain by a four-phase request and acknowledge with two-flop synchronizers. A read
+starts when byte 1 has entered, a write when byte 2 has entered. Every access finishes in time when frames for this
+node are at least 8 ring cycles apart. Closer frames for this node may be answered with error.
 
 .. list-table:: Registers (core domain, 8 bits)
    :header-rows: 1
@@ -622,11 +659,11 @@ access is performed.
 Scan
 ====
 
-In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Chains hold at most 400
-flops, and no chain leaves a partition or mixes clock domains. Bank b uses ``scan_in`` and ``scan_out`` bits
-``b*14`` to ``b*14+13`` (``BANK_CHAINS`` = 14). The top's own chains are the last ``TOP_CHAINS`` = 10 bits,
-112 to 121. With ``test_mode`` high every clock gate is open. Synchronizer flops are not in
-any chain.
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Chains hold at most 400 flops,
+and no chain leaves a partition or mixes clock domains. Bank b uses ``scan_in`` and ``scan_out`` bits ``b*14`` to
+``b*14+13`` (``BANK_CHAINS`` = 14). The top's own chains are the last ``TOP_CHAINS`` = 20 bits, 112 to 131, and bit
+131 is the ring domain's chain. With ``test_mode`` high every clock gate is open. Synchronizer flops are not in any
+chain.
 
 Bank ports
 ==========
@@ -653,7 +690,8 @@ The same budgets hold for every placed and mirrored copy. All bank ports except 
      - in
      - 1
      - in 0.40 ns
-     - Synchronous reset from the top's reset pipeline, active low.
+     - Synchronous reset from the top's reset pipeline, active low. The bank registers it once, so its logic
+       resets one edge after the edge that samples ``rst_n`` low. ``reset_done`` falls at that first edge.
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -673,7 +711,8 @@ The same budgets hold for every placed and mirrored copy. All bank ports except 
      - in
      - 31, 3
      - in 0.40 ns
-     - Tag (line[33:3]) and sequence number. A committed store is sent with seq O-1.
+     - Tag (line[33:3]) and sequence number. A store marked committed is sent with a sequence number one or two
+       behind O, which the bank's arrival rule takes as committed.
    * - ``st_data``
      - in
      - 512
@@ -683,12 +722,14 @@ The same budgets hold for every placed and mirrored copy. All bank ports except 
      - out
      - 1
      - out 0.55 ns
-     - One-cycle pulse per store-queue line freed (written to the SRAM or squashed).
+     - One-cycle pulse per store-queue line freed (written to the SRAM or squashed) and per store squashed on
+       arrival.
    * - ``st_free``
      - out
      - 1
      - out 0.55 ns
-     - One-cycle pulse per version entry freed (drained, squashed, or a store squashed on arrival).
+     - One-cycle pulse per version entry freed (drained or squashed) and per store squashed on arrival. A store
+       squashed on arrival therefore returns both credits.
    * - ``pr_valid``
      - in
      - 1
@@ -728,7 +769,7 @@ The same budgets hold for every placed and mirrored copy. All bank ports except 
      - out
      - 1
      - out 0.55 ns
-     - One pulse per rollback, once nothing of it is pending.
+     - One pulse per rollback, right after the edge that applies it (section Bank timing).
    * - ``dr_valid``, ``dr_tag``, ``dr_data``
      - out
      - 1, 31, 512
@@ -774,21 +815,28 @@ Let edge k be the edge that loads a request into the bank's input register.
    * - probe
      - Hit vector at edge k+1 from the table after edge k. Youngest-older select and SRAM address at edge k+2, with
        slots freed or reallocated since the compare masked. SRAM data, chunk select and ``pr_status`` and
-       ``pr_data`` registered at edge k+3.
+       ``pr_data`` registered at edge k+3. A half's written bit is set one edge after its SRAM write, so a probe
+       can still get WAIT in the cycle after the second write.
    * - check
-     - ``sc_conflict`` and ``sc_wait`` registered at edge k+3, from the table after edge k.
+     - ``sc_conflict`` and ``sc_wait`` registered at edge k+3, from the table after edge k. The result is not
+       checked again, so a version freed between the compare and the result (drained or squashed) still counts,
+       for ``sc_wait`` as for ``sc_conflict``.
    * - commit
      - At edge k+1 the uncommitted versions with seq equal to the commit's become committed, and
        ``last_committed`` takes the commit's seq. A store allocated at the same edge with that seq is committed
        too. ``last_committed`` is 7 after reset.
    * - rollback
      - At edge k+1 the suffix of uncommitted versions of the same or a younger epoch is freed, their queue lines
-       are dropped, and a store allocated at that edge with such a seq is squashed. ``ep_rollback_done`` pulses
-       once, at most 8 cycles later.
+       are dropped, and a store allocated at that edge with such a seq is squashed. ``ep_rollback_done`` is set at
+       the same edge k+1, so the top sees it at edge k+2, one edge after the rollback is applied. The
+       ``st_credit`` and ``st_free`` pulses for what was freed follow one a cycle, the last up to about
+       ``VERSIONS`` cycles later, and the top does not wait for them before ``rp_valid``.
    * - drain take
-     - ``dr_ready`` is a one-cycle pulse, only in a cycle in which ``dr_valid`` is high, never to one bank in two
-       consecutive cycles. The top captures ``dr_tag`` and ``dr_data`` at the edge that ends that cycle. The bank
-       shows its next line, or ``dr_valid`` low, from the second cycle after the take.
+     - ``dr_ready`` is a one-cycle pulse, only in a cycle in which ``dr_valid`` is high. The top captures
+       ``dr_tag`` and ``dr_data`` at the edge that ends that cycle. The bank shows its next line, or ``dr_valid``
+       low, from the second cycle after the take. The bank needs only that no two takes come in consecutive
+       cycles. The top takes a bank at most once in six cycles, because the take and the bank's ``dr_valid``
+       each pass a register beside the bank and one at the arbiter.
    * - dr_done
      - One pulse per line accepted by L2, in the order taken. The bank frees its oldest draining version.
    * - credits

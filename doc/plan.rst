@@ -10,8 +10,8 @@ matrix unit replays them.
 
 We build it in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as eight copies of one hardened bank partition,
 ``vwb_bank``, around a top level, ``kalix_vwb``, that holds the crossbar. Each bank holds one fakeram7_64x256 SRAM.
-We plan about 192,000 cells, 22,000 in each bank and 16,000 at the top. These sizes are estimates until the trial
-synthesis, which also sets ``VERSIONS`` between 24 and 32.
+The trial synthesis at ``VERSIONS`` = 32 sets the planned sizes at about 15,000 cells for each bank and 21,000
+for the top, about 141,000 in all (section Sizes from the trial synthesis).
 
 What is seen at the pins and at the bank ports is stated in the interface specification. This document gives the
 structure, the floorplan and clocking, and the derivation of the main sizes and margins.
@@ -41,10 +41,15 @@ when the request enters the top. Banks compare only sequence numbers, so a commi
 change what an earlier request means.
 
 A commit does not wait for the stores of its epoch. Each bank keeps its last committed sequence number, and a
-store of that epoch or an older one enters as committed. A rollback is broadcast to every bank at once and squashes
-stores of the rolled-back epochs wherever they are. The exact rules, with the windows in which the order of two
-requests is free, are in the interface specification, sections Epochs, Rollback and replay, and Requests that
-meet.
+store of that epoch or an older one enters as committed. A store that the ingress holds while its epoch commits
+is marked committed and enters its bank as such. A store that would open a fourth uncommitted epoch waits in the
+ingress and counts as younger than every core operation until commits make room. A rollback is broadcast to
+every bank at once and squashes stores of the rolled-back epochs wherever they are.
+
+The buffer orders requests by their acceptance and never waits for a store that has not yet been sent. The core
+keeps to the order of epochs instead. It sends an operation tagged e only after the matrix unit's stores of
+every older epoch have been accepted. The exact rules, with the windows in which the order of two requests is
+free, are in the interface specification, sections Epochs, Rollback and replay, and Requests that meet.
 
 Banks
 =====
@@ -79,9 +84,11 @@ Top level
   spine and the column, and from there to the output register at the south end.
 - The epoch manager sits at the crossing. It holds O and S, the commit and check pipeline, the rollback and
   replay sequence, and the epoch broadcasts.
-- The drain arbiter chooses among the banks in round-robin order with a registered grant beside each bank. Drain
-  data comes through an AND-OR mux along the spine to a capture register at the column and then to a skid buffer
-  at the east pins.
+- The drain arbiter chooses among the banks in round-robin order with a registered grant beside each bank. A
+  take and the bank's offer each pass a register at the arbiter and one beside the bank, so a bank is taken at
+  most once in six cycles. With lines spread over the eight banks the sustained drain needs one take per bank in
+  eight cycles. Drain data comes through an AND-OR mux along the spine to a capture register at the column and
+  then to an egress buffer of five lines at the east pins.
 - The ring slave sits at the north end of the column on ``ring_clk``. Its registers live in the core domain and
   are reached through a four-phase request and acknowledge with two-flop synchronizers.
 
@@ -144,77 +151,62 @@ Floorplan
   bank layout serves every site and the pins keep their x positions.
 - The column runs north to south between banks 1 and 2 (and 5 and 6). The other gaps between banks are plain
   channels of at most 12 um.
-- The die is a rectangle of about 1.6:1 with its long edges north and south. The outline is fixed at RTL freeze
-  from the trial netlist, with the banks at 52% utilization, channels of at most 12 um, and the spine and column
-  sized by their wires.
+- The die is a rectangle with its long edges north and south, aimed at 1.6:1 and about 1.54:1 after the
+  rounding to the bump grid. The outline follows from the bank at 52% utilization, channels of at most 12 um,
+  and the spine and column sized by their wires (section Die outline).
 - Bank x positions lie on a 1.728 um grid, the common multiple of the site width and the M3, M5 and M7 pitches,
   and rows on the 0.27 um row grid.
+
+Sizes from the trial synthesis
+------------------------------
+
+We synthesized both levels at ``VERSIONS`` = 32, the largest table of the planned range of 24 to 32 and so the
+nearest to the planned bank, and keep that value. The first plan put a bank at 22,000 cells and the top at 16,000,
+about 192,000 cells in all. Those were estimates, and the trial replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - level
+     - cells
+     - flops
+     - source
+   * - bank
+     - 14,954
+     - 5,366
+     - run bank-07, 41 clock gates from the RTL
+   * - top, banks left out
+     - 20,756
+     - 7,463
+     - trial synthesis of the top's own RTL
+   * - design, eight banks and the top
+     - 140,388
+     - 50,391
+     - sum
+
+We therefore plan about 15,000 cells for a bank and 21,000 for the top. The bank's flops came close to the
+estimate of about 5,300 (table, queue, input and drain registers), while its other cells were well under it.
+The clock tree, the hold repair and the routing add cells (18,576 in run bank-14, whose RTL had 5,397 flops), and
+a later hold repair on the extracted wires added 496 more (run bank-16).
 
 Bank area
 ---------
 
-The bank area follows from the flop and cell counts. The counts below are estimates and the trial synthesis
-replaces them. Flops are counted at the size of the scan flop (SDFHx1, 1.35 x 0.27 um), and other cells at an
-average of 0.09 um2, between a NAND2xp5 and an AO22x1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - item
-     - count (estimate)
-     - area each (um2)
-     - area (um2)
-   * - version table (32 x 39 bits)
-     - 1,248 flops
-     - 0.3645
-     - 455
-   * - store queue (4 x 517 bits)
-     - 2,068 flops
-     - 0.3645
-     - 754
-   * - input registers
-     - 629 flops
-     - 0.3645
-     - 229
-   * - drain registers (2 x 543 bits)
-     - 1,086 flops
-     - 0.3645
-     - 396
-   * - probe and check pipelines, control
-     - about 270 flops
-     - 0.3645
-     - 98
-   * - all flops
-     - about 5,300
-     - 0.3645
-     - 1,932
-   * - other cells (22,000 - 5,300)
-     - 16,700
-     - 0.09
-     - 1,503
-   * - SRAM (33.25 x 46.8 um)
-     - 1
-     - 1,556
-     - 1,556
-   * - sum
-     -
-     -
-     - 4,991
-   * - bank at 52% utilization
-     -
-     -
-     - 9,600
+The bank floorplan sizes the core from the netlist at 52% utilization, counting each flop at the size of its scan
+flop and adding the taps and the SRAM. For the netlist of run bank-07 this gives a core of 90.342 x 95.580 um
+(354 rows of 1,673 sites) and a die of 92.502 x 97.740 um, with a margin of 1.08 um (run record "Bank floorplan
+and placement", section Outline). Utilization is 51.8% at the floorplan and 56% after routing (run bank-16).
 
 Bank outline
 ------------
 
 - The SRAM stands in the corner of the edge opposite the port edge, in R0, so its pin edge (521 signal pins on
-  M4 along 46.8 um) faces the bank's logic. A keep-out of 5 um on the pin edge leaves room to reach the pins on
-  M4, and 2 um elsewhere.
+  M4 along 46.8 um) faces the bank's logic. It has a row-free halo of 3.24 um, and a soft placement blockage of
+  4.32 um on its pin edge leaves room for the hold buffers at its inputs.
 - Port registers lie along the port edge. The version table and the match sit between the port edge and the
   SRAM, and the store queue and drain registers beside the SRAM.
-- The die aspect sets the bank aspect (section Die outline). At 9,600 um2 the bank is about 98 x 98 um.
+- The die aspect sets the bank aspect (section Die outline).
 
 Pins per bank port edge
 -----------------------
@@ -263,9 +255,9 @@ edge, on the vertical layers M3 and M5.
      - 695
      - 1,342
 
-On a 98 um edge M3 has 2,722 tracks (0.036 um pitch) and M5 2,041 (0.048 um pitch). With a pin on every other
-track, so that each pin keeps a free neighbour, the edge offers 1,361 + 1,020 = 2,381 places, and the 1,342 pins
-use 56% of them, for example about 800 on M3 and 540 on M5. Pins are ordered along the edge like the spine's
+On the 92.502 um port edge M3 has 2,569 tracks (0.036 um pitch) and M5 1,927 (0.048 um pitch). With a pin on every
+other track, so that each pin keeps a free neighbour, the edge offers 1,284 + 963 = 2,247 places, and the 1,342
+pins use 60% of them, for example about 800 on M3 and 540 on M5. Pins are ordered along the edge like the spine's
 bus tracks above them, so each bus drops straight down to its pins.
 
 Spine
@@ -303,25 +295,48 @@ Column
 The south half of the column carries the probe requests (2 x 39 used bits), the probe answers (2 x 130), the
 check and commit requests and their results (44), and ``clk`` and ``rst_n``, about 384 wires. M5 and M7 give 36.5
 vertical tracks per um, 21.9 wires per um at 60% use, so the wires need 18 um. The north half carries fewer (ring
-20, scan 246). We add room for the clock trunk and the probe output and input registers at the south end and take
-a column of about 24 um. It is rounded with the bump grid (section Power grid).
+20, scan 262). The floorplan asks for 40 um, which leaves room for the clock trunk and the probe output and input
+registers at the south end, and the rounding of the bank pitches to the bump grid makes it about 32 um (section
+Die outline).
 
 Die outline
 -----------
 
-With bank width w and height h, the die is ``4 w + G`` wide and ``2 h + S`` tall. G is two channels, the column
-and two core margins of 5 um (24 + 24 + 10 = 58 um), and S is the spine and the two margins (85 um). For a die of
-r = 1.6 and ``w h = A``,
+With bank width w and height h, the die is ``4 w + G`` wide and ``2 h + S`` tall, where S is the 75 um spine and G
+the two channels and the column. The bank floorplan chooses the bank's aspect for a die of r = 1.6. With ``w h =
+A``, the bank's area,
 
 .. code-block:: text
 
    2 r h^2 + (r S - G) h - 4 A = 0
 
-With A = 9,600 um2 this gives h = 98.0 um and w = 97.9 um, and a die of about 450 x 281 um (1.6:1).
+It takes G = 64 um (two channels of 12 um and a column of 40 um). For the trial netlist this gives the bank
+outline of section Bank area and an estimated die of about 434.0 x 270.5 um (1.60:1).
 
-The bump alignment then rounds the bank pitches to multiples of 25 um (section Power grid). With w = 98 um the
-pitch is 100 um across a channel (a 2 um channel) and 125 um across the column (a 27 um column), and the die
-becomes about 433 x 281 um (1.54:1). The outline is recomputed the same way from the trial netlist.
+The top floorplan then places the banks on slots. A slot pitch is the bank width plus the nominal gap (10 um for
+a channel, 40 um for the column), rounded to a multiple of 25 um, half the bump pitch, and then to the 1.728 um
+grid. The channels and the column are what the rounding leaves, and the die is rounded up to the site width and
+the row grid. For the bank of section Bank area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - pitch (um)
+     - gap (um)
+   * - channel (banks 0 and 1, 2 and 3)
+     - 100.224
+     - 7.722
+   * - column (banks 1 and 2)
+     - 124.416
+     - 31.914
+
+This gives a die of 417.366 x 270.540 um. The gaps come out narrower than the 64 um the bank floorplan assumed, so
+the die is less elongated than the aimed 1.6:1. The first top floorplan read a narrower bank view and gave 415.044
+x 269.460 um (1.54:1), with channels of 10.08 um and a column of 34.3 um. The outline is not yet frozen. It follows
+the bank view that the top reads, so it moves by a few sites whenever the bank's layout changes, and it is fixed at
+RTL freeze.
 
 Top pins
 --------
@@ -347,7 +362,7 @@ Top pins
      - M5, M7
      - within about 22 um either side of the column
    * - north
-     - 266
+     - 282
      - M5, M7
      - at the north end of the column
 
@@ -367,7 +382,9 @@ Probe pipeline against wire lengths
 -----------------------------------
 
 The farthest bank from the column is bank 3 (or 0, and their north neighbours). Its far pin lies about 222 um
-along the spine from the column's centre, and the spine's centre is 140 um above the south pins.
+along the spine from the column's centre, and the spine's centre is 140 um above the south pins. These lengths
+were taken on the first estimate of the die, about 450 x 281 um. The trial die is smaller in both directions, so
+they are upper bounds.
 
 .. list-table::
    :header-rows: 1
@@ -518,11 +535,11 @@ Scan
 
 - Full scan with mux-D flops (SDFH) in chains of at most 400 flops. No chain crosses a partition boundary or
   mixes the two clock domains. Synchronizer flops stay out of the chains.
-- Each bank has ``BANK_CHAINS`` = 14 chains, room for 5,600 flops against about 5,300 estimated.
-- The top has ``TOP_CHAINS`` = 10 chains, room for 4,000 flops, the last for the ring domain. We estimate the top's
-  flops at about 4,500 (store skid entry and two store-bus registers 1,640, drain capture and egress 1,637, probe
-  and check registers 870, control and ring about 400). The trial synthesis decides whether ``TOP_CHAINS`` must
-  rise.
+- Each bank has ``BANK_CHAINS`` = 14 chains, room for 5,600 flops. The 5,366 flops of run bank-07 fill them to at
+  most 384 a chain.
+- The top has ``TOP_CHAINS`` = 20 chains, so ``SCAN_CHAINS`` = 132. The last chain serves the ring domain alone
+  and the other 19 the core domain. The first top placement put 7,262 scan flops on ``clk`` and 197 on
+  ``ring_clk``, with the 4 synchronizer flops left out, so 19 core-domain chains hold at most 383 flops each.
 - In the shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and both clocks run at 10 ns.
 
 Power grid and IR drop
@@ -532,8 +549,9 @@ Power grid and IR drop
   SRAM and reach its M4 supply stripes.
 - The top uses M7 straps to reach the bank pins and its own cells, and an M8 and M9 mesh fed at bump sites
   modelled by their pad footprint. Each rail has a bump every 50 um, with VSS half a pitch east of VDD. The grid
-  offset is chosen from the SRAM positions so that every SRAM lies under a VDD and a VSS bump, and bank pitches are
-  rounded to multiples of 25 um so that all eight SRAMs sit at the same bump phase.
+  offset is chosen from the SRAM positions so that every SRAM lies under a VDD and a VSS bump. Bank pitches are
+  rounded to multiples of 25 um and then to the 1.728 um grid, which keeps all eight SRAMs within 0.4 um of the
+  same bump phase.
 - Signals route up to M7 at the top and up to M6 in a bank.
 
 The 2% static drop is split into 0.4% inside a bank (2.5 mV, measured from its M6 pins) and 1.6% at the top (10.1
@@ -549,8 +567,8 @@ Idle power is standard-cell power with the clock running and no requests, after 
 stay at or below 15% of the standard-cell power on the sustained workload, both measured on the same routed
 database.
 
-- With no requests, every bank's ``busy`` falls and its hold counter runs out, so the eight bank gates close. About
-  42,400 of the estimated 46,900 flops then see no clock.
+- With no requests, every bank's ``busy`` falls and its hold counter runs out, so the eight bank gates close. The
+  banks' 42,928 flops, of the design's 50,391, then see no clock.
 - The top's data registers (skid entry, store-bus registers, drain capture and egress, probe copies and response
   registers) load only with a valid transfer and are clock-gated by it.
 - What keeps running is the trunk and fishbone up to the gates, the top's valid and control registers (a few
@@ -602,10 +620,10 @@ Targets
 Estimates to replace
 ====================
 
-The following figures are estimates until the trial synthesis and the first routed databases:
+The trial synthesis has replaced the estimates of cells and flops, the bank area and outline and the bank's
+scan chain count. The following figures remain estimates until the first routed databases of the top:
 
-- cells and flops per bank and at the top, hence the bank area, the bank and die outlines and the scan chain counts;
-- the average area of a non-flop cell (0.09 um2);
+- the die outline, until RTL freeze, and the top's scan chain count, until the package gives the top 20 chains;
 - wire delay per um, the SRAM's timing, and the stage estimates of the probe pipeline;
 - the spine and column wire counts, until the global route of the top shows their use;
 - the idle power share.

@@ -24,7 +24,7 @@ package vwb_pkg;
 
   // SCAN
   localparam int BANK_CHAINS   = 14;
-  localparam int TOP_CHAINS    = 18;
+  localparam int TOP_CHAINS    = 20;
   localparam int SCAN_CHAINS   = BANKS * BANK_CHAINS + TOP_CHAINS;
 
   // RING

@@ -10,6 +10,7 @@ set DONT_USE_CELLS {*_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* IC
 # BANK VIEWS
 set bank_lef $::env(BANK_VIEWS)/vwb_bank.lef
 set bank_lib $::env(BANK_VIEWS)/vwb_bank_slow.lib
+set bank_fast_lib $::env(BANK_VIEWS)/vwb_bank_fast.lib
 set bank_def $::env(BANK_DEF)                ;# the placed bank, for its SRAM's place
 
 # FLOORPLAN
@@ -28,6 +29,7 @@ set BUMP_PITCH 50.0                        ;# per rail, VDD and VSS alternate ev
 # PINS
 set IO_PLACER_H {M4 M6}
 set IO_PLACER_V {M5 M7}
+set PIN_EDGE_MARGIN 2.0                    ;# from a bank's edge, past its halo and the routing cell it covers
 
 # POWER
 set BUMP_PAD 16.0
@@ -43,7 +45,7 @@ set MAX_ROUTING_LAYER M7
 set TOP_SUPPLY_LAYER M9
 
 # SCAN
-set TOP_CHAINS 18
+set TOP_CHAINS 20
 set RING_CHAINS 1                          ;# the last of the top's chains
 set SCAN_CHAIN_MAX_FLOPS 400
 set SCAN_EXCLUDE {u_reset_sync.* u_ring_reset_sync.*}   ;# reset synchronizers stay out of the chains
@@ -51,6 +53,7 @@ set SCAN_NOT_LAST {*_sync.first_stage*}   ;# no chain ends on a synchronizer's f
 
 # PLACEMENT
 set PLACE_DENSITY 0.60
+set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 set FOOT_REGISTERS {u_probe_xbar.probe_*}                            ;# south end of the column
 set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine crossing
 
