@@ -53,6 +53,7 @@ BANK_REPORTS = $(BANK_BUILD)/reports
 BANK_LOGS = $(BANK_BUILD)/logs
 BANK_STAMPS = $(BANK_BUILD)/stamps
 BANK_SCRIPTS = flow/bank
+BANK_FINAL = $(BANK_BUILD)/final
 
 # FLOORPLAN
 # The outline follows from the trial netlist at 52% utilization, with an aspect that brings the top's die
@@ -69,6 +70,7 @@ BANK_TAP_DISTANCE = 25
 # POWER GRID
 BANK_PDN_M5_PITCH = 5.4
 BANK_PDN_M6_PITCH = 5.4
+BANK_PDN_ROW_END_INSET = 1.5
 
 # PLACEMENT
 BANK_PLACE_DENSITY = 0.50
@@ -78,6 +80,32 @@ BANK_PLACE_SEED = 1
 BANK_SCAN_CHAINS = 14
 BANK_SCAN_CHAIN_MAX = 400
 BANK_SCAN_EXCLUDE =
+
+# CLOCK TREE AND REPAIR
+# Skew is bounded below the sign-off's window for registers at ports (50 ps around the mean at 1 GHz), and
+# clock edges are sharpened for its limit of 60 ps at the typical corner. Setup and hold are repaired at the
+# slow and the fast corner together, hold with the HB delay cells that the placement bars.
+BANK_CTS_MAX_SKEW = 30
+BANK_CTS_MAX_SLEW = 60
+BANK_SRAM_CLOCK_REACH = 40
+BANK_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The clock has its tree, and test_mode is held in each mode.
+BANK_CONSTANT_PORTS = clk test_mode
+BANK_SETUP_MARGIN = 20
+BANK_HOLD_MARGIN = 5
+# Hold at the fast corner fell by up to 11 ps from the global route to the extracted wires, so the repair on
+# global routes keeps more in hand.
+BANK_ROUTE_HOLD_MARGIN = 12
+# The last hold repair reads the extracted wires of the routed bank. The sign-off read one input path 6.6 ps
+# worse than the flow's extraction.
+BANK_ECO_HOLD_MARGIN = 10
+BANK_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ROUTING
+# Clock nets stay on M4 and up, as their estimate assumes. Fill goes in before the detailed route, of each
+# threshold voltage, since a gap takes the implant of its neighbours.
+BANK_CLOCK_LAYER = M4
+BANK_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 BANK_DONT_USE = *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 BANK_ENV_COMMON = DESIGN_NAME=$(BANK) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
@@ -89,14 +117,24 @@ BANK_ENV_FLOORPLAN = CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) CORE_MARGIN=$(BAN
 	TOP_ASPECT=$(BANK_TOP_ASPECT) TOP_SPINE=$(BANK_TOP_SPINE) TOP_GAPS=$(BANK_TOP_GAPS) \
 	SRAM_HALO=$(BANK_SRAM_HALO) SRAM_PIN_STRIP=$(BANK_SRAM_PIN_STRIP) TAP_DISTANCE=$(BANK_TAP_DISTANCE) \
 	IO_PLACER_H=M4 IO_PLACER_V='M3 M5'
-BANK_ENV_PDN = PDN_M5_PITCH=$(BANK_PDN_M5_PITCH) PDN_M6_PITCH=$(BANK_PDN_M6_PITCH)
+BANK_ENV_PDN = PDN_M5_PITCH=$(BANK_PDN_M5_PITCH) PDN_M6_PITCH=$(BANK_PDN_M6_PITCH) \
+	PDN_ROW_END_INSET=$(BANK_PDN_ROW_END_INSET) SRAM_HALO=$(BANK_SRAM_HALO)
 BANK_ENV_PLACE = PLACE_DENSITY=$(BANK_PLACE_DENSITY) PLACE_SEED=$(BANK_PLACE_SEED)
 BANK_ENV_SCAN = SCAN_CHAINS=$(BANK_SCAN_CHAINS) SCAN_FIRST=0 SCAN_CHAIN_MAX=$(BANK_SCAN_CHAIN_MAX) \
 	SCAN_EXCLUDE='$(BANK_SCAN_EXCLUDE)'
+BANK_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST) $(MACRO_LIBS_FAST)' CTS_MAX_SKEW=$(BANK_CTS_MAX_SKEW) \
+	CTS_MAX_SLEW=$(BANK_CTS_MAX_SLEW) SRAM_CLOCK_REACH=$(BANK_SRAM_CLOCK_REACH) PORT_BUFFER=$(BANK_PORT_BUFFER) \
+	CONSTANT_PORTS='$(BANK_CONSTANT_PORTS)' SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
+	HOLD_CELLS='$(BANK_HOLD_CELLS)'
+BANK_ENV_ROUTE = $(BANK_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(BANK_ROUTE_HOLD_MARGIN) \
+	MIN_CLOCK_ROUTING_LAYER=$(BANK_CLOCK_LAYER) FILL_CELLS='$(BANK_FILL_CELLS)'
+BANK_ENV_ECO = $(BANK_ENV_ROUTE) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
+BANK_ENV_FINAL = $(BANK_ENV_ROUTE) FINAL_DIR=$(BANK_FINAL)
 BANK_ENV = $(BANK_ENV_COMMON) $(BANK_ENV_FLOORPLAN) $(BANK_ENV_PDN) $(BANK_ENV_PLACE) $(BANK_ENV_SCAN)
 
 .PHONY: bank-run bank-synth bank-floorplan bank-scan bank-pdn bank-global-place bank-stitch bank-place \
-	bank-views bank-picture bank-congestion bank-checks bank-equiv ci-flow-bank
+	bank-cts bank-route bank-final bank-gds bank-views bank-picture bank-final-picture bank-congestion \
+	bank-checks bank-equiv ci-flow-bank signoff-bank
 
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_RESULTS)/1_floorplan.odb
@@ -105,6 +143,9 @@ bank-pdn: $(BANK_RESULTS)/3_pdn.odb
 bank-global-place: $(BANK_RESULTS)/4_global_place.odb
 bank-stitch: $(BANK_RESULTS)/5_stitch.odb
 bank-place: $(BANK_RESULTS)/6_place.odb
+bank-cts: $(BANK_RESULTS)/7_cts.odb
+bank-route: $(BANK_RESULTS)/8_route.odb
+bank-final: $(BANK_RESULTS)/9_final.odb
 
 # SYNTHESIS
 $(BANK_STAMPS)/synth.sha: FORCE
@@ -127,8 +168,8 @@ $(BANK_STAMPS)/$(1).sha: $(2) FORCE
 $(BANK_RESULTS)/$(1).odb: $(BANK_STAMPS)/$(1).sha
 	@mkdir -p $$(@D) $(BANK_LOGS) $(BANK_REPORTS)
 	@echo "Layout stage $(1), log $(BANK_LOGS)/$(1).log"
-	@$(BANK_ENV) $$(call run_layout,$(BANK_SCRIPTS)/$(3),$(BANK_LOGS)/$(1).log)
-	@grep -E "^(Floorplan|Scan|Power|Placement):" $(BANK_LOGS)/$(1).log || true
+	@$(BANK_ENV) $(4) $$(call run_layout,$(BANK_SCRIPTS)/$(3),$(BANK_LOGS)/$(1).log)
+	@grep -E "^(Floorplan|Scan|Power|Placement|Clock|Ports|Route|ECO|Stage [^:]*):" $(BANK_LOGS)/$(1).log || true
 endef
 
 $(eval $(call bank_stage,1_floorplan,$(BANK_NETLIST),floorplan.tcl,$$(BANK_ENV_FLOORPLAN)))
@@ -137,11 +178,16 @@ $(eval $(call bank_stage,3_pdn,$(BANK_RESULTS)/2_scan.odb,pdn.tcl,$$(BANK_ENV_PD
 $(eval $(call bank_stage,4_global_place,$(BANK_RESULTS)/3_pdn.odb,global_place.tcl,$$(BANK_ENV_PLACE)))
 $(eval $(call bank_stage,5_stitch,$(BANK_RESULTS)/4_global_place.odb,scan_stitch.tcl,$$(BANK_ENV_SCAN)))
 $(eval $(call bank_stage,6_place,$(BANK_RESULTS)/5_stitch.odb,place.tcl,$$(BANK_ENV_PLACE)))
+$(eval $(call bank_stage,7_cts,$(BANK_RESULTS)/6_place.odb $(BANK_SCRIPTS)/report.tcl,cts.tcl,$$(BANK_ENV_SCAN) $$(BANK_ENV_CTS)))
+$(eval $(call bank_stage,8_route,$(BANK_RESULTS)/7_cts.odb $(BANK_SCRIPTS)/report.tcl,route.tcl,$$(BANK_ENV_ROUTE)))
+$(eval $(call bank_stage,9_eco,$(BANK_RESULTS)/8_route.odb $(BANK_SCRIPTS)/report.tcl,eco.tcl,$$(BANK_ENV_ECO)))
+$(eval $(call bank_stage,9_final,$(BANK_RESULTS)/9_eco.odb $(BANK_SCRIPTS)/report.tcl,final.tcl,$$(BANK_ENV_FINAL)))
 
-# A script of one's own on the saved stages, as make bank-run SCRIPT=file.tcl
+# A script of one's own on the saved stages, as make bank-run SCRIPT=file.tcl; RUN_ENV='$(BANK_ENV_CTS)'
+# gives it the settings of a later stage.
 bank-run:
 	@mkdir -p $(BANK_LOGS)
-	@$(BANK_ENV) $(call run_layout,$(SCRIPT),$(BANK_LOGS)/$(notdir $(basename $(SCRIPT))).log)
+	@$(BANK_ENV) $(RUN_ENV) $(call run_layout,$(SCRIPT),$(BANK_LOGS)/$(notdir $(basename $(SCRIPT))).log)
 
 # CHECKS OF THE PLACED BANK
 # Constraints that match nothing, unconstrained endpoints, an illegal macro and unconnected supplies.
@@ -170,19 +216,24 @@ ci-flow-bank: bank-checks bank-equiv
 # VIEWS FOR THE TOP
 # Each corner in a session of its own, so that no view takes another corner's delays. The abstract is
 # written in the slow session.
-BANK_VIEW_STAGE = 6_place
+# Views of the routed bank time its tree and its extracted wires; an earlier stage's (BANK_VIEW_STAGE =
+# 6_place) give the top an early start with an ideal clock.
+BANK_VIEW_STAGE = 9_final
 BANK_VIEWS = $(BANK_BUILD)/views
+BANK_VIEW_SPEF = $(if $(filter 9_final,$(BANK_VIEW_STAGE)),$(BANK_FINAL)/$(BANK).spef)
+BANK_VIEW_ENV = VIEW_STAGE=$(BANK_VIEW_STAGE) VIEWS_DIR=$(BANK_VIEWS) \
+	$(if $(BANK_VIEW_SPEF),CLOCK_TREE_BUILT=1 VIEW_SPEF=$(BANK_VIEW_SPEF))
 
 $(BANK_STAMPS)/views.sha: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb FORCE
-	$(call content_stamp,$(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb $(BANK_SCRIPTS)/views.tcl $(BANK_SDC),\
-		$(BANK_VIEW_STAGE) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(CELL_LIBS_TYPICAL))
+	$(call content_stamp,$(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb $(BANK_VIEW_SPEF) $(BANK_SCRIPTS)/views.tcl \
+		$(BANK_SCRIPTS)/load.tcl $(BANK_SDC),$(BANK_VIEW_ENV) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(CELL_LIBS_TYPICAL))
 
 define bank_view
 $(BANK_VIEWS)/$(BANK)_$(1).lib: $(BANK_STAMPS)/views.sha
 	@mkdir -p $$(@D) $(BANK_LOGS)
 	@echo "Timing view $(1), log $(BANK_LOGS)/views_$(1).log"
-	@$(BANK_ENV) LIB_FILES='$(2)' VIEW_CORNER=$(1) VIEW_STAGE=$(BANK_VIEW_STAGE) VIEWS_DIR=$(BANK_VIEWS) \
-		VIEW_ABSTRACT=$(3) $$(call run_layout,$(BANK_SCRIPTS)/views.tcl,$(BANK_LOGS)/views_$(1).log)
+	@$(BANK_ENV) LIB_FILES='$(2)' VIEW_CORNER=$(1) $(BANK_VIEW_ENV) VIEW_ABSTRACT=$(3) \
+		$$(call run_layout,$(BANK_SCRIPTS)/views.tcl,$(BANK_LOGS)/views_$(1).log)
 endef
 
 $(eval $(call bank_view,slow,$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW),1))
@@ -205,6 +256,48 @@ $(BANK_REPORTS)/$(BANK)_place.png: $(BANK_STAMPS)/picture.sha
 
 bank-picture: $(BANK_REPORTS)/$(BANK)_place.png
 
+
+# GDS
+# KLayout streams the routed DEF through the platform's layer map and merges the kit's cells. A macro without
+# a layout in the platform stays a black box, drawn by the pins of its LEF.
+KLAYOUT ?= klayout
+BANK_CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_MACRO_GDS = $(wildcard $(PLATFORM_DIR)/gds/fakeram7_64x256.gds)
+BANK_BLACK_BOXES = $(if $(BANK_MACRO_GDS),,fakeram7_64x256)
+
+$(BANK_FINAL)/$(BANK).def $(BANK_FINAL)/$(BANK).v $(BANK_FINAL)/$(BANK).spef: $(BANK_RESULTS)/9_final.odb ;
+
+$(BANK_FINAL)/$(BANK).gds: $(BANK_FINAL)/$(BANK).def $(BANK_SCRIPTS)/gds.py
+	@echo "GDS of $(BANK), log $(BANK_LOGS)/gds.log"
+	@$(KLAYOUT) -zz -r $(BANK_SCRIPTS)/gds.py -rd design=$(BANK) -rd def_file=$< \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)' \
+		-rd gds_files='$(BANK_CELL_GDS) $(BANK_MACRO_GDS)' -rd black_boxes='$(BANK_BLACK_BOXES)' \
+		-rd out_file=$@ > $(BANK_LOGS)/gds.log 2>&1; status=$$?; tail -1 $(BANK_LOGS)/gds.log; exit $$status
+
+bank-gds: $(BANK_FINAL)/$(BANK).gds
+
+# PICTURE OF THE ROUTED BANK
+# One at 0.1 um a pixel and a copy of about 600 pixels for the documents.
+BANK_DOC_PICTURE = doc/images/$(BANK).png
+
+$(BANK_FINAL)/$(BANK).png: $(BANK_FINAL)/$(BANK).def $(BANK_SCRIPTS)/picture.tcl
+	@$(BANK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+		$(call run_picture,$(BANK_SCRIPTS)/picture.tcl,$(BANK_LOGS)/picture_final.log)
+
+$(BANK_DOC_PICTURE): $(BANK_FINAL)/$(BANK).def $(BANK_SCRIPTS)/picture.tcl
+	@mkdir -p $(@D)
+	@$(BANK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.155 \
+		$(call run_picture,$(BANK_SCRIPTS)/picture.tcl,$(BANK_LOGS)/picture_doc.log)
+
+bank-final-picture: $(BANK_FINAL)/$(BANK).png $(BANK_DOC_PICTURE)
+
+# SIGN-OFF
+# The whole sign-off of the bank, from a clean checkout to GDS and views (outside CI).
+SIGNOFF ?= signoff
+BANK_SIGNOFF_JOBS = 8
+
+signoff-bank: $(BANK_FINAL)/$(BANK).gds $(BANK_FINAL)/$(BANK).def $(BANK_NETLIST) bank-views bank-final-picture
+	$(SIGNOFF) run signoff/$(BANK).toml -j $(BANK_SIGNOFF_JOBS)
 
 # CONGESTION
 # A global route of the placed bank, read for its congestion and not kept.

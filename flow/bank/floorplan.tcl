@@ -92,7 +92,18 @@ set sram [lindex $srams 0]
 set sram_width [micron [[$sram getMaster] getWidth]]
 set sram_height [micron [[$sram getMaster] getHeight]]
 set sram_x [expr {[micron [$core xMax]] - $sram_width}]
-set sram_y [micron [$core yMin]]
+
+# The SRAM's pins run east to west on one layer at the pitch of its tracks; the router reaches them only
+# where they lie on a track, so the SRAM is lifted onto the track grid.
+set pin_shape [lindex [[lindex [[lindex [lmap mterm [[$sram getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set mterm
+}] 0] getMPins] 0] getGeometry] 0]
+set pin_layer [$pin_shape getTechLayer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set pin_center [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set lowest [expr {[$core yMin] + $pin_center - $track_origin}]
+set sram_y [micron [expr {int(ceil(double($lowest) / $track_step)) * $track_step + $track_origin - $pin_center}]]
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 

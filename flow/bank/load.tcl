@@ -1,9 +1,24 @@
 # LOAD A SAVED STAGE
+# From the clock tree on, the stages time the slow and the fast corner in one session (FAST_LIB_FILES), and
+# the port budgets of the SDC count from the built tree.
 proc load_stage {stage} {
-    foreach lib $::env(LIB_FILES) {
-        read_liberty $lib
+    if {[info exists ::env(FAST_LIB_FILES)]} {
+        define_corners slow fast
+        foreach lib $::env(LIB_FILES) {
+            read_liberty -corner slow $lib
+        }
+        foreach lib $::env(FAST_LIB_FILES) {
+            read_liberty -corner fast $lib
+        }
+    } else {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty $lib
+        }
     }
     read_db $::env(RESULTS_DIR)/$stage.odb
+    if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+        set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+    }
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     # Clock nets are routed on M5 and up, not at the platform's blended value.

@@ -14,6 +14,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(PDN_M5_PITCH) -offset 1.2
+# The rows stop short of the SRAM, past the last M5 pair of the pitch, where the hold cells of the SRAM inputs
+# crowd. A pair of straps just inside the row ends feeds them, which halves the static drop there.
+set block [ord::get_db_block]
+set sram_x [lindex [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    micron [[$inst getBBox] xMin]
+}] 0]
+set row_end_offset [expr {$sram_x - $::env(SRAM_HALO) - [micron [[$block getCoreArea] xMin]]}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(PDN_M5_PITCH) \
+    -offset [expr {$row_end_offset - $::env(PDN_ROW_END_INSET)}] -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch $::env(PDN_M6_PITCH) -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -19,10 +19,19 @@ foreach line $lines {
     }
 }
 close $channel
-read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed stage is timed through its tree, on its extracted wires.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+    read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
     $views/$::env(DESIGN_NAME)_$corner.lib
