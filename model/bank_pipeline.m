@@ -1,8 +1,8 @@
--- Leaves out: checks (their compare is the probe's), the top beyond the bank's credits and its fifth-probe
--- RETRY, data values (a slot generation stands for the data), a queue deeper than one line, and a second line
+-- Leaves out: checks (their compare is the probe's), the top beyond its credit counters and the fifth-probe
+-- limit, data values (a slot generation stands for the data), a queue deeper than one line, a second line
 -- (LINES = 2 runs past five minutes), probes of the first half (PROBE_HALVES = 2, also past five minutes), and
--- rollbacks of O (only O+1 is rolled back, which frees a suffix behind kept versions). It runs twice: once for the answers with rollbacks, and once with
--- STARVATION true for the port bounds without them.
+-- rollbacks of O (only O+1 is rolled back, which frees a suffix behind kept versions). It runs twice: once for
+-- the answers with rollbacks, and once with STARVATION true for the port bounds without them.
 
 const
   VERSIONS: 2;

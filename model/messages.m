@@ -1,7 +1,9 @@
 -- Leaves out: probe RETRY by run length and same-bank pairs, the cycle timing of every path (each transfer is
--- one atomic step), reset and the register ring, and the store queue and SRAM port (a line is written when it
--- is allocated, and the queue credits are in the pipeline model). Probes and check compares are atomic, which
--- the specification's ingress compare makes exact (a store is seen either in the ingress or in the table).
+-- one atomic step), reset and the register ring, the store queue and SRAM port (a line is written when it is
+-- allocated; both are in the pipeline model), dr_done after L2's acceptance (folded into it), a second check in
+-- flight (only the rp_valid case runs with CHECKS = 2, to its counterexample), and the matrix unit beyond
+-- epoch O+3. Probes and check compares are atomic, which the specification's ingress compare makes exact (a
+-- store is seen either in the ingress or in the table).
 
 const
   BANKS: 2;                          -- bank b holds line b

@@ -1,7 +1,7 @@
 # PROTOCOL MODELS (outside CI)
 
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
@@ -18,11 +18,11 @@ define model_run
 	  error=$$(grep -m1 -A2 "error trace for the error" $(MODEL_BUILD)/$(1)/$(1).log | tail -1 | sed 's/^[[:space:]]*//'); \
 	  if [ $(4) = 0 ] && [ $$status = 0 ] && [ $$found = 0 ]; then echo "$(1): pass, $$summary"; \
 	  elif [ $(4) = 1 ] && [ $$found != 0 ] && [ -n "$$error$$(grep -m1 deadlock $(MODEL_BUILD)/$(1)/$(1).log)" ]; then \
-	    echo "$(1): counterexample as expected ($$error $$(grep -m1 -o 'deadlock' $(MODEL_BUILD)/$(1)/$(1).log)), $$summary"; \
+	    echo "$(1): counterexample as expected ($${error:-deadlock}), $$summary"; \
 	  else echo "$(1): UNEXPECTED RESULT, see $(MODEL_BUILD)/$(1)/$(1).log"; exit 1; fi
 endef
 
-.PHONY: model model-messages model-pipeline model-reference model-cases
+.PHONY: model model-messages model-pipeline model-reference model-cases model-case-%
 
 model: model-messages model-pipeline model-reference
 
@@ -39,7 +39,11 @@ model-reference:
 # Each rule of the specification switched off in turn must give a counterexample.
 MODEL_RULES := WAIT COMMIT_NO_WAIT INGRESS EARLY_COMMIT DISCARD HELD_COMMIT AHEAD CORE_STORE
 
-model-cases:
-	$(foreach rule,$(MODEL_RULES),$(call model_run,messages_no_$(rule),model/messages.m,s/^  FIX_$(rule): true;/  FIX_$(rule): false;/,1)
-	)
+model-cases: $(addprefix model-case-,$(MODEL_RULES) REPLAY_AFTER_CHECKS)
+
+model-case-%:
+	$(call model_run,messages_no_$*,model/messages.m,s/^  FIX_$*: true;/  FIX_$*: false;/,1)
+
+# rp_valid can only meet a second conflict with two checks in flight
+model-case-REPLAY_AFTER_CHECKS:
 	$(call model_run,messages_no_REPLAY_AFTER_CHECKS,model/messages.m,s/^  FIX_REPLAY_AFTER_CHECKS: true;/  FIX_REPLAY_AFTER_CHECKS: false;/;s/^  CHECKS: 1; /  CHECKS: 2; /,1)

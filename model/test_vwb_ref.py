@@ -204,6 +204,19 @@ class IssueCases(unittest.TestCase):
         trace.drain(90, LINE_X, 0xA0).drain(91, LINE_Y, 0xD1).run()
 
 
+class HeldStores(unittest.TestCase):
+    def test_store_into_committed_epoch_is_seen(self):
+        # ec(0) before any store: the store of code 0 opens a committed epoch and every probe must see it
+        Trace().commit(20, 0).store(30, LINE_X, 0, 0xA0).probe(32, LINE_X, 0, "WAIT").drain(50, LINE_X, 0xA0).run()
+        with self.assertRaises(Mismatch):
+            Trace().commit(20, 0).store(30, LINE_X, 0, 0xA0).probe(32, LINE_X, 0, "MISS").run()
+
+    def test_store_beyond_window_conflicts(self):
+        Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 3, 0xA3).check(23, LINE_X, 0, 1, 0).add(40, "RP 0").run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 3, 0xA3).check(23, LINE_X, 0, 0, 0).run()
+
+
 class RetryRules(unittest.TestCase):
     def test_dr6_fifth_consecutive_probe_retries(self):
         trace = Trace()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Reference model of the versioned tile-store buffer at its pins, and a checker for the bench's +trace output.
 
 import argparse
 import sys
@@ -49,12 +48,8 @@ class Version:
 
 
 class Buffer:
-    """Specification of the buffer with absolute epoch numbers.
-
-    Every method takes the cycle of the transfer at the pins. Probe and check answers are returned as the set of
-    answers the specification allows, because it leaves a window of two cycles for stores and a window for the
-    dr_done path and the rollback.
-    """
+    # Epochs are absolute numbers here, so the model cannot share a wrap bug with the RTL. Every method takes
+    # the cycle of the transfer at the pins, and answers are sets, because the specification leaves windows.
 
     def __init__(self, proposed=False):
         self.proposed = proposed
