@@ -168,7 +168,7 @@ must end in a counterexample. A row that names a switch is covered by both runs 
        3-bit sequence number and missed the conflict.
      - serious
      - A store beyond the window is younger than every core operation. It conflicts with every check of its
-       line, is squashed by every rollback, and at most one more store is accepted behind it.
+       line, is squashed by every rollback, and no store is accepted behind it.
      - messages model, ``FIX_AHEAD``, ``+test=epochs``
    * - DR-24
      - With two checks in flight, the younger conflicted first and ``rp_valid`` rose. The older then conflicted

@@ -36,8 +36,7 @@ Matrix unit
 
 - Send stores in epoch order, one full line per transfer, and advance by at most three epochs between two
   consecutive stores. A store that would open a fourth uncommitted epoch is accepted and waits in the buffer until
-  the core commits. At most one more store is accepted behind it, and that store must be at most five epochs
-  after the oldest uncommitted one. Once it is accepted, ``st_ready`` stays low until the waiting store moves on.
+  the core commits. No store is accepted behind it: ``st_ready`` stays low until the waiting store moves on.
 - Keep ``st_valid`` and the store stable until ``st_ready``, except across a core reset, which closes the port
   without a transfer.
 - On ``rp_valid``, stop the old stream. Every store accepted from the conflict up to and including the handshake

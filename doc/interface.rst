@@ -254,9 +254,7 @@ A store with code c, accepted in cycle n, decodes with S and O as they stand in 
 - From a conflict until the replay handshake every accepted store is discarded (section Rollback and replay).
 
 The matrix unit must not advance by more than three epochs between two consecutive stores, since a 2-bit code
-cannot tell d from d+4. A store that decodes to O+6 or O+7 cannot be told from a late store. Only a store sent
-behind one that waits beyond the window can get there, so the matrix unit keeps that store within O+5 (section
-Held stores).
+cannot tell d from d+4.
 
 Held stores
 -----------
@@ -273,10 +271,11 @@ with every held store and keeps two marks with each.
   Only then does the store leave the skid buffer. Until then it is younger than every core operation, so no
   probe sees it, every check of its line conflicts with it, and every rollback squashes it.
 
-The ingress accepts at most one store behind a store that waits beyond the window. ``st_ready`` is low from the
-cycle after that second store's transfer, and is high again in the cycle after the waiting store has left the
-skid buffer or been squashed. If no second store comes, ``st_ready`` stays high. The second store decodes against
-the waiting store's S, so it lies beyond the window too, and it must decode to O+5 at the latest.
+No store is accepted behind a store that waits beyond the window. ``st_ready`` is low from the cycle after that
+store's transfer, and is high again in the cycle after it has left the skid buffer or been squashed. Every
+accepted store therefore decodes with ``(S - O) mod 8`` in {6, 7, 0, 1, 2}, and its seq lies between O-2 and
+O+5. A store marked committed is sent to its bank with the sequence number of the last epoch committed at the
+top when it leaves the skid buffer.
 
 Core operations
 ---------------
@@ -494,8 +493,8 @@ request is sent or transferred.
        probe answered MISS or WAIT needs no read. Latency of probes never changes. WAIT ends once the half is
        written, which the run limit guarantees within a bounded time.
    * - window full
-     - A store beyond O+2 waits in the skid buffer until commits make room, and at most one more store is
-       accepted behind it. It counts as younger than every core operation meanwhile.
+     - A store beyond O+2 waits in the skid buffer until commits make room, and no store is accepted behind
+       it. It counts as younger than every core operation meanwhile.
    * - sequence numbers wrapping
      - Sequence numbers are taken mod 8. Every distance used above lies within the ranges given, so a wrap is not
        visible at the pins.
@@ -519,8 +518,6 @@ Protocol errors
      - Decodes as "after the youngest".
    * - store more than three epochs after the previous store
      - Decodes as d mod 4. Not detected.
-   * - store that decodes to O+6 or O+7
-     - Taken as a late store of a committed epoch. Not detected.
    * - valid/ready handshake withdrawn by the neighbour
      - Not defined.
 

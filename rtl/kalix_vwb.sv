@@ -167,6 +167,8 @@ module kalix_vwb
     .rollback_active (rollback_active),
     .rollback_pulse  (rollback_pulse),
     .rollback_seq    (rollback_seq),
+    .commit_valid    (ep_commit_valid),
+    .commit_seq      (ep_commit_seq),
     .store_taken     (store_taken),
     .store_seq       (store_seq),
     .bank_st_valid   (bank_st_valid),

@@ -20,6 +20,8 @@ module vwb_ingress
   input  logic                          rollback_active,
   input  logic                          rollback_pulse,    // a cycle ahead of the bank broadcast
   input  logic [SEQ_W-1:0]              rollback_seq,
+  input  logic                          commit_valid,      // commit broadcast, in the first cycle of the new O
+  input  logic [SEQ_W-1:0]              commit_seq,
   output logic                          store_taken,
   output logic [SEQ_W-1:0]              store_seq,
 
@@ -46,24 +48,12 @@ module vwb_ingress
   localparam int ENTRY_CREDIT_W = $clog2(VERSIONS + 1);
   localparam int QUEUE_CREDIT_W = $clog2(QUEUE_LINES + 1);
 
-  // A held store is squashed by a rollback when it is uncommitted and of the rolled-back epoch or younger.
-  // Distances 3 to 5 from the oldest epoch are stores waiting for room in the window.
-  function automatic logic rolled_back(input logic [SEQ_W-1:0] seq,
-                                       input logic [SEQ_W-1:0] oldest,
-                                       input logic [SEQ_W-1:0] rolled);
-    logic [SEQ_W-1:0] version_distance;
-    logic [SEQ_W-1:0] rollback_distance;
-    version_distance  = seq - oldest;
-    rollback_distance = rolled - oldest;
-    return version_distance < 3'd6 && version_distance >= rollback_distance;
-  endfunction
-
   // WEST COPIES
   // The skid buffer and the west register squash with the rollback as the banks receive it, from copies
   // registered at the west end, so no path runs from the column into the skid's enables.
   logic                          west_rollback;
   logic [SEQ_W-1:0]              west_rollback_seq;
-  logic [SEQ_W-1:0]              west_oldest;
+  logic [SEQ_W-1:0]              west_committed_seq;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -74,24 +64,37 @@ module vwb_ingress
   end
 
   always_ff @(posedge clk) begin
-    west_rollback_seq <= rollback_seq;
-    west_oldest       <= oldest_seq;
+    west_rollback_seq  <= rollback_seq;
+    west_committed_seq <= oldest_seq - 1'b1;
   end
 
   // INPUT DECODE
   // The sequence number keeps the code as its low bits and carries into bit 2 when the code wraps below S.
+  // Late and beyond-window marks are formed per code from S and O, so st_epoch only selects among them.
   logic                          accept;
   logic                          keep;
   logic [TAG_W-1:0]              new_tag;
   logic [BANK_W-1:0]             new_bank;
   logic [SEQ_W-1:0]              new_seq;
+  logic                          new_committed;
+  logic                          new_ahead;
+  logic [3:0][SEQ_W-1:0]         code_seq;
+  logic [3:0]                    code_late;
+  logic [3:0]                    code_ahead;
 
   always_comb begin
-    accept   = st_valid && st_ready;
-    keep     = accept && !rollback_active;              // the old stream is discarded during a rollback
-    new_tag  = st_addr[LINE_ADDR_W-1:3];
-    new_bank = bank_of(st_addr);
-    new_seq  = {store_epoch_seq[EPOCH_W] ^ (st_epoch < store_epoch_seq[EPOCH_W-1:0]), st_epoch};
+    for (int code = 0; code < 4; code++) begin
+      code_seq[code]   = {store_epoch_seq[EPOCH_W] ^ (EPOCH_W'(code) < store_epoch_seq[EPOCH_W-1:0]), EPOCH_W'(code)};
+      code_late[code]  = SEQ_W'(oldest_seq - code_seq[code]) inside {3'd1, 3'd2};
+      code_ahead[code] = SEQ_W'(code_seq[code] - oldest_seq) inside {3'd3, 3'd4, 3'd5};
+    end
+    accept        = st_valid && st_ready;
+    keep          = accept && !rollback_active;         // the old stream is discarded during a rollback
+    new_tag       = st_addr[LINE_ADDR_W-1:3];
+    new_bank      = bank_of(st_addr);
+    new_seq       = {store_epoch_seq[EPOCH_W] ^ (st_epoch < store_epoch_seq[EPOCH_W-1:0]), st_epoch};
+    new_committed = code_late[st_epoch];
+    new_ahead     = code_ahead[st_epoch];
   end
 
   assign store_taken = keep;
@@ -103,6 +106,11 @@ module vwb_ingress
   logic [1:0][BANK_W-1:0]        entry_bank;
   logic [1:0][SEQ_W-1:0]         entry_seq;
   logic [1:0][LINE_W-1:0]        entry_data;
+  logic [1:0]                    entry_committed;       // older than every core operation
+  logic [1:0]                    entry_ahead;           // beyond the window, younger than every core operation
+  logic [1:0]                    entry_hold;            // accepted beyond the window, holds st_ready low
+  logic [1:0]                    committed_kept;
+  logic [1:0]                    ahead_kept;
 
   // BANK CREDITS
   logic [BANKS-1:0][QUEUE_CREDIT_W-1:0] queue_credit;
@@ -113,25 +121,26 @@ module vwb_ingress
   logic [BANKS-1:0]              squash_return;
 
   // ISSUE
-  logic [SEQ_W-1:0]              head_distance;
-  logic                          head_in_window;
   logic                          head_has_credit;
   logic [1:0]                    entry_squash;
   logic                          issue;
   logic                          remain_head;
   logic                          remain_tail;
+  logic                          hold_next;
 
   always_comb begin
-    head_distance   = entry_seq[0] - west_oldest;
-    head_in_window  = head_distance <= 3'd2 || head_distance >= 3'd6;
-    head_has_credit = queue_credit[entry_bank[0]] != 0 && entry_credit[entry_bank[0]] != 0;
     for (int entry = 0; entry < 2; entry++) begin
-      entry_squash[entry] = west_rollback && rolled_back(entry_seq[entry], west_oldest, west_rollback_seq);
+      committed_kept[entry] = entry_committed[entry] || (commit_valid && commit_seq == entry_seq[entry]);
+      ahead_kept[entry]     = entry_ahead[entry] && SEQ_W'(entry_seq[entry] - oldest_seq) > 3'd2;
+      entry_squash[entry]   = west_rollback && !entry_committed[entry]
+                              && (entry_ahead[entry] || seq_same_or_younger(entry_seq[entry], west_rollback_seq));
     end
-    issue       = entry_valid[0] && head_in_window && head_has_credit && !entry_squash[0];
-    remain_head = entry_valid[0] && !issue && !entry_squash[0];
-    remain_tail = entry_valid[1] && !entry_squash[1];
-    credit_take = issue ? BANKS'(1) << entry_bank[0] : '0;
+    head_has_credit = queue_credit[entry_bank[0]] != 0 && entry_credit[entry_bank[0]] != 0;
+    issue           = entry_valid[0] && !entry_ahead[0] && head_has_credit && !entry_squash[0];
+    remain_head     = entry_valid[0] && !issue && !entry_squash[0];
+    remain_tail     = entry_valid[1] && !entry_squash[1];
+    hold_next       = (remain_head && entry_hold[0]) || (remain_tail && entry_hold[1]) || (keep && new_ahead);
+    credit_take     = issue ? BANKS'(1) << entry_bank[0] : '0;
   end
 
   // A ready store can only meet one held entry, so at most two remain after the edge. The free entry
@@ -166,10 +175,35 @@ module vwb_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (!remain_head && remain_tail) begin
+      entry_committed[0] <= committed_kept[1];
+      entry_ahead[0]     <= ahead_kept[1];
+      entry_hold[0]      <= entry_hold[1];
+    end else if (!remain_head && st_ready) begin
+      entry_committed[0] <= new_committed;
+      entry_ahead[0]     <= new_ahead;
+      entry_hold[0]      <= new_ahead;
+    end else begin
+      entry_committed[0] <= committed_kept[0];
+      entry_ahead[0]     <= ahead_kept[0];
+    end
+    if ((remain_head || remain_tail) && st_ready) begin
+      entry_committed[1] <= new_committed;
+      entry_ahead[1]     <= new_ahead;
+      entry_hold[1]      <= new_ahead;
+    end else begin
+      entry_committed[1] <= committed_kept[1];
+      entry_ahead[1]     <= ahead_kept[1];
+    end
+  end
+
+  // Nothing is accepted behind a store beyond the window, so every accepted store decodes within O+5.
+  always_ff @(posedge clk) begin
     if (port_close) begin
       st_ready <= 1'b0;
     end else begin
-      st_ready <= ports_open && !((remain_head && remain_tail) || ((remain_head || remain_tail) && keep));
+      st_ready <= ports_open && !((remain_head && remain_tail) || ((remain_head || remain_tail) && keep))
+                  && !hold_next;
     end
   end
 
@@ -187,6 +221,7 @@ module vwb_ingress
   logic [TAG_W-1:0]              west_tag;
   logic [SEQ_W-1:0]              west_seq;
   logic [LINE_W-1:0]             west_data;
+  logic                          west_committed;
   logic                          west_squash;
 
   always_ff @(posedge clk) begin
@@ -197,12 +232,15 @@ module vwb_ingress
     end
   end
 
+  // A committed store leaves with the last committed epoch as its sequence number, which the bank's arrival
+  // rule takes as committed. Its own number may have wrapped past the window while it waited.
   always_ff @(posedge clk) begin
     if (issue) begin
-      west_bank <= entry_bank[0];
-      west_tag  <= entry_tag[0];
-      west_seq  <= entry_seq[0];
-      west_data <= entry_data[0];
+      west_bank      <= entry_bank[0];
+      west_tag       <= entry_tag[0];
+      west_seq       <= committed_kept[0] ? west_committed_seq : entry_seq[0];
+      west_data      <= entry_data[0];
+      west_committed <= committed_kept[0];
     end
   end
 
@@ -210,8 +248,9 @@ module vwb_ingress
   // A store leaving this register meets the rollback in the bank input register, and the bank squashes it.
   logic [BANKS-1:0]              column_valid;
   logic [BANK_W-1:0]             column_bank;
+  logic                          column_committed;
 
-  assign west_squash   = west_rollback && rolled_back(west_seq, west_oldest, west_rollback_seq);
+  assign west_squash   = west_rollback && !west_committed && seq_same_or_younger(west_seq, west_rollback_seq);
   assign squash_return = west_squash ? west_valid : '0;
 
   always_ff @(posedge clk) begin
@@ -224,10 +263,11 @@ module vwb_ingress
 
   always_ff @(posedge clk) begin
     if (west_valid != 0) begin
-      column_bank <= west_bank;
-      bus_tag     <= west_tag;
-      bus_seq     <= west_seq;
-      bus_data    <= west_data;
+      column_bank      <= west_bank;
+      bus_tag          <= west_tag;
+      bus_seq          <= west_seq;
+      bus_data         <= west_data;
+      column_committed <= west_committed || (commit_valid && commit_seq == west_seq);
     end
   end
 
@@ -254,29 +294,30 @@ module vwb_ingress
   end
 
   // INGRESS COMPARE
+  // The marks lag O by one edge, as the lookups do, so both stand for the O that decoded the lookup.
   logic [HELD-1:0]               held_valid;
   logic [HELD-1:0][BANK_W-1:0]   held_bank;
   logic [HELD-1:0][TAG_W-1:0]    held_tag;
   logic [HELD-1:0][SEQ_W-1:0]    held_seq;
+  logic [HELD-1:0]               held_committed;
+  logic [HELD-1:0]               held_ahead;
   logic [2:0]                    older;
   logic                          younger;
-  logic [SEQ_W-1:0]              request_distance;
-  logic [SEQ_W-1:0]              held_distance;
 
   always_comb begin
-    held_valid = {column_valid != 0, west_valid != 0, entry_valid};
-    held_bank  = {column_bank, west_bank, entry_bank};
-    held_tag   = {bus_tag, west_tag, entry_tag};
-    held_seq   = {bus_seq, west_seq, entry_seq};
-    older      = '0;
-    younger    = 1'b0;
+    held_valid     = {column_valid != 0, west_valid != 0, entry_valid};
+    held_bank      = {column_bank, west_bank, entry_bank};
+    held_tag       = {bus_tag, west_tag, entry_tag};
+    held_seq       = {bus_seq, west_seq, entry_seq};
+    held_committed = {column_committed, west_committed, entry_committed};
+    held_ahead     = {2'b00, entry_ahead};
+    older          = '0;
+    younger        = 1'b0;
     for (int request = 0; request < 3; request++) begin
-      request_distance = lookup_seq[request] - oldest_seq;
       for (int held = 0; held < HELD; held++) begin
-        held_distance = held_seq[held] - oldest_seq;
         if (lookup_valid[request] && held_valid[held]
             && held_bank[held] == lookup_bank[request] && held_tag[held] == lookup_tag[request]) begin
-          if (held_distance >= 3'd6 || held_distance < request_distance) begin
+          if (held_committed[held] || (!held_ahead[held] && seq_older(held_seq[held], lookup_seq[request]))) begin
             older[request] = 1'b1;
           end else if (request == 2) begin
             younger = 1'b1;
