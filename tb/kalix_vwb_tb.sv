@@ -275,7 +275,7 @@ module kalix_vwb_tb;
   string       test_name = "";
   int          seed = 1;
   int          test_errors = 0;
-  int          watchdog_cycles = 20000;
+  int          watchdog_cycles = 30000;
   int          notes = 0;
 
   function automatic void fail(input string text);

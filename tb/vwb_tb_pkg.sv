@@ -5,6 +5,7 @@ package vwb_tb_pkg;
 
   // ORDERING WINDOWS AND BOUNDS
   localparam int DRAIN_WINDOW  = 8;        // cycles after an L2 acceptance in which a probe may still find the line
+  localparam int COMMIT_DELAY  = 8;        // acceptance of a commit to the edge that processes it
   localparam int WRITE_BOUND   = 400;      // cycles after which an uncrowded version must be written
   localparam int REPLAY_BOUND  = 64;       // conflict to rp_valid
   localparam int OPEN_BOUND    = 200;      // rst_n release to ports open
@@ -72,8 +73,17 @@ package vwb_tb_pkg;
   endfunction
 
   // ADDRESSES
+  // Bit i of the bank is the XOR of line bits i, i+3, i+6 and so on.
+  function automatic int line_bank(input line_t line);
+    logic [2:0] bank;
+    bank = '0;
+    for (int i = 0; i < LINE_ADDR_W; i++)
+      bank[i % 3] ^= line[i];
+    return int'(bank);
+  endfunction
+
   function automatic line_t line_in_bank(input int bank, input logic [TAG_W-1:0] tag);
-    return {tag, low_bits_of(BANK_W'(bank), tag)};
+    return {tag, 3'(bank ^ line_bank({tag, 3'b000}))};
   endfunction
 
   function automatic logic [PROBE_ADDR_W-1:0] probe_addr(input line_t line, input logic [1:0] chunk);

@@ -194,8 +194,9 @@ module vwb_tb_ring
             default: begin
               if (ring_out_data != 8'h00 && ring_out_data != 8'h01)
                 fail($sformatf("answer status %02h is neither done nor error", ring_out_data));
-              if (ring_out_data == 8'h01 && frames[entry.frame].answer_data != 8'h00)
-                fail($sformatf("error answer with data %02h", frames[entry.frame].answer_data));
+              if (ring_out_data == 8'h01 && frames[entry.frame].answer_data != frames[entry.frame].bytes[2])
+                fail($sformatf("error answer with data %02h, expected the request's %02h",
+                               frames[entry.frame].answer_data, frames[entry.frame].bytes[2]));
               frames[entry.frame].answer_status = ring_out_data;
               if (!frames[entry.frame].lost) begin
                 frames[entry.frame].answered = 1'b1;

@@ -69,6 +69,7 @@ module vwb_tb_scoreboard
     logic [2:0]    seq;
     logic [2:0]    oldest;
     int            crowded;
+    int            accept;
   } check_t;
 
   typedef struct {
@@ -98,6 +99,8 @@ module vwb_tb_scoreboard
   bit            commit_pending = 0;
   int            commit_cycle = -1;
   logic [2:0]    commit_seq = 3'd0;
+  bit            commit_in_order = 0;
+  bit            commit_rolled = 0;        // accepted while a rollback of its epoch was in progress
   bit            settling = 0;             // a commit's code is ambiguous until ec_ready is seen again
   logic [1:0]    settle_code = 2'd0;
   bit            err_order = 0;
@@ -203,7 +206,7 @@ module vwb_tb_scoreboard
     if (version.drain_cycle != NEVER) begin
       if (at >= version.drain_cycle + DRAIN_WINDOW)
         return SEEN_NO;
-      if (at > version.drain_cycle)
+      if (at >= version.drain_cycle)
         result = SEEN_FREE;
     end
     if (version.squash_check != NEVER) begin
@@ -219,7 +222,7 @@ module vwb_tb_scoreboard
     return version.late || version.commit_cycle < at;
   endfunction
 
-  // A held store beyond the window is younger than every core operation; it conflicts by seq_same_or_younger.
+  // A held store beyond the window is younger than every core operation, so it conflicts with every check.
   function automatic bit older_than(input version_t version, input int at, input logic [2:0] seq,
                                     input logic [2:0] oldest_then);
     int distance;
@@ -236,7 +239,7 @@ module vwb_tb_scoreboard
       return 1'b0;
     distance = rel(version.seq, oldest_then);
     if (distance >= 3 && distance <= 5)
-      return seq_same_or_younger(version.seq, seq);
+      return 1'b1;
     return distance >= rel(seq, oldest_then);
   endfunction
 
@@ -357,8 +360,11 @@ module vwb_tb_scoreboard
         options = {options, " (or an earlier one)"};
     end
 
-    if (status == ST_RETRY && data != '0 && ports(cycle) != PORTS_OPEN)
+    // prN_data carries a chunk with FORWARD only
+    if (status != ST_FORWARD && data != '0) begin
       ok = 1'b0;
+      options = {options, " with data 0"};
+    end
     if (!ok)
       fail($sformatf("probe %0d of cycle %0d (line %h chunk %0d seq %0d, O %0d) answered %s (serial %0d), expected %s",
                      port, at, probe.line, probe.chunk, probe.seq, probe.oldest, status_name(status),
@@ -483,16 +489,21 @@ module vwb_tb_scoreboard
   endfunction
 
   // COMMIT RESOLUTION
-  // The epoch manager holds a commit for CHECK_LATENCY cycles, so a conflict of any check accepted before it is
-  // known first and drops it.
+  // A commit is processed COMMIT_DELAY edges after its acceptance in cycle a. It is dropped when a rollback of its
+  // epoch or an older one is in progress in any of cycles a to a+7, the handshake cycle included.
   function automatic void resolve_commit();
     bit dropped;
-    dropped = 1'b0;
+    int last;
+    last = commit_cycle + COMMIT_DELAY - 1;
+    dropped = commit_rolled;
     foreach (rollbacks[i])
-      if (rollbacks[i].seq == commit_seq && rollbacks[i].conflict_cycle <= commit_cycle + CHECK_LATENCY - 1 &&
+      if (rel(commit_seq, oldest) >= rel(rollbacks[i].seq, oldest) && rollbacks[i].conflict_cycle <= last &&
           (rollbacks[i].handshake == NEVER || rollbacks[i].handshake >= commit_cycle))
         dropped = 1'b1;
-    if (dropped) begin
+    if (!commit_in_order) begin
+      err_order = 1'b1;
+      commit_order_errors++;
+    end else if (dropped) begin
       err_rolled = 1'b1;
       commits_dropped++;
       foreach (versions[id])
@@ -509,6 +520,7 @@ module vwb_tb_scoreboard
       oldest = oldest + 3'd1;
     end
     commit_pending = 1'b0;
+    commit_rolled = 1'b0;
   endfunction
 
   // CORE RESET: EVERYTHING BUFFERED IS LOST
@@ -570,9 +582,9 @@ module vwb_tb_scoreboard
       void'(rollbacks.pop_front());
   endfunction
 
-  // A commit being processed may already have moved the window.
+  // The window moves when a commit is processed.
   function automatic bit beyond_window(input version_t version);
-    automatic int distance = rel(version.seq, commit_pending ? oldest + 3'd1 : oldest);
+    automatic int distance = rel(version.seq, oldest);
     return !version.late && version.commit_cycle == NEVER && version.squash_check == NEVER &&
            version.reset_cycle == NEVER && distance >= 3 && distance <= 5;
   endfunction
@@ -659,8 +671,12 @@ module vwb_tb_scoreboard
                      st_ready, sc_ready, ec_ready, dr_valid, rp_valid));
 
     if (armed) begin
-      if (commit_pending && cycle >= commit_cycle + CHECK_LATENCY)
+      if (commit_pending && cycle >= commit_cycle + COMMIT_DELAY)
         resolve_commit();
+      if (ec_ready && commit_pending)
+        fail($sformatf("ec_ready high %0d cycles after a commit that is not yet processed", cycle - commit_cycle));
+      if (ec_ready && state == PORTS_OPEN && !rollback_active && rel(current, oldest) == 6)
+        fail($sformatf("ec_ready high with no store of epoch O-1 or later (O %0d S %0d)", oldest, current));
       current_at_start = current;
       oldest_at_start = oldest;
 
@@ -676,15 +692,14 @@ module vwb_tb_scoreboard
                        probes[0][answer_at % 16].bank == probes[1][answer_at % 16].bank, taken);
         end else if (resets_seen == 1 && cycle < fall_cycle + 8) begin
           // registers start from any value at power-up until the reset has gone through
-        end else if (state == PORTS_CLOSED) begin
-          if ((status != ST_RETRY || data != '0) && !closed_reported[port]) begin
-            fail($sformatf("probe %0d shows %s with data %h while the ports are closed (reported once a reset)", port,
-                           status_name(status), data));
+        end else if (status != ST_MISS || data != '0) begin
+          // a cycle with no answer due shows MISS and 0, also while the ports are closed
+          if (state == PORTS_OPEN || !closed_reported[port])
+            fail($sformatf("probe %0d answered %s with data %h in a cycle with no probe due%s", port,
+                           status_name(status), data, state == PORTS_OPEN ? "" :
+                           " while the ports are closed (reported once a reset)"));
+          if (state != PORTS_OPEN)
             closed_reported[port] = 1'b1;
-          end
-        end else if (!(status == ST_MISS || (state == PORTS_MAYBE && status == ST_RETRY)) || data != '0) begin
-          fail($sformatf("probe %0d answered %s with data %h in a cycle with no probe due", port,
-                         status_name(status), data));
         end
       end
       for (int b = 0; b < BANKS; b++)
@@ -703,6 +718,9 @@ module vwb_tb_scoreboard
 
       // replay handshake
       if (rp_valid) begin
+        for (int i = 0; i < 16; i++)
+          if (checks[i].valid && !rp_seen)
+            fail($sformatf("rp_valid rose while the check of cycle %0d still lacks its result", checks[i].accept));
         if (!rollback_active)
           fail("rp_valid high with no rollback in progress");
         else if (rp_epoch != rollback_seq[1:0])
@@ -725,7 +743,7 @@ module vwb_tb_scoreboard
       dr_held_addr = dr_addr;
       dr_held_data = dr_data;
       if (dr_valid && dr_ready) begin
-        automatic int bank = int'(bank_of(dr_addr));
+        automatic int bank = line_bank(dr_addr);
         drains_accepted++;
         if (in_window(cycle))
           window_drains++;
@@ -775,7 +793,7 @@ module vwb_tb_scoreboard
           automatic int distance = rel(seq, oldest);
           version.line = st_addr;
           version.seq = seq;
-          version.bank = int'(bank_of(st_addr));
+          version.bank = line_bank(st_addr);
           version.serial = serial_of(st_data);
           version.accept_cycle = cycle;
           version.late = distance >= 6;
@@ -804,16 +822,12 @@ module vwb_tb_scoreboard
                          cycle - commit_cycle));
         if (rel(current_at_start, oldest_at_start) == 6)
           fail("commit accepted before any store of epoch O-1 or later");
-        if (seq != oldest_at_start) begin
-          err_order = 1'b1;
-          commit_order_errors++;
-        end else if (rollback_active && rollback_seq == seq) begin
-          err_rolled = 1'b1;
-          commits_dropped++;
-        end else begin
-          commit_pending = 1'b1;
-          commit_cycle = cycle;
-          commit_seq = seq;
+        commit_pending = 1'b1;
+        commit_cycle = cycle;
+        commit_seq = seq;
+        commit_in_order = seq == oldest_at_start;
+        commit_rolled = rollback_active && rel(seq, oldest_at_start) >= rel(rollback_seq, oldest_at_start);
+        if (commit_in_order && !commit_rolled) begin
           settling = 1'b1;
           settle_code = seq[1:0];
         end
@@ -834,6 +848,7 @@ module vwb_tb_scoreboard
         check.seq = op_seq(sc_epoch, oldest_at_start);
         check.oldest = oldest_at_start;
         check.crowded = last_crowded;
+        check.accept = cycle;
         if (!code_allowed(sc_epoch) || (commit_now && check.seq == oldest_at_start))
           fail("testbench: check tagged with an epoch whose commit is in the commit pipeline");
         checks[cycle % 16] = check;
@@ -852,7 +867,7 @@ module vwb_tb_scoreboard
         probe.chunk = addr[5:4];
         probe.seq = op_seq(code, oldest_at_start);
         probe.oldest = oldest_at_start;
-        probe.bank = int'(bank_of(addr[39:6]));
+        probe.bank = line_bank(addr[39:6]);
         probe.crowded = last_crowded;
         if (valid && (!code_allowed(code) || (commit_now && probe.seq == oldest_at_start)))
           fail("testbench: probe tagged with an epoch whose commit is in the commit pipeline");

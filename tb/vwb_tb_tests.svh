@@ -12,7 +12,7 @@
   endfunction
 
   function automatic void remember(input line_t line, input logic [2:0] seq);
-    automatic int bank = int'(bank_of(line));
+    automatic int bank = line_bank(line);
     recent_line[bank].push_back(line);
     recent_cycle[bank].push_back(cycle);
     recent_seq[bank].push_back(seq);
@@ -76,6 +76,8 @@
     int          tag0;
     int          tag1;
     bit          stopping;
+    realtime     window_start_ns;
+    realtime     window_end_ns;
 
     u_core.keep_answers = 0;
     u_l2.keep_log = 0;
@@ -92,8 +94,12 @@
 
     while (!(stopping && index == 0)) begin
       step();
-      if (cycle >= start + WINDOW)
+      if (cycle == start)
+        window_start_ns = $realtime - period_ns * 0.1;
+      if (cycle >= start + WINDOW && !stopping) begin
+        window_end_ns = $realtime - period_ns * 0.1;
         stopping = 1;
+      end
 
       // matrix unit: one 64-line tile per epoch, a line a cycle
       while (u_matrix.depth() < 3 && !(stopping && index == 0)) begin
@@ -154,6 +160,8 @@
     $display("FIGURE drain_lines_per_kcycle %0d", u_scoreboard.window_drains * 1000 / WINDOW);
     $display("FIGURE probes_per_kcycle %0d", u_scoreboard.window_probes * 1000 / WINDOW);
     $display("FIGURE checks_per_kcycle %0d", u_scoreboard.window_checks * 1000 / WINDOW);
+    $display("FIGURE window_start_ns %0d", longint'($floor(window_start_ns)));
+    $display("FIGURE window_end_ns %0d", longint'($ceil(window_end_ns)));
 
     // latency of every bank on both probe ports, against the last tile, left uncommitted
     wait_stores();
@@ -189,11 +197,45 @@
     $display("FIGURE probe_latency_cycles %0d", worst);
     $display("FIGURE probe_latency_spread_cycles %0d", worst - best);
     drain_all();
+    idle_window();
     expect_true(u_scoreboard.window_stores * 1000 / WINDOW >= 990, "workload: fewer than 990 stores per kcycle");
     expect_true(u_scoreboard.window_drains * 1000 / WINDOW >= 990, "workload: fewer than 990 drains per kcycle");
     expect_true(u_scoreboard.window_probes * 1000 / WINDOW >= 1980, "workload: fewer than 1980 probes per kcycle");
     expect_true(u_scoreboard.window_checks * 1000 / WINDOW >= 990, "workload: fewer than 990 checks per kcycle");
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Idle stretch for power: the buffer is empty, clocks run and no request input moves.
+  task automatic idle_window();
+    int idle_cycles;
+    int quiet;
+    realtime idle_start_ns;
+
+    idle_cycles = 500;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    expect_true(u_matrix.depth() == 0 && u_core.slots.size() == 0 && u_core.checks.size() == 0 &&
+                u_core.commits.size() == 0 && u_ring.idle(), "idle window: requests still queued");
+
+    // at least 50 cycles after the last dr_valid, so every clock gate has closed
+    quiet = 0;
+    for (int waited = 0; waited < 1000 && quiet < 50; waited++) begin
+      step();
+      quiet = dr_valid ? 0 : quiet + 1;
+    end
+    expect_true(quiet >= 50, "idle window: dr_valid did not stay low");
+
+    @(posedge clk);
+    idle_start_ns = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'($floor(idle_start_ns)));
+    repeat (idle_cycles) begin
+      @(posedge clk);
+      if (st_valid || pr0_valid || pr1_valid || sc_valid || ec_valid || rp_ready || ring_in_valid)
+        fail("idle window: a request input moved");
+      if (dr_valid || rp_valid)
+        fail("idle window: dr_valid or rp_valid high with the buffer empty");
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($ceil($realtime)));
+    step();
   endtask
 
   // PROBE OUTCOMES ON EVERY BANK
@@ -316,6 +358,10 @@
 
     dr6_probe_stream();
     dr10_idle_bank();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("CASE every slot of bank %0d", bank);
+      slot_sweep(bank);
+    end
     drain_all();
   endtask
 
@@ -392,6 +438,11 @@
     epoch_wrap_directed();
     full_window();
     commit_out_of_order();
+    commit_without_store();
+    model_t2_commit_with_store_beyond();
+    model_f1_held_store_overtaken();
+    model_f2_check_of_store_beyond();
+    model_f5_store_after_check();
     begin
       traffic_t mix;
       mix = traffic_defaults();
@@ -624,7 +675,17 @@
       serials[k] = store(lines[k], e + 3'(k));
     end
     settle(40);
+    expect_true(u_matrix.depth() == 0 && !st_ready,
+                "full window: the store beyond the window is taken and st_ready is low behind it");
     expect_probe("full window: the fourth epoch is not older than any probe", 0, lines[3], 2'd0, e + 3'd3, ST_MISS);
+
+    // no store is taken behind the waiting one
+    void'(store(line_of(5, 8'h26, 10), e + 3'd3));
+    void'(store(line_of(6, 8'h26, 11), e + 3'd3));
+    settle(20);
+    expect_true(u_matrix.depth() == 2 && !st_ready,
+                $sformatf("full window: %0d stores taken behind the store beyond the window, expected 0",
+                          2 - u_matrix.depth()));
     expect_probe("full window: the third epoch", 1, lines[2], 2'd0, e + 3'd3, ST_FORWARD, serials[2]);
     commit_epoch(e);
     step(40);
@@ -660,6 +721,230 @@
     drain_all();
   endtask
 
+  // After a commit of an epoch with no store, S is O-2 and ec_ready stays low until a store arrives. That store
+  // carries the committed epoch's code, so it is late and drains without a commit of its own. Model finding F1:
+  // a probe with that code, sent two cycles after the late store, gets WAIT or FORWARD, never MISS.
+  task automatic commit_without_store();
+    logic [2:0]  e;
+    int unsigned late;
+    int          previous;
+    int          tags[3];
+    int          tag1;
+    logic [1:0]  status;
+    logic [CHUNK_W-1:0] data;
+
+    $display("CASE model F1 commit of an epoch with no store, then a late store");
+    drain_all();
+    expect_true(u_scoreboard.open_epochs() == 0, "empty commit: epochs still open");
+    e = u_scoreboard.oldest;
+    if (rel(u_scoreboard.current, e) == 7) begin
+      commit_epoch(e);
+      expect_true(u_scoreboard.oldest == e + 3'd1, "empty commit: the empty epoch was not committed");
+      previous = u_core.commits_accepted;
+      u_core.push_commit(2'(e + 3'd1));
+      step(30);
+      expect_true(u_core.commits_accepted == previous && !ec_ready,
+                  "empty commit: commit accepted with no store of epoch O-1 or later");
+      late = store(line_of(2, 8'h28, 0), e);
+      for (int k = 0; k < 3; k++)
+        u_core.push_slot(k == 2, probe_addr(line_of(2, 8'h28, 0), 2'd0), e[1:0], 1'b0, '0, '0, tags[k], tag1);
+      wait_answer(tags[2], status, data);
+      expect_true(status == ST_WAIT || status == ST_FORWARD,
+                  $sformatf("model F1: probe of a late store answered %s", status_name(status)));
+      step(60);
+      expect_true(u_l2.drained_serial(late), "empty commit: the late store was not drained");
+      expect_true(u_core.commits_accepted == previous + 1, "empty commit: commit not accepted after the late store");
+      step(20);
+    end else begin
+      note("empty commit: S is not O-1 after the drain, case skipped");
+    end
+  endtask
+
+  // Model trace T2 (case 2, DR-3): ec(O) with S = O-1, then a store of O and a store of O+3 that waits beyond the
+  // window. The commit does not wait for the held store, and the store drains after ec(O+1) to ec(O+3).
+  task automatic model_t2_commit_with_store_beyond();
+    logic [2:0]  o;
+    int unsigned serials[2];
+
+    $display("CASE model T2 commit with a store beyond the window behind it");
+    drain_all();
+    o = u_scoreboard.oldest;
+    if (rel(u_scoreboard.current, o) == 6) begin
+      // a late store of O-1 brings S to O-1
+      void'(store(line_of(7, 8'h29, 2), o - 3'd1));
+      settle(20);
+      drain_all();
+    end
+    if (rel(u_scoreboard.current, o) != 7) begin
+      note("model T2: S is not O-1 after the drain, case skipped");
+      return;
+    end
+    for (int waited = 0; waited < 50 && !ec_ready; waited++)
+      step();
+    u_core.push_commit(o[1:0]);
+    step();
+    serials[0] = store(line_of(1, 8'h29, 0), o);
+    serials[1] = store(line_of(2, 8'h29, 1), o + 3'd3);
+    step(COMMIT_DELAY + 6);
+    expect_true(u_matrix.depth() == 0, "model T2: a store was not accepted");
+    expect_true(u_scoreboard.oldest == o + 3'd1, "model T2: the commit was not processed");
+    expect_true(ec_ready, "model T2: ec_ready not high again after the commit");
+    for (int k = 1; k <= 3; k++)
+      commit_epoch(o + 3'(k));
+    u_l2.mode = u_l2.L2_READY;
+    step(60);
+    expect_true(u_l2.drained_serial(serials[0]) && u_l2.drained_serial(serials[1]),
+                "model T2: a store was not drained after the commits");
+  endtask
+
+  // Model finding F1, second form: a store held for an entry credit while commits of its epoch and four more go past
+  // must still enter committed and drain.
+  task automatic model_f1_held_store_overtaken();
+    logic [2:0]  e;
+    int unsigned stuck;
+    int unsigned behind;
+
+    $display("CASE model F1 held store overtaken by five commits");
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    for (int i = 0; i < VERSIONS; i++)
+      void'(store(line_of(0, 8'h2a, i), e));
+    settle(40);
+    commit_epoch(e);
+    e = e + 3'd1;
+    stuck = store(line_of(0, 8'h2a, 100), e);
+    behind = store(line_of(1, 8'h2a, 101), e + 3'd3);
+    settle(20);
+    if (u_matrix.depth() == 0) begin
+      for (int k = 0; k < 5; k++)
+        commit_epoch(e + 3'(k));
+    end else begin
+      note("model F1: the store to the full bank was not accepted, so no store is held while commits go past");
+    end
+    u_l2.mode = u_l2.L2_READY;
+    drain_all();
+    expect_true(u_l2.drained_serial(stuck) && u_l2.drained_serial(behind),
+                "model F1: a store held while commits went past was not drained");
+  endtask
+
+  // Model finding F2: a store beyond the window conflicts with a check of any epoch. First the model's trace
+  // (stores of O and O+3 to one line), then the held store alone.
+  task automatic model_f2_check_of_store_beyond();
+    logic [2:0]  o;
+    line_t       line;
+    int          replays;
+
+    for (int form = 0; form < 2; form++) begin
+      $display("CASE model F2 check of a line with a store beyond the window, form %0d", form + 1);
+      drain_all();
+      o = next_epoch();
+      line = line_of(3, 8'h2b, form);
+      void'(store(form == 0 ? line : line_of(4, 8'h2b, 10 + form), o));
+      void'(store(line, o + 3'd3));
+      step(4);
+      replays = u_matrix.replays;
+      expect_check($sformatf("model F2 form %0d", form + 1), line, o, 1'b1, 1'b0);
+      wait_replay("model F2", replays);
+      expect_true(u_matrix.last_replay_epoch == o[1:0], "model F2: replay of the wrong epoch");
+    end
+    drain_all();
+  endtask
+
+  // Model finding F5: a check tagged O+1 with nothing buffered, then the matrix unit's store of O to that line three
+  // cycles later. The specification answers over the stores accepted so far (integration rule), so 0 and 0.
+  task automatic model_f5_store_after_check();
+    logic [2:0]  o;
+    line_t       line;
+    int          tag;
+    int unsigned serial;
+
+    $display("CASE model F5 store of an older epoch accepted after a check");
+    drain_all();
+    o = next_epoch();
+    line = line_of(2, 8'h2c, 0);
+    for (int waited = 0; waited < 50 && !(sc_ready && st_ready); waited++)
+      step();
+    tag = u_core.push_check(line, 2'(o + 3'd1));
+    step(2);
+    serial = store(line, o);
+    for (int waited = 0; waited < 40 && !u_core.check_done.exists(tag); waited++)
+      step();
+    expect_true(u_core.check_done.exists(tag) && !u_core.check_done[tag].conflict && !u_core.check_done[tag].wait_flag,
+                "model F5: a check saw a store accepted after it");
+    expect_true(u_matrix.last_accept_cycle >= u_core.check_done[tag].accept_cycle + 2,
+                "model F5: the store was not accepted after the check");
+    drain_all();
+    expect_true(u_l2.drained_serial(serial), "model F5: the store was not drained");
+  endtask
+
+  // Model trace T5 (case 5): while rp_ready is low the matrix unit's old stream sends stores of every code. All of
+  // them are discarded, and none reaches L2.
+  task automatic model_t5_old_stream_after_rp_valid();
+    logic [2:0]  o;
+    line_t       line;
+    int unsigned old_serials[4];
+    int unsigned again;
+    int          replays;
+    int          drained;
+
+    $display("CASE model T5 old stream while rp_ready is low");
+    drain_all();
+    o = next_epoch();
+    line = line_of(5, 8'h37, 0);
+    void'(store(line, o));
+    void'(store(line, o));
+    step(4);
+    replays = u_matrix.replays;
+    drained = u_l2.drained;
+    u_matrix.replay_delay = 12;
+    void'(u_core.push_check(line, o[1:0]));
+    for (int waited = 0; waited < 40 && !rp_valid; waited++)
+      step();
+    expect_true(rp_valid, "model T5: no rp_valid after the conflict");
+    for (int k = 0; k < 4; k++)
+      old_serials[k] = store(line_of(k, 8'h37, 1 + k), o + 3'(k));
+    wait_replay("model T5", replays);
+    u_matrix.replay_delay = 0;
+    again = store(line, o);
+    settle(20);
+    commit_all();
+    u_l2.mode = u_l2.L2_READY;
+    step(60);
+    for (int k = 0; k < 4; k++)
+      expect_true(!u_l2.drained_serial(old_serials[k]), $sformatf("model T5: old store of code %0d reached L2", k));
+    expect_true(u_l2.drained_serial(again) && u_l2.drained == drained + 1,
+                "model T5: L2 did not get exactly the replayed store");
+  endtask
+
+  // Model finding F4: checks of O+1 and then O in consecutive cycles both conflict; the replay is of O.
+  task automatic model_f4_two_conflicts();
+    logic [2:0]  o;
+    line_t       line;
+    int          tags[2];
+    int          replays;
+
+    $display("CASE model F4 younger then older conflict in consecutive cycles");
+    drain_all();
+    o = next_epoch();
+    line = line_of(6, 8'h38, 0);
+    void'(store(line, o));
+    void'(store(line, o + 3'd1));
+    settle(20);
+    replays = u_matrix.replays;
+    u_matrix.replay_delay = 0;
+    tags[0] = u_core.push_check(line, 2'(o + 3'd1));
+    tags[1] = u_core.push_check(line, o[1:0]);
+    wait_replay("model F4", replays);
+    expect_true(u_core.check_done.exists(tags[0]) && u_core.check_done[tags[0]].conflict &&
+                u_core.check_done.exists(tags[1]) && u_core.check_done[tags[1]].conflict,
+                "model F4: both checks must conflict");
+    expect_true(u_core.check_done.exists(tags[1]) && u_core.check_done[tags[1]].accept_cycle ==
+                u_core.check_done[tags[0]].accept_cycle + 1, "model F4: checks not in consecutive cycles");
+    expect_true(u_matrix.last_replay_epoch == o[1:0], "model F4: replay of the younger epoch");
+    drain_all();
+  endtask
+
   // ROLLBACK AND REPLAY
   task automatic wait_replay(input string label, input int replays, input int limit = 300);
     for (int waited = 0; waited < limit && u_matrix.replays == replays; waited++)
@@ -678,6 +963,14 @@
     dr5_full_bank_and_window();
     dr16_store_in_ingress();
     dr18_old_stream();
+    model_t5_old_stream_after_rp_valid();
+    model_f4_two_conflicts();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("CASE stores squashed on arrival at bank %0d", bank);
+      arrival_squash(bank);
+      $display("CASE rollback with lines of an older epoch in the store queue of bank %0d", bank);
+      queue_kept_on_rollback(bank);
+    end
 
     $display("CASE conflicts, rollback and replay in mid-traffic");
     mix = traffic_defaults();
@@ -750,6 +1043,8 @@
     again = store(lines[0], e);
     step(20);
     expect_probe("full window: the waiting store was squashed", 0, lines[3], 2'd0, e + 3'd3, ST_MISS);
+    expect_probe("full window: the version of O+1 was squashed", 1, lines[1], 2'd1, e + 3'd3, ST_MISS);
+    expect_probe("full window: the version of O+2 was squashed", 0, lines[2], 2'd2, e + 3'd3, ST_MISS);
     expect_probe("full window: replayed store", 1, lines[0], 2'd0, e + 3'd1, ST_FORWARD, again);
     drain_all();
     expect_true(u_l2.drained == drained + 1, "full window: L2 got a squashed line");
@@ -805,9 +1100,13 @@
     int unsigned again;
     int          replays;
     int          handshake_at;
+    logic [7:0]  data;
+    logic [7:0]  status;
 
     $display("CASE DR-4 commit of the rolled-back epoch in the replay handshake cycle");
     drain_all();
+    ring_write(6'h03, 8'h03, data, status);
+    expect_register("handshake commit: ERRORS cleared", 6'h03, 8'h00);
     e = next_epoch();
     line = line_of(3, 8'h36, 0);
     void'(store(line, e));
@@ -824,7 +1123,8 @@
       step(2);
       expect_true(u_matrix.last_replay_cycle == handshake_at && u_core.last_commit_cycle == handshake_at,
                   "handshake commit: replay handshake and commit not in one cycle");
-      expect_true(u_scoreboard.err_rolled, "handshake commit: the commit was not counted as dropped");
+      step(COMMIT_DELAY);
+      expect_register("handshake commit: ERR_COMMIT_ROLLED_BACK", 6'h03, 8'h02);
     end else begin
       note("handshake commit: ec_ready stays low while rp_valid waits, so no commit meets the handshake");
       u_matrix.replay_delay = 0;
@@ -862,6 +1162,10 @@
     expect_check("DR-5: check of the middle epoch", line_of(6, 8'h33, 12), e + 3'd1, 1'b1, 1'b0);
     wait_replay("DR-5", replays, 200);
     expect_true(u_matrix.last_replay_epoch == 2'(e + 3'd1), "DR-5: replay of the wrong epoch");
+    expect_probe("DR-5: a version of the youngest epoch was squashed", 0, line_of(6, 8'h33, 25), 2'd0, e + 3'd3,
+                 ST_MISS);
+    expect_probe("DR-5: a version of the rolled-back epoch was squashed", 1, line_of(6, 8'h33, 12), 2'd1, e + 3'd3,
+                 ST_MISS);
     for (int i = 0; i < 3; i++)
       replayed[i] = store(line_of(6, 8'h33, 10 + i), e + 3'd1);
     u_l2.mode = u_l2.L2_READY;
@@ -1260,6 +1564,13 @@
       @(posedge ring_clk);
     expect_register("SCRATCH after a write frame cut after its data byte", 6'h0f, 8'h96);
 
+    // a write cut before its data byte starts no access
+    void'(u_ring.send_frame(RING_NODE_ID, 8'h8f, 8'h00, 8'h00, 3, 2));
+    u_ring.wait_idle();
+    repeat (4)
+      @(posedge ring_clk);
+    expect_register("SCRATCH after a write frame cut before its data byte", 6'h0f, 8'h96);
+
     // epoch state and counters after some traffic
     e = next_epoch();
     line = line_of(2, 8'h60, 0);
@@ -1278,6 +1589,22 @@
     expect_register("CHECKS", 6'h07, 8'(u_scoreboard.checks_accepted));
     expect_register("CONFLICTS", 6'h08, 8'(u_scoreboard.conflicts));
     expect_register("RETRIES", 6'h09, 8'(u_scoreboard.retries));
+
+    // a store of a fourth epoch waits beyond the window: open epochs reads 0
+    $display("CASE ring EPOCH with a store waiting beyond the window");
+    commit_all();
+    e = next_epoch();
+    for (int k = 0; k < 4; k++)
+      void'(store(line_of(k + 1, 8'h62, k), e + 3'(k)));
+    settle(30);
+    expect_true(u_matrix.depth() == 0 && rel(u_scoreboard.current, u_scoreboard.oldest) == 3,
+                "ring test: the fourth epoch's store was not taken");
+    expected = {1'b0, 1'b0, u_scoreboard.oldest[1:0], u_scoreboard.current[1:0], open_field()};
+    expect_register("EPOCH with a store beyond the window", 6'h02, expected);
+    commit_all();
+    step(20);
+    expected = {1'b0, 1'b0, u_scoreboard.oldest[1:0], u_scoreboard.current[1:0], open_field()};
+    expect_register("EPOCH after the window drained", 6'h02, expected);
 
     // ERR_COMMIT_ORDER, then clearing it
     $display("CASE ring ERRORS after an out-of-order commit");
@@ -1368,3 +1695,181 @@
     traffic_quiesce();
     drain_all();
   endtask
+
+  // EVERY SLOT OF EVERY BANK
+  // Probe a line until it forwards, allowing WAIT for up to WRITE_BOUND cycles.
+  task automatic probe_until_forward(input string label, input int port, input line_t line, input logic [1:0] chunk,
+                                     input logic [2:0] seq, input int unsigned serial);
+    logic [1:0] status;
+    logic [CHUNK_W-1:0] data;
+    int waited;
+    waited = 0;
+    do begin
+      probe_answer(port, line, chunk, seq, status, data);
+      if (status == ST_WAIT) begin
+        step(10);
+        waited += 10 + PROBE_LATENCY;
+      end
+    end while (status == ST_WAIT && waited < WRITE_BOUND);
+    check_answer(label, status, data, ST_FORWARD, serial, chunk);
+  endtask
+
+  // One probe every other cycle, so no run of five builds up at a bank.
+  task automatic probe_lines(input string label, input line_t lines[$], input logic [2:0] seq,
+                             input logic [1:0] expected, input int unsigned serials[$]);
+    int tags[$];
+    int tag0;
+    int tag1;
+    foreach (lines[i]) begin
+      u_core.push_slot(1'b1, probe_addr(lines[i], 2'(i)), seq[1:0], 1'b0, '0, '0, tag0, tag1);
+      u_core.push_slot(1'b0, '0, '0, 1'b0, '0, '0, tag1, tag1);
+      tags.push_back(tag0);
+    end
+    foreach (tags[i]) begin
+      logic [1:0] status;
+      logic [CHUNK_W-1:0] data;
+      wait_answer(tags[i], status, data);
+      check_answer($sformatf("%s, line %0d", label, i), status, data, expected,
+                   serials.size() > i ? serials[i] : 0, 2'(i));
+    end
+  endtask
+
+  // Seven checks in consecutive cycles; the first conflict closes sc_ready only after the seventh is accepted.
+  task automatic conflict_burst(input string label, input line_t lines[$], input logic [2:0] seq);
+    int tags[$];
+    int replays;
+    replays = u_matrix.replays;
+    foreach (lines[i])
+      tags.push_back(u_core.push_check(lines[i], seq[1:0]));
+    for (int waited = 0; waited < 100 && !u_core.check_done.exists(tags[tags.size() - 1]); waited++)
+      step();
+    foreach (tags[i])
+      expect_true(u_core.check_done.exists(tags[i]) && u_core.check_done[tags[i]].conflict,
+                  $sformatf("%s: check %0d did not conflict", label, i));
+    wait_replay(label, replays);
+  endtask
+
+  task automatic slot_sweep(input int bank);
+    logic [2:0]  e;
+    line_t       lines[$];
+    int unsigned serials[$];
+    line_t       burst[$];
+    int          tag0;
+    int          tag1;
+
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+
+    // 32 stores fill every slot; each is probed while its second half may still be unwritten, then until it
+    // forwards, before the next store moves the tail on
+    for (int i = 0; i < VERSIONS; i++) begin
+      automatic int tags[4];
+      lines.push_back(line_of(bank, 8'h14, i));
+      for (int waited = 0; waited < 20 && !st_ready; waited++)
+        step();
+      serials.push_back(store(lines[i], e));
+      for (int k = 0; k < 4; k++)
+        u_core.push_slot(k >= 2, probe_addr(lines[i], 2'(k == 2 ? i % 2 : 2 + i % 2)), 2'(e + 3'd1), 1'b0, '0, '0,
+                         tags[k], tag1);
+      step(6);
+      probe_until_forward($sformatf("slot sweep bank %0d: store %0d, second half", bank, i), i % 2, lines[i],
+                          2'(2 + i % 2), e + 3'd1, serials[i]);
+      probe_until_forward($sformatf("slot sweep bank %0d: store %0d, first half", bank, i), 1 - i % 2, lines[i],
+                          2'(i % 2), e + 3'd1, serials[i]);
+    end
+
+    // conflicts of checks tagged e on seven slots at a time, each rollback squashing all 32 versions, which are
+    // of e, e+1 or e+2 by round
+    for (int round = 0; round < 5; round++) begin
+      burst.delete();
+      for (int k = 0; k < 7; k++)
+        burst.push_back(lines[(round * 7 + k) % VERSIONS]);
+      conflict_burst($sformatf("slot sweep bank %0d round %0d", bank, round), burst, e);
+      if (round < 3)
+        probe_lines($sformatf("slot sweep bank %0d round %0d: squashed", bank, round), lines, e + 3'd3, ST_MISS,
+                    serials);
+      if (round < 4) begin
+        for (int i = 0; i < VERSIONS; i++)
+          serials[i] = store(lines[i], e + 3'((round + 1) % 3));
+        settle(10);
+      end
+    end
+  endtask
+
+  // Stores streaming into a bank when a rollback reaches it are squashed on arrival, and every queue credit
+  // must come back.
+  // A rollback of O+1 reaches a bank whose store queue still holds lines of O, kept waiting by a stream of
+  // forwarding probes that take the SRAM port first. The lines of O are kept and drain.
+  task automatic queue_kept_on_rollback(input int bank);
+    logic [2:0]  e;
+    line_t       hot;
+    int unsigned hot_serial;
+    line_t       other;
+    int unsigned kept[6];
+    int          tag0;
+    int          tag1;
+    int          replays;
+
+    for (int round = 0; round < 2; round++) begin
+      drain_all();
+      e = next_epoch();
+      hot = line_of(bank, 8'h18, round * 32 + 20);
+      hot_serial = store(hot, e);
+      step(4);
+      probe_until_forward("queue on rollback: hot line", 0, hot, 2'd0, e + 3'd1, hot_serial);
+      for (int k = 0; k < 60; k++)
+        u_core.push_slot(k % 5 != 4, probe_addr(hot, 2'(k)), 2'(e + 3'd1), 1'b0, '0, '0, tag0, tag1);
+      step(4);
+      for (int i = 0; i < 6; i++)
+        kept[i] = store(line_of(bank, 8'h18, round * 32 + i), e);
+      other = line_of((bank + 1) % BANKS, 8'h18, round * 32 + 10);
+      void'(store(other, e + 3'd1));
+      wait_stores(60);
+      step(2);
+      replays = u_matrix.replays;
+      void'(u_core.push_check(other, 2'(e + 3'd1)));
+      wait_replay($sformatf("queue on rollback bank %0d round %0d", bank, round), replays);
+      u_core.slots.delete();
+      step(PROBE_LATENCY + 2);
+      commit_all();
+      step(80);
+      for (int i = 0; i < 6; i++)
+        expect_true(u_l2.drained_serial(kept[i]), $sformatf("queue on rollback bank %0d: line %0d of O not drained",
+                                                            bank, i));
+    end
+  endtask
+
+  task automatic arrival_squash(input int bank);
+    logic [2:0]  e;
+    int unsigned serials[8];
+    int          accepted;
+
+    drain_all();
+    u_l2.mode = u_l2.L2_READY;
+    for (int round = 0; round < 12; round++) begin
+      int replays;
+      e = next_epoch();
+      for (int i = 0; i < 24; i++)
+        void'(store(line_of(bank, 8'h16, round * 32 + i), e));
+      accepted = u_matrix.accepted;
+      for (int waited = 0; waited < 40 && u_matrix.accepted < accepted + 3; waited++)
+        step();
+      step(round % 4);
+      replays = u_matrix.replays;
+      void'(u_core.push_check(line_of(bank, 8'h16, round * 32), e[1:0]));
+      wait_replay($sformatf("arrival squash bank %0d round %0d", bank, round), replays);
+      u_matrix.flush();
+    end
+    e = next_epoch();
+    for (int i = 0; i < 8; i++)
+      serials[i] = store(line_of(bank, 8'h17, i), e);
+    wait_stores(400);
+    expect_true(u_matrix.depth() == 0, $sformatf("arrival squash bank %0d: stores not accepted after the rollbacks",
+                                                 bank));
+    commit_all();
+    step(60);
+    for (int i = 0; i < 8; i++)
+      expect_true(u_l2.drained_serial(serials[i]), $sformatf("arrival squash bank %0d: line %0d not drained", bank, i));
+  endtask
+

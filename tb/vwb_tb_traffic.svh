@@ -63,7 +63,7 @@
   function automatic line_t pool_line_in(input int bank);
     line_t found[$];
     foreach (pool[i])
-      if (int'(bank_of(pool[i])) == bank)
+      if (line_bank(pool[i]) == bank)
         found.push_back(pool[i]);
     if (found.size() == 0)
       return absent_line(bank);
@@ -159,7 +159,7 @@
     end
     if (valid[0] && $urandom_range(0, 99) < mix.pair_percent) begin
       valid[1] = 1'b1;
-      line[1] = pool_line_in(int'(bank_of(line[0])));
+      line[1] = pool_line_in(line_bank(line[0]));
     end
     if (valid[0] || valid[1])
       u_core.push_slot(valid[0], probe_addr(line[0], 2'($urandom_range(0, 3))), seq[0][1:0],
