@@ -777,12 +777,12 @@ module vwb_tb_scoreboard
           window_stores++;
         if (st_data != line_data(serial_of(st_data)))
           fail("testbench: store data does not follow the line pattern");
-        // The ingress may take one more store behind a store that waits beyond the window, no second one.
+        // No store is taken behind a store that waits beyond the window.
         behind_beyond = 0;
         foreach (versions[id])
           if (versions[id].accept_cycle < cycle && beyond_window(versions[id]))
             behind_beyond++;
-        if (behind_beyond >= 2)
+        if (behind_beyond >= 1)
           fail($sformatf("store accepted behind %0d stores that wait beyond the window (O %0d)", behind_beyond,
                          oldest));
         if (rollback_active) begin
