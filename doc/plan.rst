@@ -332,290 +332,40 @@ the row grid. For the bank of section Bank area:
      - 124.416
      - 31.914
 
-This gives a die of 417.366 x 270.540 um. The gaps come out narrower than the 64 um the bank floorplan assumed, so
-the die is less elongated than the aimed 1.6:1. The first top floorplan read a narrower bank view and gave 415.044
-x 269.460 um (1.54:1), with channels of 10.08 um and a column of 34.3 um. The outline is not yet frozen. It follows
-the bank view that the top reads, so it moves by a few sites whenever the bank's layout changes, and it is fixed at
-RTL freeze.
+With the routed bank's view (92.664 x 97.740 um) this gives the frozen outline below. The gaps come out
+narrower than the 64 um the bank floorplan assumed, so the die is a little less elongated than the aimed 1.6:1.
 
-Top pins
---------
+RTL freeze and outline
+----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 35 35
-
-   * - edge
-     - pins
-     - layers
-     - room
-   * - west
-     - 554
-     - M4, M6
-     - within the spine's 75 um, 2,734 tracks
-   * - east
-     - 548
-     - M4, M6
-     - within the spine's 75 um, 2,734 tracks
-   * - south
-     - 392
-     - M5, M7
-     - within about 22 um either side of the column
-   * - north
-     - 282
-     - M5, M7
-     - at the north end of the column
-
-Timing
-======
-
-Wire delay estimates
---------------------
-
-We estimate a repeated wire at 0.8 ps/um. This is the flow's average signal RC (32 ohm/um and 0.17 fF/um) with an
-LVT BUFx4 every 100 um at SS (about 30 ps intrinsic delay and 1.15 kohm drive from its Liberty). M6 and M7 reach
-about 0.6 ps/um, which we keep as margin. A scan flop's clock-to-output delay at SS is about 80 ps and its setup
-about 35 ps. The SRAM's abstract gives 218 ps from clock to data and 50 ps setup at every corner, so figures
-through it are estimates.
-
-Probe pipeline against wire lengths
------------------------------------
-
-The farthest bank from the column is bank 3 (or 0, and their north neighbours). Its far pin lies about 222 um
-along the spine from the column's centre, and the spine's centre is 140 um above the south pins. These lengths
-were taken on the first estimate of the die, about 450 x 281 um. The trial die is smaller in both directions, so
-they are upper bounds.
+We froze the RTL at the first routed databases of both levels (runs bank-16 and top-14). From here an RTL change
+needs a reason from a report, a review row or a failing test, named in its commit. The outline follows from 52%
+utilization in the bank, the channel and column widths that the bump rounding leaves, and the spine:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 14 18 18
+   :widths: 45 25 30
 
-   * - stage
-     - path
-     - wire (um)
-     - estimate (ps)
-     - available (ps)
-   * - pins to 1
-     - fold at the south end, column, spine to the far half's register
-     - 258
-     - 120 + 206 + 35
-     - 520
-   * - 1 to 2
-     - half register, select and RETRY, to the farthest bank input register
-     - 140
-     - 80 + 90 + 112 + 35
-     - 970
-   * - 2 to 3
-     - tag fan-out to 32 entries, compare, hit vector
-     - 50
-     - about 350
-     - 970
-   * - 3 to 4
-     - youngest-older select, slot encode, SRAM address
-     - 40
-     - about 400
-     - 920
-   * - 4 to 5
-     - SRAM read, chunk select, bank output register
-     - 40
-     - 218 + 32 + 30 + 35
-     - 970
-   * - 5 to 6
-     - bank output register, AND-OR chain to the column register
-     - 259
-     - 80 + 207 + 75 + 35
-     - 970
-   * - 6 to 7
-     - column register to the output register at the south end
-     - 140
-     - 80 + 112 + 35
-     - 970
-   * - 7 to pins
-     - output register to the pins
-     - 10
-     - 90
-     - 520
+   * - item
+     - size (um)
+     - derived from
+   * - bank partition
+     - 92.664 x 97.740
+     - 52% utilization of the trial netlist (section Bank area)
+   * - channels (banks 0 and 1, 2 and 3, and above)
+     - 7.560
+     - slot pitch of 100.224 um
+   * - crossbar column (banks 1 and 2, 5 and 6)
+     - 31.752
+     - slot pitch of 124.416 um, column wires (section Column)
+   * - spine
+     - 75.048
+     - spine wires (section Spine)
+   * - die
+     - 417.528 x 270.540
+     - 4 banks, 2 channels and the column wide; 2 banks and the spine tall
 
-Available time is the 1 ns period less 30 ps of setup uncertainty, less the 450 ps port budget at the pins and
-less the SRAM setup at edge 4. Every stage keeps at least 150 ps of estimated slack.
-
-Bank port budgets
------------------
-
-One set of budgets holds for every placed and mirrored bank, derived from the farthest bank. Budgets count from the
-mean clock arrival at the bank's port registers.
-
-- Inputs: every bank input is driven by a top register beside the bank, in the spine beside its half. The
-  external path is the register's clock-to-output delay, a fan-out buffer and at most 140 um of wire, about 80 +
-  30 + 112 = 222 ps. We give it 0.40 ns (40% of the period). The bank keeps 0.57 ns for at most 50 um of wire to its
-  input register.
-- Outputs: every bank output leaves from a register and drives into the spine. The longest external path is the
-  response chain and the drain mux from the farthest bank to the column registers, about 207 + 75 + 35 = 317 ps.
-  We give it 0.55 ns (55%). The bank keeps 0.42 ns for its clock-to-output delay and at most 50 um of wire.
-- Minimum delays are 0. Hold at the boundary is met by balancing the top's clock to the bank's (section Clock
-  tree), and any fix is made on the top side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - ports
-     - input delay (ns)
-     - output delay (ns)
-     - mode
-   * - every bank input except clock and scan
-     - 0.0 to 0.40
-     -
-     - func
-   * - every bank output except scan
-     -
-     - 0.0 to 0.55
-     - func
-   * - ``scan_in``, ``scan_out``
-     - 5.0
-     - 5.0
-     - shift
-
-Clocks
-======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 15 55
-
-   * - clock
-     - func
-     - shift
-     - notes
-   * - ``clk``
-     - 1.0 ns
-     - 10 ns
-     - Core clock, enters at the south pins.
-   * - ``ring_clk``
-     - 4.0 ns
-     - 10 ns
-     - Asynchronous to ``clk``. Enters at the north pins.
-
-Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is checked at SS with 5% OCV, hold at SS and FF. The
-two clocks are asynchronous groups. Every crossing goes through a two-flop synchronizer (``vwb_sync`` or
-``vwb_reset_sync``) or is held stable by the four-phase handshake, and those paths get a maximum delay of one
-``clk`` period with a written reason.
-
-Clock tree
-----------
-
-- A trunk runs from the ``clk`` pin up the column to the crossing, and a fishbone runs east and west along the
-  spine to the eight bank clock pins and the top's registers.
-- One clock gate (``vwb_clock_gate``) per bank sits in the spine within 10 um of the bank's clock pin and drives
-  that pin alone. Its enable comes from a register (interface specification, section Clock gating), and the
-  gate's enable path is checked as a clock-gating check.
-- The top's registers that exchange data with a bank are balanced to the clock arrival at the bank's port
-  registers, that is the gate's delay plus the bank's clock-pin latency from its timing view. This keeps hold at
-  the boundary from depending on the gate's insertion delay under OCV.
-- Inside the bank, gates serve the version entries, the store queue, the drain registers and the probe data
-  registers, and the bank's tree is built from its clock pin.
-- ``ring_clk`` has a small tree of its own at the north end of the column.
-
-Resets
-======
-
-- ``rst_n`` enters at the south pins and goes through ``vwb_reset_sync`` (two flops) at the column. Its registered
-  output closes the handshake ports at one clock edge, and the core logic resets one edge later. A register
-  pipeline of equal depth carries the reset to every bank's ``rst_n``.
-- The ports open only when the request has ended, the core logic is out of reset and every bank reports
-  ``reset_done``.
-- ``ring_rst_n`` follows the same scheme in the ring domain, closing ``ring_out_valid`` first.
-- Past the synchronizers all resets are synchronous, because ASAP7's scan flops have no asynchronous reset. No
-  raw reset pin reaches any logic but its synchronizer.
-
-The behaviour at the pins is stated in the interface specification, section Resets.
-
-Scan
-====
-
-- Full scan with mux-D flops (SDFH) in chains of at most 400 flops. No chain crosses a partition boundary or
-  mixes the two clock domains. Synchronizer flops stay out of the chains.
-- Each bank has ``BANK_CHAINS`` = 14 chains, room for 5,600 flops. The 5,366 flops of run bank-07 fill them to at
-  most 384 a chain.
-- The top has ``TOP_CHAINS`` = 20 chains, so ``SCAN_CHAINS`` = 132. The last chain serves the ring domain alone
-  and the other 19 the core domain. The first top placement put 7,262 scan flops on ``clk`` and 197 on
-  ``ring_clk``, with the 4 synchronizer flops left out, so 19 core-domain chains hold at most 383 flops each.
-- In the shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and both clocks run at 10 ns.
-
-Power grid and IR drop
-======================
-
-- Banks use M1 and M2 rails with M5 and M6 straps, and bring their supplies out on M6. The straps run over the
-  SRAM and reach its M4 supply stripes.
-- The top uses M7 straps to reach the bank pins and its own cells, and an M8 and M9 mesh fed at bump sites
-  modelled by their pad footprint. Each rail has a bump every 50 um, with VSS half a pitch east of VDD. The grid
-  offset is chosen from the SRAM positions so that every SRAM lies under a VDD and a VSS bump. Bank pitches are
-  rounded to multiples of 25 um and then to the 1.728 um grid, which keeps all eight SRAMs within 0.4 um of the
-  same bump phase.
-- Signals route up to M7 at the top and up to M6 in a bank.
-
-The 2% static drop is split into 0.4% inside a bank (2.5 mV, measured from its M6 pins) and 1.6% at the top (10.1
-mV, from the bumps to the bank pins and the top's cells). The two add, because the top's analysis ends at the bank
-pins and the bank's analysis starts there, so a cell inside a bank sees both drops. Each SRAM counts 5 mW at full
-activity, about 7.9 mA per rail, since its abstract has no power. Over its 1,556 um2 that is 3.2 W/mm2, the
-densest load on the die, which is why the bumps are aligned to the SRAMs.
-
-Idle power and threshold voltages
-=================================
-
-Idle power is standard-cell power with the clock running and no requests, after the buffer has drained. It must
-stay at or below 15% of the standard-cell power on the sustained workload, both measured on the same routed
-database.
-
-- With no requests, every bank's ``busy`` falls and its hold counter runs out, so the eight bank gates close. The
-  banks' 42,928 flops, of the design's 50,391, then see no clock.
-- The top's data registers (skid entry, store-bus registers, drain capture and egress, probe copies and response
-  registers) load only with a valid transfer and are clock-gated by it.
-- What keeps running is the trunk and fishbone up to the gates, the top's valid and control registers (a few
-  hundred flops), the ring slave and leakage. We expect this to be well under the 15% limit and measure it on the
-  routed database.
-
-LVT is the base threshold voltage. SLVT is used only where timing repair needs it, at most 25% of the cells. The
-bank's match and select path is its expected user.
-
-Targets
-=======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - target
-     - figure
-     - measured by
-   * - 1.0 GHz at SS with 5% OCV, hold at SS and FF
-     - setup and hold slack
-     - sign-off at each level, flat timing across both levels
-   * - port budgets per partition
-     - bank budgets above, flat slack
-     - sign-off of the bank, flat timing script
-   * - probe latency 7 cycles, equal for every bank
-     - ``bench_probe_latency_cycles`` at most 7, ``bench_probe_latency_spread_cycles`` 0
-     - testbench on RTL and netlists
-   * - sustained throughput
-     - ``bench_store_lines_per_kcycle``, ``bench_drain_lines_per_kcycle`` and ``bench_checks_per_kcycle`` at least
-       990, ``bench_probes_per_kcycle`` at least 1980
-     - testbench workload run
-   * - idle power at most 15% of full load
-     - idle ratio
-     - own script on the routed database
-   * - SLVT at most 25% of cells
-     - SLVT share
-     - own script on the final netlists
-   * - static IR drop within 2% per rail
-     - 0.4% bank, 1.6% top
-     - sign-off at each level
-   * - scan chains of at most 400 flops, inside one partition
-     - chain lengths
-     - scan shift simulation, floorplan and scan check
-   * - 52% bank utilization, channels of at most 12 um
-     - floorplan
-     - floorplan and scan check, outline at RTL freeze
+The die is 112,958 um2 with an aspect of 1.54:1, long edges north and south.
 
 Estimates to replace
 ====================
@@ -623,7 +373,6 @@ Estimates to replace
 The trial synthesis has replaced the estimates of cells and flops, the bank area and outline and the bank's
 scan chain count. The following figures remain estimates until the first routed databases of the top:
 
-- the die outline, until RTL freeze, and the top's scan chain count, until the package gives the top 20 chains;
 - wire delay per um, the SRAM's timing, and the stage estimates of the probe pipeline;
 - the spine and column wire counts, until the global route of the top shows their use;
 - the idle power share.
