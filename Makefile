@@ -8,11 +8,12 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 include model/model.mk
+include checks/checks.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan signoff
+.PHONY: help ci ci-function ci-flow ci-early ci-floorplan signoff own-checks
 
 help:
 	@echo "make ci            the checks that run on every landing"
@@ -30,7 +31,7 @@ ci: ci-function ci-flow ci-early ci-floorplan
 ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/vwb_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/vwb_bank.function
-	$(SIGNOFF) run signoff/kalix_vwb.toml --only lock,design,bench,mutants --out $(CI_OUT)/kalix_vwb.function
+	$(SIGNOFF) run signoff/kalix_vwb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/kalix_vwb.function
 
 ci-flow: ci-flow-bank
 
@@ -44,3 +45,14 @@ ci-early: $(BANK_RESULTS)/5_stitch.odb
 ci-floorplan: $(BANK_RESULTS)/5_stitch.odb
 	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/5_stitch.def --settings flow/flow.mk \
 		--prefix BANK_ $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+# SIGN-OFF (outside CI)
+# Both levels from a clean checkout to GDS and the sign-off command, the bank first, since the top's
+# levels check reads the bank's run; then the project's own checks.
+OWN_CHECKS = check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
+	check-flat-timing check-port-budgets check-idle-power
+
+signoff: signoff-bank signoff-top
+	$(MAKE) -k own-checks
+
+own-checks: $(OWN_CHECKS)
