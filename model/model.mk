@@ -22,7 +22,8 @@ define model_run
 	  else echo "$(1): UNEXPECTED RESULT, see $(MODEL_BUILD)/$(1)/$(1).log"; exit 1; fi
 endef
 
-.PHONY: model model-messages model-pipeline model-reference model-cases model-case-%
+.PHONY: model model-messages model-pipeline model-reference model-cases model-case-% model-traces \
+        model-traces-selftest
 
 model: model-messages model-pipeline model-reference
 
@@ -47,3 +48,50 @@ model-case-%:
 # rp_valid can only meet a second conflict with two checks in flight
 model-case-REPLAY_AFTER_CHECKS:
 	$(call model_run,messages_no_REPLAY_AFTER_CHECKS,model/messages.m,s/^  FIX_REPLAY_AFTER_CHECKS: true;/  FIX_REPLAY_AFTER_CHECKS: false;/;s/^  CHECKS: 1; /  CHECKS: 2; /,1)
+
+# BENCH TRACES AGAINST THE REFERENCE MODEL (outside CI)
+
+TRACE_DIR ?= build/refmodel
+
+ifndef BENCH_RUNS
+include tb/tb.mk
+endif
+
+# $(1) run as tb/tb.mk names it, for example test=random,seed=1; leaves $(TRACE_DIR)/<name>.log and .trace
+define trace_run
+args=$$(echo $(1) | sed 's/^/+/; s/,/ +/g'); \
+name=$$(echo $(1) | sed 's/^test=//; s/,seed=/_/'); \
+$(TRACE_DIR)/obj/bench $$args +trace +period_ns=$(PERIOD_NS) > $(TRACE_DIR)/$$name.log 2>&1; \
+grep '^TRACE ' $(TRACE_DIR)/$$name.log > $(TRACE_DIR)/$$name.trace
+endef
+
+model-traces:
+	$(MAKE) -f tb/tb.mk BENCH_DIR=$(TRACE_DIR) BENCH_OPT=-O0 bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call trace_run,$$run); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TRACE_DIR)/$$name.log | tail -1); \
+	  if [ ! -s $(TRACE_DIR)/$$name.trace ]; then result="no TRACE lines"; failed=1; \
+	  else result=$$(python3 model/vwb_ref.py --trace $(TRACE_DIR)/$$name.trace 2>&1 | tail -1 | cut -c1-300) \
+	    || failed=1; fi; \
+	  case "$$verdict" in "BENCH PASS"*) ;; *) failed=1 ;; esac; \
+	  echo "$$name: $${verdict:-no bench verdict}; $$result"; \
+	done; \
+	exit $$failed
+
+# One FORWARD data byte of the workload trace is changed, and the model must reject exactly that answer.
+model-traces-selftest:
+	$(MAKE) -f tb/tb.mk BENCH_DIR=$(TRACE_DIR) BENCH_OPT=-O0 bench
+	@$(call trace_run,test=workload); \
+	python3 model/vwb_ref.py --trace $(TRACE_DIR)/workload.trace > /dev/null || \
+	  { echo "model-traces-selftest: the undoctored workload trace fails"; exit 1; }; \
+	awk 'done == 0 && $$3 == "PA" && $$5 == "FORWARD" { \
+	       byte = substr($$6, 1, 2); swap = (byte == "5a") ? "a5" : "5a"; \
+	       $$6 = swap substr($$6, 3); done = 1; print > "/dev/stderr" } { print }' \
+	  $(TRACE_DIR)/workload.trace > $(TRACE_DIR)/workload_doctored.trace 2> $(TRACE_DIR)/workload_doctored.line; \
+	test -s $(TRACE_DIR)/workload_doctored.line || { echo "model-traces-selftest: no FORWARD answer to change"; exit 1; }; \
+	python3 model/vwb_ref.py --trace $(TRACE_DIR)/workload_doctored.trace > $(TRACE_DIR)/workload_doctored.out; \
+	status=$$?; line=$$(cat $(TRACE_DIR)/workload_doctored.line); \
+	if [ $$status != 0 ] && grep -qF "$$line" $(TRACE_DIR)/workload_doctored.out; then \
+	  echo "model-traces-selftest: doctored answer rejected as expected: $$(cut -c1-200 $(TRACE_DIR)/workload_doctored.out)"; \
+	else echo "model-traces-selftest: UNEXPECTED RESULT (exit $$status), see $(TRACE_DIR)/workload_doctored.out"; exit 1; fi

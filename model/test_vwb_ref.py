@@ -73,8 +73,11 @@ class ProbeAndCheckRules(unittest.TestCase):
     def test_dr2_after_youngest(self):
         self.trace.probe(30, LINE_X, 3, "FORWARD", 0xA2).run()
 
-    def test_dr2_probe_in_commit_cycle_with_committed_code(self):
-        self.trace.commit(30, 0).probe(30, LINE_X, 0, "MISS")
+    def test_dr2_probe_in_commit_cycle_sees_epoch_uncommitted(self):
+        self.trace.commit(30, 0).probe(30, LINE_X, 0, "MISS").run()
+
+    def test_dr2_code_of_committed_epoch_before_processing(self):
+        self.trace.commit(30, 0).probe(31, LINE_X, 0, "MISS")
         with self.assertRaises(StimulusError):
             self.trace.run()
 
@@ -119,16 +122,45 @@ class CommitAndDrain(unittest.TestCase):
         with self.assertRaises(Mismatch):
             trace.run()
 
-    def test_drained_version_gone_after_window(self):
+    def test_drained_version_window(self):
+        # accepted by L2 in cycle 60: seen from 59 back, free in 60 to 67, gone from 68
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
-        trace.probe(62, LINE_X, 1, "MISS").probe(80, LINE_X, 1, "MISS").run()
-        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
-        with self.assertRaises(Mismatch):
-            trace.probe(80, LINE_X, 1, "FORWARD", 0xA0).run()
+        trace.probe(59, LINE_X, 1, "FORWARD", 0xA0).probe(60, LINE_X, 1, "MISS", number=1)
+        trace.probe(67, LINE_X, 1, "FORWARD", 0xA0).probe(68, LINE_X, 1, "MISS").run()
+        for cycle, status, value in [(59, "MISS", 0), (68, "FORWARD", 0xA0)]:
+            trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(60, LINE_X, 0xA0)
+            with self.assertRaises(Mismatch):
+                trace.probe(cycle, LINE_X, 1, status, value).run()
 
     def test_commit_order_and_store_pointer(self):
         with self.assertRaises(Mismatch):
             Trace().commit(20, 0).commit(40, 1).commit(60, 2).run()
+
+    def test_commit_processed_at_edge_a_plus_8(self):
+        # before edge 38 code 0 still means epoch 0, so the core may not use it, and the line may not drain
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).commit(30, 0)
+        trace.probe(38, LINE_X, 0, "FORWARD", 0xA1).drain(38, LINE_X, 0xA0).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).commit(30, 0)
+        with self.assertRaises(Mismatch):
+            trace.drain(37, LINE_X, 0xA0).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).commit(30, 0)
+        with self.assertRaises(StimulusError):
+            trace.probe(37, LINE_X, 0, "FORWARD", 0xA1).run()
+
+    def test_no_commit_accepted_before_processing(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).commit(30, 0)
+        trace.commit(38, 1).drain(50, LINE_X, 0xA0).drain(52, LINE_X, 0xA1).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).commit(30, 0)
+        with self.assertRaises(Mismatch):
+            trace.commit(37, 1).run()
+
+    def test_out_of_order_commit_ignored(self):
+        # ec(3) at O = 0 leaves O alone, so code 3 keeps meaning epoch 3 and epoch 0 stays uncommitted
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(30, 3).probe(31, LINE_X, 3, "FORWARD", 0xA0)
+        trace.probe(40, LINE_X, 3, "FORWARD", 0xA0).commit(40, 0).drain(60, LINE_X, 0xA0).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(30, 3)
+        with self.assertRaises(Mismatch):
+            trace.drain(50, LINE_X, 0xA0).run()
 
 
 class RollbackAndReplay(unittest.TestCase):
@@ -151,6 +183,36 @@ class RollbackAndReplay(unittest.TestCase):
         self.conflict().probe(40, LINE_Y, 2, "RETRY").probe(40, LINE_X, 0, "MISS", number=1).add(50, "RP 1").run()
         with self.assertRaises(Mismatch):
             self.conflict().probe(40, LINE_Y, 2, "FORWARD", 0xC1).add(50, "RP 1").run()
+
+    def test_commit_dropped_by_rollback_in_its_window(self):
+        # rollback of 0 from cycle 37 (conflict) through 45 (handshake), replayed store of epoch 0 in cycle 46
+        def rollback_of_0():
+            trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1)
+            return trace.check(30, LINE_X, 0, 1, 0)
+        for accepted in (30, 38):
+            trace = rollback_of_0().commit(accepted, 0).add(45, "RP 0").store(46, LINE_X, 0, 0xB0)
+            with self.assertRaises(Mismatch):
+                trace.drain(60, LINE_X, 0xB0).run()
+        trace = rollback_of_0().add(45, "RP 0").store(46, LINE_X, 0, 0xB0).commit(46, 0)
+        trace.drain(60, LINE_X, 0xB0).run()
+
+    def test_code_free_after_dropped_commit(self):
+        # ec(0) during the rollback of 0 is dropped, so code 0 keeps meaning epoch 0 before edge 46
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1).check(30, LINE_X, 0, 1, 0)
+        trace.commit(38, 0).add(40, "RP 0").probe(41, LINE_Y, 0, "MISS").probe(50, LINE_Y, 0, "MISS").run()
+
+    def test_commit_of_older_epoch_during_rollback_processed(self):
+        trace = self.conflict().commit(32, 0).drain(41, LINE_X, 0xA0).add(50, "RP 1").run()
+
+    def test_second_rollback_after_replay(self):
+        trace = self.conflict().add(50, "RP 1").store(51, LINE_X, 1, 0xD1).store(52, LINE_Y, 2, 0xD2)
+        trace.check(60, LINE_Y, 2, 1, 0).probe(68, LINE_X, 3, "RETRY").probe(68, LINE_Y, 1, "MISS", number=1)
+        trace.add(75, "RP 2").probe(76, LINE_X, 3, "FORWARD", 0xD1).run()
+
+    def test_replay_waits_for_check_results(self):
+        trace = self.conflict().check(31, LINE_Y, 2, 0, 0).add(37, "RP 1")
+        with self.assertRaises(Mismatch):
+            trace.run()
 
     def test_check_during_rollback_rejected(self):
         with self.assertRaises(Mismatch):
@@ -211,6 +273,27 @@ class HeldStores(unittest.TestCase):
         with self.assertRaises(Mismatch):
             Trace().commit(20, 0).store(30, LINE_X, 0, 0xA0).probe(32, LINE_X, 0, "MISS").run()
 
+    def test_late_store_waits_and_never_conflicts(self):
+        trace = Trace().store(20, LINE_Y, 0, 0xC0).commit(20, 0).store(30, LINE_X, 0, 0xA0)
+        trace.check(32, LINE_X, 1, 0, 1).check(33, LINE_X, 3, 0, 1).drain(50, LINE_Y, 0xC0)
+        trace.drain(52, LINE_X, 0xA0).run()
+        trace = Trace().commit(20, 0).store(30, LINE_X, 0, 0xA0)
+        with self.assertRaises(Mismatch):
+            trace.check(32, LINE_X, 1, 1, 1).run()
+
+    def test_no_store_behind_store_beyond_window(self):
+        # epoch 3 waits until ec(0), processed at edge 33, brings it within O+2
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 3, 0xC3).commit(25, 0)
+        trace.store(34, LINE_Y, 3, 0xC4).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 3, 0xC3).commit(25, 0)
+        with self.assertRaises(Mismatch):
+            trace.store(32, LINE_Y, 3, 0xC4).run()
+
+    def test_store_beyond_window_never_seen_by_probe(self):
+        Trace().store(20, LINE_Y, 0, 0xC0).store(21, LINE_X, 3, 0xA3).probe(30, LINE_X, 3, "MISS").run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_Y, 0, 0xC0).store(21, LINE_X, 3, 0xA3).probe(30, LINE_X, 3, "WAIT").run()
+
     def test_store_beyond_window_conflicts(self):
         Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 3, 0xA3).check(23, LINE_X, 0, 1, 0).add(40, "RP 0").run()
         with self.assertRaises(Mismatch):
@@ -237,6 +320,25 @@ class RetryRules(unittest.TestCase):
     def test_dr7_power_of_two_pitch_spreads_over_banks(self):
         rows = [(0x100000 + row * 8) for row in range(8)]
         self.assertEqual(sorted(bank_of(line) for line in rows), list(range(8)))
+
+    def test_probe_answered_while_closed_retries(self):
+        # RST in cycle 40 closes the ports from cycle 44 at the latest
+        Trace().probe(36, LINE_X, 0, "MISS").probe(37, LINE_Y, 0, "RETRY").add(40, "RST core").run()
+        with self.assertRaises(Mismatch):
+            Trace().probe(37, LINE_X, 0, "MISS").add(40, "RST core").run()
+
+    def test_transfers_before_the_close_still_count(self):
+        # the line is accepted by L2 two cycles after RST, before the ports close
+        trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(40, "RST core").drain(42, LINE_X, 0xA0)
+        trace.add(60, "OPEN").run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(40, "RST core").drain(44, LINE_X, 0xA0).run()
+
+    def test_probe_port_may_open_a_cycle_before_st_ready(self):
+        Trace().add(40, "RST core").probe(59, LINE_X, 0, "MISS").add(60, "OPEN").run()
+        Trace().add(40, "RST core").probe(59, LINE_X, 0, "RETRY").add(60, "OPEN").run()
+        with self.assertRaises(Mismatch):
+            Trace().add(40, "RST core").probe(58, LINE_X, 0, "MISS").add(60, "OPEN").run()
 
     def test_reset_clears_and_retries(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(30, "RST core").add(45, "OPEN")

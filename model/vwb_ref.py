@@ -6,7 +6,9 @@ import sys
 PROBE_LATENCY = 7
 CHECK_LATENCY = 7
 RETRY_RUN = 4
-DRAIN_FREE_WINDOW = 8            # our bound for the dr_done path, not stated by the specification
+COMMIT_DELAY = 8                 # a commit accepted in cycle a is processed at edge a+8
+CLOSE_DELAY = 4
+DRAIN_FREE_WINDOW = 8
 LINE_ADDR_BITS = 34
 
 MISS = "MISS"
@@ -58,20 +60,25 @@ class Buffer:
     # RESETS
 
     def reset_core(self, cycle):
+        self.reset_cycle = cycle
+        self.open_cycle = None
+        self.clear()
+
+    def clear(self):
+        self.cleared = True
         self.versions = []
         self.oldest = 0                  # O
         self.store_epoch = -1            # S
-        self.commit = None               # (cycle, epoch) of a commit not yet processed
-        self.rollback = None             # dict: epoch, check cycle, result cycle
-        self.replay_cycle = None
-        self.replay_epoch = None
-        self.replay_check = None
-        self.replay_result = None
+        self.commit = None               # commit not yet processed: cycle, epoch, operations with its code
+        self.rollbacks = []              # epoch, conflict cycle, check cycle, handshake cycle or None
         self.probe_taken = {}            # bank -> cycles with a probe sent to it
+        self.checks = {}                 # result cycle -> check
+
+    def close(self, cycle):
+        # The ports close and the state is lost only a few edges after RST, so transfers up to then still count.
         self.reset_cycle = cycle
         self.open_cycle = None
-        self.checks = {}                 # result cycle -> check
-        self.operation_codes = (None, set())
+        self.cleared = False
 
     def reset_ring(self, cycle):
         pass
@@ -84,46 +91,70 @@ class Buffer:
             return False
         return self.open_cycle is None or cycle < self.open_cycle
 
+    def surely_closed(self, cycle):
+        # RST is the first cycle with rst_n sampled low, and the ports close at the third or fourth edge after it
+        return self.closed(cycle) and cycle >= self.reset_cycle + CLOSE_DELAY
+
     # EPOCH DECODE
 
+    def advance(self, cycle):
+        if not self.cleared and cycle >= self.reset_cycle + CLOSE_DELAY:
+            self.clear()
+        if self.commit is None or cycle < self.commit["cycle"] + COMMIT_DELAY:
+            return
+        commit = self.commit
+        self.commit = None
+        if commit["epoch"] != self.oldest:
+            return
+        last = commit["cycle"] + COMMIT_DELAY - 1
+        for rollback in self.rollbacks:
+            if rollback["epoch"] <= commit["epoch"] and self.overlaps(rollback, commit["cycle"], last):
+                return
+        if commit["same_code"]:
+            raise StimulusError("operation of cycle %d carries the code of epoch %d, committed in cycle %d"
+                                % (commit["same_code"][0], commit["epoch"], commit["cycle"]))
+        self.oldest += 1
+
     def decode_operation(self, code, cycle):
-        self.process_commit(cycle)
-        if self.commit is not None and code == self.commit[1] % 4:
-            raise StimulusError("operation carries the code of epoch %d, committed in cycle %d"
-                                % (self.commit[1], self.commit[0]))
-        if self.operation_codes[0] != cycle:
-            self.operation_codes = (cycle, set())
-        self.operation_codes[1].add(code)
+        # An operation with the code of a pending commit's epoch is a stimulus error only if the commit then
+        # moves O, because an ignored or dropped commit leaves the code meaning the same epoch.
+        commit = self.commit
+        if commit is not None and cycle > commit["cycle"] and code == commit["epoch"] % 4:
+            commit["same_code"].append(cycle)
         return self.oldest + ((code - self.oldest) % 4)
 
-    def process_commit(self, cycle):
-        if self.commit is None:
-            return
-        accepted, epoch = self.commit
-        if cycle < accepted + CHECK_LATENCY:
-            return
-        if any(check["cycle"] < accepted for check in self.checks.values()):
-            return
-        self.commit = None
-        if self.rollback is not None and epoch >= self.rollback["epoch"]:
-            return
-        if epoch == self.oldest:
-            self.oldest += 1
+    # ROLLBACKS
+
+    @staticmethod
+    def overlaps(rollback, first, last):
+        end = rollback["end"]
+        return rollback["start"] <= last and (end is None or end >= first)
+
+    def rollback_at(self, cycle):
+        for rollback in self.rollbacks:
+            if self.overlaps(rollback, cycle, cycle):
+                return rollback
+        return None
+
+    def current_rollback(self):
+        if self.rollbacks and self.rollbacks[-1]["end"] is None:
+            return self.rollbacks[-1]
+        return None
 
     # STORES
 
     def store(self, line, code, data, cycle):
-        self.process_commit(cycle)
         if self.closed(cycle):
+            if self.surely_closed(cycle):
+                raise Mismatch("store accepted while the ports are closed")
             return None
-        if self.rollback is not None and cycle >= self.rollback["result"]:
+        if self.rollback_at(cycle) is not None:
             return None
-        if self.replay_cycle is not None and cycle == self.replay_cycle:
-            return None
+        if self.store_epoch > self.oldest + 2:
+            raise Mismatch("store accepted behind a store of epoch %d beyond the window (O = %d)"
+                           % (self.store_epoch, self.oldest))
         step = (code - self.store_epoch) % 4
         epoch = self.store_epoch + step
-        if self.store_epoch > self.oldest + 2:
-            raise Mismatch("store accepted while a store beyond the three-epoch window is held")
         self.store_epoch = epoch
         version = Version(len(self.versions), line, epoch, data, cycle)
         self.versions.append(version)
@@ -167,20 +198,20 @@ class Buffer:
         bank = bank_of(addr >> 6)
         if seq is None:
             return "must"
+        if self.closed(cycle):
+            # st_ready is registered from the open state, so the probe port may open one cycle before OPEN
+            return "may" if self.open_cycle is not None and cycle == self.open_cycle - 1 else "must"
         if number == 1 and other_bank == bank:
             return "must"
         taken = self.probe_taken.get(bank, set())
         if all(cycle - back in taken for back in range(1, RETRY_RUN + 1)):
             return "must"
-        if self.rollback is not None and seq >= self.rollback["epoch"] and cycle > self.rollback["check"]:
-            if cycle >= self.rollback["result"]:
-                return "must"
-            return "may"
-        if self.replay_epoch is not None and cycle == self.replay_cycle + 1 and seq >= self.replay_epoch:
-            return "may"
-        if self.replay_epoch is not None and cycle <= self.replay_cycle and seq >= self.replay_epoch \
-                and cycle > self.replay_check:
-            return "must" if cycle >= self.replay_result else "may"
+        rollback = self.rollback_at(cycle)
+        if rollback is not None and seq >= rollback["epoch"]:
+            return "must"
+        for rollback in self.rollbacks:
+            if rollback["check"] < cycle < rollback["start"] and seq >= rollback["epoch"]:
+                return "may"
         return "never"
 
     def probe(self, addr, seq, cycle):
@@ -216,55 +247,48 @@ class Buffer:
         return conflict, wait
 
     def start_rollback(self, epoch, check_cycle, result_cycle):
-        if self.rollback is not None and self.rollback["epoch"] <= epoch:
-            return
-        if self.rollback is None:
-            self.rollback = {"epoch": epoch, "check": check_cycle, "result": result_cycle}
-        else:
-            self.rollback["epoch"] = epoch
+        current = self.current_rollback()
+        if current is not None:
+            if current["epoch"] <= epoch:
+                return
+            current["end"] = result_cycle - 1
+        if epoch < self.oldest:
+            raise Mismatch("rollback of committed epoch %d (O = %d)" % (epoch, self.oldest))
+        self.rollbacks.append({"epoch": epoch, "start": result_cycle, "check": check_cycle, "end": None})
         for version in self.versions:
-            if version.epoch >= epoch and version.gone is None:
-                if version.epoch < self.oldest:
-                    raise Mismatch("rollback of epoch %d would free committed epoch %d" % (epoch, version.epoch))
+            if version.epoch >= epoch and not version.squashed and not version.drained:
                 version.squashed = True
                 if version.maybe_from is None or version.maybe_from > check_cycle + 1:
                     version.maybe_from = check_cycle + 1
-        self.replay_cycle = None
+                version.gone = result_cycle
 
     # COMMITS AND REPLAY
 
     def commit_epoch(self, code, cycle):
-        self.process_commit(cycle)
+        if self.surely_closed(cycle):
+            raise Mismatch("commit accepted while the ports are closed")
         if self.commit is not None:
             raise Mismatch("commit accepted while an earlier commit is still in the commit pipeline")
         if self.store_epoch < self.oldest - 1:
             raise Mismatch("commit accepted while the store pointer lags O by more than one")
-        epoch = self.oldest + ((code - self.oldest) % 4)
-        if self.operation_codes[0] == cycle and code in self.operation_codes[1] and epoch == self.oldest:
-            raise StimulusError("operation with the code of epoch %d in the cycle of its commit" % epoch)
-        self.commit = (cycle, epoch)
+        self.commit = {"cycle": cycle, "epoch": self.oldest + ((code - self.oldest) % 4), "same_code": []}
 
     def replay(self, code, cycle):
-        self.process_commit(cycle)
-        if self.rollback is None:
+        rollback = self.current_rollback()
+        if rollback is None:
             raise Mismatch("replay handshake without a rollback")
-        epoch = self.rollback["epoch"]
+        epoch = rollback["epoch"]
         if code != epoch % 4:
             raise Mismatch("rp_epoch %d, rolled-back epoch %d" % (code, epoch))
-        for version in self.versions:
-            if version.squashed:
-                version.gone = cycle + 2
-        self.replay_check = self.rollback["check"]
-        self.replay_result = self.rollback["result"]
-        self.rollback = None
-        self.replay_cycle = cycle
-        self.replay_epoch = epoch
+        waiting = [check["cycle"] for check in self.checks.values() if check["cycle"] < cycle]
+        if waiting:
+            raise Mismatch("replay handshake before the result of the check of cycle %d" % min(waiting))
+        rollback["end"] = cycle
         self.store_epoch = epoch - 1
 
     # DRAIN
 
     def drain(self, line, data, cycle):
-        self.process_commit(cycle)
         bank = bank_of(line)
         for version in self.versions:
             if bank_of(version.line) != bank or version.drained or version.squashed:
@@ -275,8 +299,8 @@ class Buffer:
             if version.epoch >= self.oldest:
                 raise Mismatch("line %x of uncommitted epoch %d drained" % (line, version.epoch))
             version.drained = True
-            version.maybe_from = cycle + 1
-            version.gone = cycle + 1 + DRAIN_FREE_WINDOW
+            version.maybe_from = cycle
+            version.gone = cycle + DRAIN_FREE_WINDOW
             return version
         raise Mismatch("line %x drained but no version of bank %d is buffered" % (line, bank))
 
@@ -315,13 +339,14 @@ class TraceChecker:
 
     @staticmethod
     def rank(kind):
-        order = ["RST", "OPEN", "PA", "SR", "DR", "PR", "SC", "ST", "EC", "RP"]
+        order = ["RST", "OPEN", "PA", "SR", "DR", "PR", "SC", "EC", "ST", "RP"]
         return order.index(kind) if kind in order else len(order)
 
     def step(self, cycle, fields):
         kind = fields[2]
         buffer = self.buffer
         self.count += 1
+        buffer.advance(cycle)
         if kind == "RST":
             if fields[3] == "core":
                 self.core_reset(cycle)
@@ -350,23 +375,29 @@ class TraceChecker:
 
     def core_reset(self, cycle):
         buffer = self.buffer
+        closing = cycle + CLOSE_DELAY
         for key, probe in self.probes.items():
+            if key[1] >= closing:
+                probe["allowed"] = {(RETRY, 0)}
+                continue
             allowed = self.probe_allowed(probe, key[1]) if probe["allowed"] is None else probe["allowed"]
             probe["allowed"] = allowed | {(RETRY, 0)}
-        for check in self.checks.values():
-            if check["allowed"] is None and check["seq"] is not None:
-                conflicts, waits = buffer.check(check["line"], check["seq"], check["cycle"])
-                check["allowed"] = {(c, w) for c in conflicts for w in waits}
-            check["allowed"] = (check["allowed"] or set()) | {(False, False)}
+        for result, check in self.checks.items():
+            if result >= closing:
+                check["allowed"] = {(False, False)}
+            else:
+                if check["allowed"] is None and check["seq"] is not None:
+                    conflicts, waits = buffer.check(check["line"], check["seq"], check["cycle"])
+                    check["allowed"] = {(c, w) for c in conflicts for w in waits}
+                check["allowed"] = (check["allowed"] or set()) | {(False, False)}
             check["seq"] = None
-        buffer.reset_core(cycle)
-        self.buffer.checks = {}
+        buffer.close(cycle)
 
     def probe(self, cycle, number, addr, code):
         buffer = self.buffer
         if number == 0:
             self.probe_bank[cycle] = bank_of(addr >> 6)
-        seq = None if buffer.closed(cycle) else buffer.decode_operation(code, cycle)
+        seq = None if buffer.closed(cycle) and not buffer.cleared else buffer.decode_operation(code, cycle)
         self.probes[(number, cycle + PROBE_LATENCY)] = {"cycle": cycle, "number": number, "addr": addr,
                                                        "seq": seq, "allowed": None}
 
@@ -394,8 +425,10 @@ class TraceChecker:
 
     def check(self, cycle, line, code):
         buffer = self.buffer
-        if buffer.rollback is not None and cycle > buffer.rollback["result"]:
+        if buffer.rollback_at(cycle) is not None:
             raise Mismatch("check accepted while a rollback is in progress (sc_ready must be low)")
+        if buffer.surely_closed(cycle):
+            raise Mismatch("check accepted while the ports are closed")
         if buffer.closed(cycle):
             allowed = {(False, False)}
             seq = None
