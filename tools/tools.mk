@@ -78,3 +78,7 @@ space = $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(strip $(1)),'$(item)'))
 
 .DEFAULT_GOAL := $(goal_before_tools)
+
+# GATE-LEVEL SIMULATION
+# Four states, no timing, with the kit's cell models: $(call simulate_gates,FILE LIST,TOP,SEED,PLUSARGS,LOG)
+simulate_gates = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --seed $(3) $(4) > $(5) 2>&1
