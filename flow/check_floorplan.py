@@ -17,6 +17,7 @@ ASPECT_TOLERANCE = 0.1
 BANK_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 TOP_SUPPLY_LAYERS = ("M8", "M9")
+EDGE_TOLERANCE = 0.05  # um; the south banks stand up to one M4 pitch above the die's edge, to align their pins
 BANK_MASTER = "vwb_bank"
 SOUTH_ORIENT = "N"
 NORTH_ORIENT = "FS"
@@ -443,7 +444,7 @@ def check_top(report, design, macros, settings, bank_def_path, bumps_path):
         box = box_of(component, macros[BANK_MASTER])
         rows[row].append((index, box, name))
         orient = SOUTH_ORIENT if row == "south" else NORTH_ORIENT
-        at_edge = abs(box[1] - die[1]) < 0.01 if row == "south" else abs(box[3] - die[3]) < 0.01
+        at_edge = abs(box[1] - die[1]) < EDGE_TOLERANCE if row == "south" else abs(box[3] - die[3]) < EDGE_TOLERANCE
         report.result(f"macros:{name}", component["orient"] == orient and at_edge,
                       f"{component['orient']} (target {orient}), {row} row, box {tuple(round(value, 3) for value in box)}")
     for row, members in rows.items():

@@ -4,74 +4,189 @@ TOP_BUILD ?= build/$(TOP)
 BANK_VIEWS ?= build/vwb_bank/views
 # The placed bank that its views come from gives the SRAM's place inside it.
 TOP_BANK_DEF ?= $(BANK_RESULTS)/$(BANK_VIEW_STAGE).def
+TOP_BANK_GDS ?= $(BANK_FINAL)/$(BANK).gds
+TOP_BANK_VIEW_FILES = $(BANK_VIEWS)/$(BANK).lef $(foreach corner,slow fast typical,$(BANK_VIEWS)/$(BANK)_$(corner).lib)
 TOP_SDC = constraints/$(TOP)_func.sdc
 TOP_SHIFT_SDC = constraints/$(TOP)_shift.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP).v
 TOP_LAYOUT = $(TOP_BUILD)/layout
 TOP_REPORTS = $(TOP_BUILD)/reports
 TOP_LOGS = $(TOP_BUILD)/logs
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_SCRIPTS = flow/top
 
 # The bank's own files stay out; its gate with the hold counter stands in the top beside each bank.
 BANK_ONLY_RTL = rtl/vwb_bank.sv rtl/vwb_sram.sv $(filter-out rtl/vwb_bank_gate.sv,$(wildcard rtl/vwb_bank_*.sv))
 TOP_RTL = rtl/vwb_pkg.sv $(filter-out rtl/vwb_pkg.sv $(BANK_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
-TOP_SETTINGS = flow/top/settings.tcl flow/top/load.tcl flow/top/geometry.tcl
+TOP_SETTINGS = $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/geometry.tcl
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' LIB_FILES='$(CELL_LIBS_SLOW)' \
 	TOP_LAYOUT=$(TOP_LAYOUT) TOP_REPORTS=$(TOP_REPORTS) BANK_VIEWS=$(BANK_VIEWS) BANK_DEF=$(TOP_BANK_DEF) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC)
 
-.PHONY: top-synth top-floorplan top-place top-report top-check top-pictures
+# CLOCK TREE AND REPAIR
+# Skew stays inside the sign-off's window for registers at ports (30 ps around the mean at 1 GHz). The tree
+# aims at 45 ps at SS on estimated wires: aimed at 60, the routed tree reached 77 ps at SS and 67 at the
+# typical corner, over the sign-off's 60. Hold is repaired at both corners with a margin for the difference
+# between the banks' views and flat timing.
+TOP_CTS_MAX_SKEW = 25
+TOP_CTS_MAX_SLEW = 45
+TOP_SETUP_MARGIN = 15
+TOP_HOLD_MARGIN = 6
+TOP_ROUTE_HOLD_MARGIN = 10
+TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+TOP_PORT_BUFFER = BUFx2_ASAP7_75t_L
+TOP_CONSTANT_PORTS = clk ring_clk test_mode
+TOP_CLOCK_LAYER = M4
+TOP_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST)' CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
+	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+	PORT_BUFFER=$(TOP_PORT_BUFFER) CONSTANT_PORTS='$(TOP_CONSTANT_PORTS)'
+TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	MIN_CLOCK_ROUTING_LAYER=$(TOP_CLOCK_LAYER) FILL_CELLS='$(TOP_FILL_CELLS)'
+# The last hold repair reads the extracted wires, with a margin for the sign-off's own extraction.
+TOP_ECO_HOLD_MARGIN = 10
+TOP_ECO_ROUNDS = 3
+TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-report top-check top-pictures \
+	top-final-picture top-sources top-run signoff-top
 
 # SYNTHESIS
-# The banks are hardened: synthesis sees their slow Liberty view and LEF, and no SRAM.
+# The banks are hardened: synthesis sees their slow Liberty view and LEF, and no SRAM. The bank's files are
+# read by their content and are no prerequisites, so that no top target starts the bank's own flow.
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(BANK_VIEWS)/$(BANK)_slow.lib $(BANK_VIEWS)/$(BANK).lef,\
+		$(TOP_RTL) $(SYNTH_SETTINGS) $(CELL_LIBS_SLOW))
+
 $(TOP_NETLIST): private MACRO_LIBS_SLOW = $(BANK_VIEWS)/vwb_bank_slow.lib
 $(TOP_NETLIST): private ADDITIONAL_LEFS = $(BANK_VIEWS)/vwb_bank.lef
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(BANK_VIEWS)/vwb_bank_slow.lib $(BANK_VIEWS)/vwb_bank.lef $(SYNTH_SCRIPT)
-	mkdir -p $(@D) $(TOP_LOGS)
-	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth/stages,$(TOP_LOGS)/synth.log)
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(@D) $(TOP_LOGS)
+	@echo "Synthesis of $(TOP), log $(TOP_LOGS)/synth.log"
+	@$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth/stages,$(TOP_LOGS)/synth.log)
 
 top-synth: $(TOP_NETLIST)
 
-# LAYOUT
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS)/vwb_bank.lef flow/top/floorplan.tcl $(TOP_SETTINGS)
-	mkdir -p $(@D) $(TOP_LOGS)
-	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_LOGS)/1_floorplan.log)
+# LAYOUT STAGES
+# Each stage reads the one before from its database and saves its own, as .odb and as DEF. A stage's stamp
+# holds its inputs' checksums and the settings that it reads.
+define top_stage
+$(TOP_STAMPS)/$(1).sha: $(2) FORCE
+	$$(call content_stamp,$(2) $(3) $(TOP_SCRIPTS)/$(4) $(TOP_SETTINGS) $(TOP_SDC),$$(TOP_ENV) $(5))
 
-$(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/scan_swap.tcl
-	$(TOP_ENV) $(call run_layout,flow/top/scan_swap.tcl,$(TOP_LOGS)/2_scan.log)
+$(TOP_LAYOUT)/$(1).odb: $(TOP_STAMPS)/$(1).sha
+	@mkdir -p $$(@D) $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "Layout stage $(1), log $(TOP_LOGS)/$(1).log"
+	@$(TOP_ENV) $(5) $$(call run_layout,$(TOP_SCRIPTS)/$(4),$(TOP_LOGS)/$(1).log)
+	@grep -E "^(floorplan|scan|power|pins|place|clock|ports|route|final|stage [^:]*):" $(TOP_LOGS)/$(1).log || true
+endef
 
-$(TOP_LAYOUT)/3_power.odb: $(TOP_LAYOUT)/2_scan.odb $(BANK_VIEWS)/vwb_bank.lef flow/top/power.tcl
-	$(TOP_ENV) $(call run_layout,flow/top/power.tcl,$(TOP_LOGS)/3_power.log)
-
-$(TOP_LAYOUT)/4_pins.odb: $(TOP_LAYOUT)/3_power.odb flow/top/pins.tcl
-	$(TOP_ENV) $(call run_layout,flow/top/pins.tcl,$(TOP_LOGS)/4_pins.log)
-
-$(TOP_LAYOUT)/5_place.odb: $(TOP_LAYOUT)/4_pins.odb flow/top/place.tcl flow/top/scan_stitch.tcl
-	$(TOP_ENV) $(call run_layout,flow/top/place.tcl,$(TOP_LOGS)/5_place.log)
+$(eval $(call top_stage,1_floorplan,$(TOP_NETLIST),$(BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK)_slow.lib,floorplan.tcl,))
+$(eval $(call top_stage,2_scan,$(TOP_LAYOUT)/1_floorplan.odb,,scan_swap.tcl,))
+$(eval $(call top_stage,3_power,$(TOP_LAYOUT)/2_scan.odb,$(TOP_BANK_DEF),power.tcl,))
+$(eval $(call top_stage,4_pins,$(TOP_LAYOUT)/3_power.odb,,pins.tcl,))
+$(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb,$(TOP_SCRIPTS)/scan_stitch.tcl,place.tcl,))
+$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl,cts.tcl,$$(TOP_ENV_CTS)))
+$(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb,$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE)))
+$(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb,$(TOP_SCRIPTS)/figures.tcl,eco.tcl,$$(TOP_ENV_ECO)))
+$(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(TOP_SCRIPTS)/figures.tcl,final.tcl,$$(TOP_ENV_FINAL)))
 
 top-floorplan: $(TOP_LAYOUT)/4_pins.odb
 top-place: $(TOP_LAYOUT)/5_place.odb
+top-cts: $(TOP_LAYOUT)/6_cts.odb
+top-route: $(TOP_LAYOUT)/7_route.odb
+top-eco: $(TOP_LAYOUT)/8_eco.odb
+top-final: $(TOP_LAYOUT)/9_final.odb
 
-# REPORTS
-$(TOP_REPORTS)/5_place_setup.rpt: $(TOP_LAYOUT)/5_place.odb flow/top/report.tcl
-	mkdir -p $(@D)
-	$(TOP_ENV) $(call run_layout,flow/top/report.tcl,$(TOP_LOGS)/5_report.log)
-	grep '^report:' $(TOP_LOGS)/5_report.log
+# A script of one's own on the saved stages, as make top-run SCRIPT=file.tcl; RUN_ENV='$(TOP_ENV_ROUTE)'
+# gives it the settings of a later stage.
+top-run:
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_ENV) $(RUN_ENV) $(call run_layout,$(SCRIPT),$(TOP_LOGS)/$(notdir $(basename $(SCRIPT))).log)
+
+# PLACEMENT REPORT
+# Paths and a global route of the placed top, read for timing and congestion and not kept.
+$(TOP_REPORTS)/5_place_setup.rpt: $(TOP_LAYOUT)/5_place.odb $(TOP_SCRIPTS)/report.tcl
+	@mkdir -p $(@D)
+	@$(TOP_ENV) REPORT_STAGE=5_place $(call run_layout,$(TOP_SCRIPTS)/report.tcl,$(TOP_LOGS)/5_report.log)
+	@grep '^report:' $(TOP_LOGS)/5_report.log
 
 top-report: $(TOP_REPORTS)/5_place_setup.rpt
 
 # FLOORPLAN AND SCAN CHECK
 TOP_CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(BANK_VIEWS)/vwb_bank.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TOP_CHECK_STAGE ?= 5_place
 
-top-check: $(TOP_LAYOUT)/5_place.odb flow/check_floorplan.py
-	python3 flow/check_floorplan.py --level top --def $(TOP_LAYOUT)/5_place.def --settings flow/top/settings.tcl \
+top-check: $(TOP_LAYOUT)/$(TOP_CHECK_STAGE).odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py --level top --def $(TOP_LAYOUT)/$(TOP_CHECK_STAGE).def --settings flow/top/settings.tcl \
 		--bank-def $(TOP_BANK_DEF) --bumps $(TOP_LAYOUT)/bumps.csv $(addprefix --lef ,$(TOP_CHECK_LEFS))
+
+# FINAL FILES
+# The final stage writes the DEF, the netlist and the parasitics; the DEF and the netlist before its extraction.
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef: $(TOP_LAYOUT)/9_final.odb ;
+
+# GDS
+# KLayout streams the routed DEF through the platform's layer map, then takes the kit's cells and each bank's
+# layout from the bank's own GDS.
+KLAYOUT ?= klayout
+TOP_CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_STAMPS)/gds.sha: $(TOP_FINAL)/$(TOP).def FORCE
+	$(call content_stamp,$(TOP_FINAL)/$(TOP).def $(TOP_SCRIPTS)/gds.py $(TOP_BANK_GDS) $(BANK_VIEWS)/$(BANK).lef,gds)
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_STAMPS)/gds.sha
+	@echo "GDS of $(TOP), log $(TOP_LOGS)/gds.log"
+	@$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/gds.py -rd design=$(TOP) -rd def_file=$(TOP_FINAL)/$(TOP).def \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files='$(TECH_LEF) $(SC_LEF) $(abspath $(BANK_VIEWS)/$(BANK).lef)' \
+		-rd gds_files='$(TOP_CELL_GDS)' -rd block_gds='$(abspath $(TOP_BANK_GDS))' -rd block=$(BANK) \
+		-rd out_file=$@ > $(TOP_LOGS)/gds.log 2>&1; status=$$?; grep "GDS:" $(TOP_LOGS)/gds.log; exit $$status
+
+top-gds: $(TOP_FINAL)/$(TOP).gds
+
+# SUPPLY SOURCES
+# The sign-off's feed points of each rail, points along the M9 strap under each bump's pad, in a file that the
+# sign-off's configuration includes.
+TOP_SOURCES = signoff/$(TOP)_sources.toml
+
+top-sources: $(TOP_LAYOUT)/3_power.odb $(TOP_SCRIPTS)/sources.py
+	@python3 $(TOP_SCRIPTS)/sources.py --bumps $(TOP_LAYOUT)/bumps.csv --def $(TOP_LAYOUT)/3_power.def -o $(TOP_SOURCES)
 
 # PICTURES
 TOP_PICTURE_ENV = $(TOP_ENV) PICTURE_RESOLUTION=0.15
+TOP_DOC_PICTURE = doc/images/$(TOP).png
 
-top-pictures: $(TOP_LAYOUT)/5_place.odb flow/top/picture.tcl
+top-pictures: $(TOP_LAYOUT)/5_place.odb $(TOP_SCRIPTS)/picture.tcl
 	mkdir -p $(TOP_REPORTS)
 	$(TOP_PICTURE_ENV) DEF=$(TOP_LAYOUT)/3_power.def PICTURE=$(TOP_REPORTS)/3_power.png PICTURE_POWER=1 \
-		$(call run_picture,flow/top/picture.tcl,$(TOP_LOGS)/picture_power.log)
+		$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_LOGS)/picture_power.log)
 	$(TOP_PICTURE_ENV) DEF=$(TOP_LAYOUT)/5_place.def PICTURE=$(TOP_REPORTS)/5_place.png PICTURE_POWER=0 \
-		$(call run_picture,flow/top/picture.tcl,$(TOP_LOGS)/picture_place.log)
+		$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_LOGS)/picture_place.log)
+
+# The routed top at 0.15 um a pixel, and a copy of about 600 pixels for the documents.
+$(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).def $(TOP_SCRIPTS)/picture.tcl
+	@$(TOP_ENV) DEF=$< PICTURE=$@ PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
+		$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_LOGS)/picture_final.log)
+
+$(TOP_DOC_PICTURE): $(TOP_FINAL)/$(TOP).def $(TOP_SCRIPTS)/picture.tcl
+	@mkdir -p $(@D)
+	@$(TOP_ENV) DEF=$< PICTURE=$@ PICTURE_POWER=0 PICTURE_RESOLUTION=0.7 \
+		$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_LOGS)/picture_doc.log)
+
+top-final-picture: $(TOP_FINAL)/$(TOP).png $(TOP_DOC_PICTURE)
+
+# SIGN-OFF
+# The whole sign-off of the top, from a clean checkout (outside CI). The bank comes first: its views, its GDS
+# and its own sign-off, which the top's levels check reads.
+TOP_SIGNOFF_JOBS = 8
+BANK_SIGNOFF_REPORT = build/signoff/$(BANK)/report.json
+
+$(BANK_SIGNOFF_REPORT):
+	$(MAKE) signoff-bank
+
+signoff-top:
+	$(MAKE) bank-views bank-gds $(BANK_SIGNOFF_REPORT)
+	$(MAKE) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def $(TOP_NETLIST) top-final-picture top-sources
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS)

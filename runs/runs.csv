@@ -16,3 +16,17 @@ bank-14,2026-12-20,uncommitted,vwb_bank,final,18576,123.5,0.0,8.1,0,0,4800,netli
 bank-15,2026-12-20,uncommitted,vwb_bank,final,18580,123.3,0.0,0.7,0,0,4797,netlist of 5397 flops; M5 strap pair inside the row ends west of the SRAM (estimated drop 0.49% to 0.33% at 12 mW); hold margin 12 ps on global routes after a first try left -0.5 ps at FF
 bank-16,2026-12-20,uncommitted,vwb_bank,eco,19076,123.3,0.0,11.8,0,0,4826,layout of bank-15; sign-off read hold -5.9 ps at FF on scan_in[3] to st_data_q[31]/SI (flow +0.7); hold repair on the extracted wires with a 10 ps margin: 496 cells and 988 nets routed again with no violation
 bank-17,2026-12-20,uncommitted,vwb_bank,signoff,19076,130.5,0.0,8.4,0,0,4826,sign-off of the layout of bank-16 with --only (17 checks of timing and layout): all pass; setup at SS and hold at FF by the sign-off's own extraction; function checks fail on the testbench
+top-01,2026-12-20,7a76e21,kalix_vwb,place,,-21.0,-28.1,-2.6,21,,,scratch bank view (90.144 x 97.2 um); 21 overflowing edges at bank 2's corner of the crossing; ports up to x 224.592 um in the routing cells that bank 2 covers
+top-02,2026-12-20,uncommitted,kalix_vwb,synth,20675,,,,,,41484,routed bank's views of 16:02; 7427 flops; synthesis estimate misses by 61 ps (drain output dr_data)
+top-03,2026-12-20,uncommitted,kalix_vwb,place,,10.9,0.0,-3.9,0,,,netlist of top-02 on the real views; column 31.75 um; no overflow; 103 cells over at 80% capacity along the column's edges
+top-04,2026-12-20,uncommitted,kalix_vwb,place,,-5.6,-5.6,-6.2,0,,,new RTL (7446 flops); ports 2 um off the banks' edges; crossing fence widened by 10.8 um: 3057 cells over at 80% capacity; sc_addr[4] port drives 23.8 fF
+top-05,2026-12-20,uncommitted,kalix_vwb,place,,37.2,0.0,14.0,0,,,new RTL (7463 flops); fence back to the column; buffers on all ports before placement; 415 cells over at 80% capacity
+top-06,2026-12-20,uncommitted,kalix_vwb,cts,45949,-11.6,-12.3,6.0,,,,netlist of top-05; tree latency 524 ps at SS; 1021 input ports miss hold by up to 68 ps under 5% derates: 13124 delay cells; scan_in to bank scan pins -11.6 ps at a 500 ps budget
+top-07,2026-12-20,uncommitted,kalix_vwb,route,,-184.6,-14289.1,-217.0,0,,,layout of top-06 on global routes; repair_design buffered 34556 nets (38675 buffers) and setup fell to -185 ps; stopped
+top-08,2026-12-20,6b97597+rtl,kalix_vwb,cts,44380,15.3,0.0,6.1,,,,RTL of 6b97597 with the working copies of kalix_vwb.sv and vwb_ingress.sv of 16:37 (7471 flops; 20 top chains of 383 at most); scan budgets 400 ps in func; hold_ps at FF; latency 530 ps at SS and 321 at FF; bank clock pins 312 to 322 ps
+top-09,2026-12-20,6b97597+rtl,kalix_vwb,route,46781,44.3,0.0,10.0,0,,,layout of top-08 on global routes; timing repair alone; clock skew 111 ps on global routes before repair (24 estimated); registers -16.8 to +35.6 ps around the mean
+top-10,2026-12-20,6b97597+rtl,kalix_vwb,route,,,,,0,149,,layout of top-09 detailed-routed: 85 Port Not Drawn on the M9 bump pins (straps 0.8 um off the bumps) and 64 M3/M4 end-of-line faults at the south banks' port edge; a second router call and a rip-up ECO stayed at 35 to 45
+top-11,2026-12-20,2cf51c2,kalix_vwb,place,39025,54.6,0.0,14.3,0,,,RTL of 2cf51c2 (20727 cells; 7471 flops); south banks lifted 12 nm onto the north banks' M4 track phase; M6 straps 2.08 um clear of the port edges; M9 straps on the bumps; 24.3% of the tracks in use
+top-12,2026-12-20,2cf51c2,kalix_vwb,cts,45012,21.1,0.0,6.0,,,6031,layout of top-11; latency 475 ps SS and 279 FF; bank clock pins 252 to 273 ps SS; registers -7.2 to +19.7 ps around the mean; hold_ps at FF
+top-13,2026-12-20,2cf51c2,kalix_vwb,route,47451,45.8,0.0,-2.8,0,0,6696,layout of top-12; global route 25.2% without overflow; detailed route with no violation in 12 min; extracted hold at FF -2.8 ps on shift paths
+top-14,2026-12-20,2cf51c2,kalix_vwb,final,51675,45.6,0.0,11.2,0,0,6942,layout of top-13 after the ECO on extracted wires: 4224 delay cells and 8183 nets routed again with no violation; hold 27.6 ps SS; SLVT 9.0%; latency 427 ps SS

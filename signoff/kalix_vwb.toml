@@ -1,4 +1,4 @@
-include = "signoff/kalix_vwb.limits.toml"
+include = ["signoff/kalix_vwb.limits.toml", "signoff/kalix_vwb_sources.toml"]
 design = "designs/kalix_vwb.json"
 patience = 4
 
@@ -33,11 +33,49 @@ reason = "asynchronous reset pins, each into its own domain's two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_slave.*", "u_ring_regs.*"]
+from = ["u_ring_slave.ring_req", "u_ring_regs.ring_ack"]
 reason = "four-phase request and acknowledge between ring_clk and clk, each through a two-flop synchronizer"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.ring_addr", "u_ring_slave.ring_write", "u_ring_slave.ring_wdata"]
+reason = "held by the ring side while its request is high, and used in the core domain only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.ring_rdata", "u_ring_regs.ring_error"]
+reason = "held by the core side while its acknowledge is high, and taken on the ring side only under the synchronized acknowledge"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["pr0_addr[0]", "pr0_addr[1]", "pr0_addr[2]", "pr0_addr[3]", "pr1_addr[0]", "pr1_addr[1]", "pr1_addr[2]", "pr1_addr[3]"]
+reason = "a probe forwards a whole 16-byte chunk, so the byte offset within it is not used"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

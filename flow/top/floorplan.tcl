@@ -65,11 +65,31 @@ set column_high [lindex $slot_x 2]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $PLACE_SITE
 source $platform/openRoad/make_tracks.tcl
 
+# The north banks' port edge lies 36 nm above an M4 track; the south banks are raised by a few nm so that
+# theirs lies as far below one. Level with the die's edge, the south banks' port edge fell on an M4 track, and
+# the router left end-of-line and spacing faults at their busiest pins.
+set m4_rows [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set north_edge [expr {round(($die_height - $bank_height) * $dbu)}]
+set below 0
+foreach track $m4_rows {
+  if {$track <= $north_edge} {
+    set below $track
+  }
+}
+set m4_pitch [expr {[lindex $m4_rows 1] - [lindex $m4_rows 0]}]
+set south_y 0
+while {([lindex $m4_rows 0] - round($bank_height * $dbu) - $south_y) % $m4_pitch != $north_edge - $below} {
+  incr south_y
+}
+set south_y [expr {$south_y / double($dbu)}]
+set spine_low [expr {$bank_height + $south_y}]
+puts [format "floorplan: south banks at y %.3f um, port edges %.3f um from an M4 track" $south_y [expr {($north_edge - $below) / double($dbu)}]]
+
 foreach bank $banks {
   regexp {(\d+)$} [$bank getName] -> index
   set x [lindex $slot_x [expr {$index % 4}]]
   if {$index < 4} {
-    place_macro -macro_name [$bank getName] -location [list $x 0] -orientation $SOUTH_ROW_ORIENT -exact
+    place_macro -macro_name [$bank getName] -location [list $x $south_y] -orientation $SOUTH_ROW_ORIENT -exact
   } else {
     place_macro -macro_name [$bank getName] -location [list $x [expr {$die_height - $bank_height}]] -orientation $NORTH_ROW_ORIENT -exact
   }
@@ -84,7 +104,7 @@ set channels {}
 foreach {left right} [list 0 1 2 3] {
   set x_low [expr {[lindex $slot_x $left] + $bank_width}]
   set x_high [lindex $slot_x $right]
-  lappend channels [list $x_low 0 $x_high $spine_low] [list $x_low $spine_high $x_high $die_height]
+  lappend channels [list $x_low 0 $x_high $bank_height] [list $x_low $spine_high $x_high $die_height]
 }
 foreach channel $channels {
   lassign [lmap value $channel { expr {round($value * $dbu)} }] x_low y_low x_high y_high

@@ -9,7 +9,7 @@ proc top_geometry {} {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set entry [list [$inst getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] [$inst getOrient]]
-    if {[$box yMin] == [$die yMin]} {
+    if {[$box yMin] + [$box yMax] < [$die yMin] + [$die yMax]} {
       lappend south $entry
     } else {
       lappend north $entry

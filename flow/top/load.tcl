@@ -2,16 +2,44 @@ source flow/top/settings.tcl
 source flow/top/geometry.tcl
 set build $::env(TOP_LAYOUT)
 
-foreach lib $cell_libs {
-  read_liberty $lib
+# LIBRARIES
+# From the clock tree on, a stage times the slow and the fast corner in one session, each with the bank's
+# own view of that corner.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $cell_libs [list $bank_lib]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) [list $bank_fast_lib]] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $cell_libs {
+    read_liberty $lib
+  }
+  read_liberty $bank_lib
 }
-read_liberty $bank_lib
 read_db $build/$previous.odb
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_sdc $::env(TOP_SDC)
 set_dont_use $DONT_USE_CELLS
 
+# SCAN ENABLE
+# The layout leaves scan_en free, so that the shift paths are timed at the functional clock and get their
+# hold repaired; the sign-off's shift mode holds it at 1.
+unset_case_analysis [get_ports scan_en]
+
 # WIRES
-# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values. Clock nets are routed
+# on M4 and up, and are estimated on M5 rather than at the platform's blended value.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}

@@ -27,12 +27,16 @@ set west [ports_like $block {st_* rp_*}]
 set east [ports_like $block {dr_*}]
 set south [ports_like $block {pr0_* pr1_* sc_* ec_*}]
 set north [ports_like $block {ring_* scan_* test_mode}]
+# Ports keep PIN_EDGE_MARGIN from the banks' edges. A port in the routing cell that a bank covers can only be
+# reached across that cell, which has no free track, and overflowed in the first placements.
 set column_middle [expr {($column_low + $column_high) / 2}]
-set_io_pin_constraint -pin_names $west -region left:$spine_low-$spine_high
-set_io_pin_constraint -pin_names $east -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names $south -region bottom:$column_low-$column_high
+set spine_pins [expr {$spine_low + $PIN_EDGE_MARGIN}]-[expr {$spine_high - $PIN_EDGE_MARGIN}]
+set column_pins [expr {$column_low + $PIN_EDGE_MARGIN}]-[expr {$column_high - $PIN_EDGE_MARGIN}]
+set_io_pin_constraint -pin_names $west -region left:$spine_pins
+set_io_pin_constraint -pin_names $east -region right:$spine_pins
+set_io_pin_constraint -pin_names $south -region bottom:$column_pins
 set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$column_middle - 1}]-[expr {$column_middle + 1}]
-set_io_pin_constraint -pin_names $north -region top:$column_low-$column_high
+set_io_pin_constraint -pin_names $north -region top:$column_pins
 
 set placed [concat $west $east $south $north clk rst_n]
 foreach bterm [$block getBTerms] {

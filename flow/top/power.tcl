@@ -103,19 +103,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # lands on a strap of its own net.
 set strap_pitch [expr {$BUMP_PITCH / 5}]
 set strap_gap [expr {$strap_pitch / 2 - $M9_STRAP_WIDTH}]
-set m9_offset [expr {fmod($bump_x, $strap_pitch) - $M9_STRAP_WIDTH / 2}]
-set m8_offset [expr {fmod($bump_y, $strap_pitch) - $M8_STRAP_WIDTH / 2}]
-if {$m9_offset < 0} {
-  set m9_offset [expr {$m9_offset + $strap_pitch}]
-}
-if {$m8_offset < 0} {
-  set m8_offset [expr {$m8_offset + $strap_pitch}]
-}
+# A stripe's offset places its centre line, so each strap is centred on its bumps and covers their pins.
+set m9_offset [expr {fmod($bump_x, $strap_pitch)}]
+set m8_offset [expr {fmod($bump_y, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 strap pairs keep clear of the banks' port edges, so that the pins on M5 can turn onto M6 there. A pair
+# across the south banks' edge sent those pins down to M4, where the router left end-of-line faults.
+set m6_pitch 5.4
+set m6_span [expr {0.288 + 0.096 + 0.288}]
+set port_edges [list [lindex [dict get $geometry spine] 0] [lindex [dict get $geometry spine] 1]]
+set best_clearance -1
+for {set step 0} {$step < 84} {incr step} {
+  set low [expr {0.2 + $step * 0.064}]
+  set clearance 1e9
+  foreach edge $port_edges {
+    set from_low [expr {fmod($edge - $low + 100 * $m6_pitch, $m6_pitch)}]
+    set clearance [expr {min($clearance, $from_low - $m6_span, $m6_pitch - $from_low)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set m6_offset [expr {$low + 0.144}]
+  }
+}
+puts [format "power: M6 straps at offset %.3f um, %.2f um clear of the banks' port edges" $m6_offset $best_clearance]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $M7_STRAP_WIDTH -spacing [expr {$M7_STRAP_PITCH / 2 - $M7_STRAP_WIDTH}] -pitch $M7_STRAP_PITCH -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $M8_STRAP_WIDTH -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $M9_STRAP_WIDTH -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset

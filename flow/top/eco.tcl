@@ -1,0 +1,130 @@
+set previous 7_route
+source flow/top/load.tcl
+source flow/top/figures.tcl
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+unset_dont_use $::env(HOLD_CELLS)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$MAX_ROUTING_LAYER
+set_propagated_clock [all_clocks]
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(TOP_REPORTS)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_REPORTS)/$name.spef
+  }
+}
+
+# Pins of every signal net, to find the nets that a repair changed.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {
+      string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc route_changed_nets {block before} {
+  set count 0
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# HOLD ON EXTRACTED WIRES
+# Hold at the fast corner fell by up to 13 ps from the global route to the extracted wires, most on shift paths
+# between neighbours of a chain. The last hold repair reads the extraction; only its new cells move, and the
+# nets whose pins changed are routed again.
+read_extraction 8_eco_before
+set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+puts [format "eco: extracted hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
+if {$hold < $::env(ECO_HOLD_MARGIN)} {
+  remove_fillers
+  set before [net_pins $block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted [route_changed_nets $block $before]
+  global_route -end_incremental
+  puts "eco: $rerouted nets routed again after the hold repair"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/8_eco_drc_hold.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+}
+
+# Signal nets named by the checker's report, supplies left out.
+proc faulty_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $list] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# ROUTER VIOLATIONS
+# Faults that a detailed route leaves are cleared in rounds: the wires of the nets at each fault are taken up and
+# routed again around the finished wiring, until the checker finds none.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  detailed_route -check_only -output_drc $reports/8_eco_check_$round.rpt
+  set names [faulty_nets $reports/8_eco_check_$round.rpt]
+  puts "eco: round $round, [llength $names] nets at router violations"
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/8_eco_drc_$round.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+}
+
+detailed_route -check_only -output_drc $reports/8_eco_check.rpt
+set channel [open $reports/8_eco_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $reports/8_eco_antenna.rpt]
+puts "eco: $violations router violations, $antennas antenna violations"
+
+# The database is written before its final extraction, which would drop the router's patches.
+save_stage 8_eco
+read_extraction 8_eco_after
+puts [format "eco: after the ECO, hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]

@@ -1,0 +1,60 @@
+Sign-off of the top
+===================
+
+The top's sign-off was run with ``signoff run signoff/kalix_vwb.toml -j 8 --only ...`` on the layout of the
+RTL of commit 2cf51c2 (``build/kalix_vwb/signoff-main``), leaving out drc, bench, coverage and mutants. The
+bank's own whole run was not on hand: its latest report, ``build/signoff/vwb_bank.layout``, is a partial
+run. A second run on the final layout, with the tree aimed at 45 ps, checked drc and the layout and timing
+groups again (``build/kalix_vwb/signoff-final``).
+
+First run
+---------
+
+Verdict: ``SIGNOFF FAIL``, 15 checks passed. Timing, power and the layout pass::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 66.883 ps (at most 60), u_probe_xbar.probe_data[216]$_DFF_P_/CLK; 10 of 7471 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 1408 n-wells reach no tap (fill every row): 270.972,180.63 um, ...
+
+=====================================  ===========================
+Figure                                 first run
+=====================================  ===========================
+Setup slack SS / TT / FF (func)        +45.0 / +166.8 / +216.5 ps
+Hold slack SS / TT / FF                +26.5 / +16.3 / +10.5 ps
+Clock latency, skew, port skew         432 ps, 33.8 ps, 17.2 ps
+Clock slew at TT                       66.9 ps (limit 60)
+Power                                  30.2 mW (clock 5.2 mW)
+IR drop                                0.91% (6.3 mV, limit 1.6%)
+Die, utilisation                       112,958 um2, 70.4%
+Placed cells, cell area                51,675, 6,942 um2
+Wire length                            1,402 mm
+=====================================  ===========================
+
+The flow's fault, and its fix:
+
+- ``lvs:wells``: the check counts as taps only the tap cells that the top's database uses. The top used
+  ``TAPCELL_ASAP7_75t_L`` and the banks ``TAPCELL_ASAP7_75t_R``, so every well inside the banks looked untied.
+  The top now uses the banks' tap, and ``--only lvs`` passes (7 of 7, ``build/kalix_vwb/signoff-lvs``).
+- ``clocks:slew``: the tree aimed at 60 ps at SS on estimated wires, and the routed leaves of the column's
+  foot reached 77 ps at SS. ``repair_clock_tree`` on the routed tree took both its rounds back. The tree now
+  aims at 45 ps.
+
+Not the layout's to fix, and listed in ``signoff/pending``:
+
+- ``equiv`` and ``rtl`` (6,131 and 6,127 registers): the layout ties the SE pin of the 889 inferred clock
+  gates to ``test_mode`` for scan, and ``[[inserted]]`` holds only ``scan_en``. With ``test_mode = 0`` held as
+  well, both pass (``build/kalix_vwb/signoff/fix``).
+- ``structure:unread_input``: ``pr0_addr[3:0]`` and ``pr1_addr[3:0]`` are read by nothing.
+- ``crossings:synchroniser/u_ring_slave.*``: logic ahead of ``u_ring_regs.error_clear[0..1]`` and
+  ``ring_error`` combines the ring address bundle before the clk register.
+- ``gatesim``: ``test=epochs`` (cycle 2329, ``st_ready`` low with one store beyond the window) and
+  ``test=resets`` (seed 2) fail on the synthesized netlist as on the final one.
+- ``sdc``: no ``[[timing.port]]`` gives the scan ports' func budgets, any port's shift budgets, or the
+  driver of the clocks, resets and test controls.
+- ``levels``, ``goals`` and ``record``: the bank's whole run, the bench's figures and a row in
+  ``runs/signoff.csv`` are missing.
