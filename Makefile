@@ -38,7 +38,7 @@ ci-flow: ci-flow-bank
 # CI does not route the bank, so the top reads views of the placed bank.
 ci-early: $(BANK_RESULTS)/5_stitch.odb
 	$(MAKE) bank-views BANK_VIEW_STAGE=6_place
-	$(MAKE) top-synth
+	$(MAKE) top-synth BANK_VIEW_STAGE=6_place
 	$(SIGNOFF) run signoff/vwb_bank.toml --early $(BANK_RESULTS)/5_stitch.def --out $(CI_OUT)/vwb_bank.early
 	$(SIGNOFF) run signoff/kalix_vwb.toml --early $(TOP_NETLIST) --out $(CI_OUT)/kalix_vwb.early
 
