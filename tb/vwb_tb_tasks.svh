@@ -31,12 +31,22 @@
     #(period_ns * 0.01);
     expect_true({st_ready, sc_ready, ec_ready, dr_valid, rp_valid} == previous,
                 "handshake outputs moved when rst_n fell");
-    @(negedge clk);
+
+    // The outputs may move at the next rising edge for other reasons, so they are watched only up to it.
+    if (phase < 0.5) begin
+      @(negedge clk);
+      expect_true({st_ready, sc_ready, ec_ready, dr_valid, rp_valid} == previous,
+                  "handshake outputs moved before the falling edge after rst_n fell");
+      #(period_ns * 0.45);
+    end else begin
+      #(period_ns * (0.94 - phase));
+    end
     expect_true({st_ready, sc_ready, ec_ready, dr_valid, rp_valid} == previous,
-                "handshake outputs moved previous the falling edge after rst_n fell");
-    #(period_ns * 0.45);
-    expect_true({st_ready, sc_ready, ec_ready, dr_valid, rp_valid} == previous,
-                "handshake outputs moved previous the rising edge after rst_n fell");
+                "handshake outputs moved before the rising edge after rst_n fell");
+    if (phase >= 0.5) begin
+      @(negedge clk);
+      #(period_ns * 0.45);
+    end
     step(hold);
     #(period_ns * phase);
     rst_n = 1'b1;

@@ -1401,6 +1401,7 @@
     int unsigned first_serial;
     logic [7:0] data;
     logic [7:0] status;
+    logic [1:0] closed_codes[$];
 
     mix = traffic_defaults();
     mix.risky_percent = 15;
@@ -1415,6 +1416,9 @@
       if (round == 1) begin
         logic [2:0] e;
         traffic_quiesce();
+
+        // The traffic may leave a store waiting beyond the window, and no store is accepted behind it.
+        commit_all();
         e = next_epoch();
         void'(store(line_of(6, 8'h51, 0), e));
         step(10);
@@ -1430,6 +1434,14 @@
         run_traffic(mix, 200);
       end
       first_line = line_of(4, 8'h50, round);
+
+      // A commit sent before the reset may still be processed before the ports close, so the probes sent
+      // meanwhile avoid its code.
+      closed_codes.delete();
+      for (int k = 1; k <= 4 && closed_codes.size() < 2; k++)
+        if (!code_held(2'(k)))
+          closed_codes.push_back(2'(k));
+      expect_true(closed_codes.size() == 2, "no two free probe codes before the core reset");
       fork
         begin
           core_reset(60, round == 1 ? 0.7 : 0.3);
@@ -1460,8 +1472,8 @@
           for (int k = 0; k < 40; k++) begin
             int tag0;
             int tag1;
-            u_core.push_slot(1'b1, probe_addr(pool_line_in((2 * k) % BANKS), 2'd0), 2'd1, 1'b1,
-                             probe_addr(pool_line_in((2 * k + 1) % BANKS), 2'd1), 2'd2, tag0, tag1);
+            u_core.push_slot(1'b1, probe_addr(pool_line_in((2 * k) % BANKS), 2'd0), closed_codes[0], 1'b1,
+                             probe_addr(pool_line_in((2 * k + 1) % BANKS), 2'd1), closed_codes[1], tag0, tag1);
             step();
           end
         end

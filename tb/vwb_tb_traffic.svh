@@ -79,6 +79,18 @@
     return seq;
   endfunction
 
+  // A code that an operation must not carry now, because a commit with it is queued or not yet processed.
+  function automatic bit code_held(input logic [1:0] code);
+    if (!u_scoreboard.code_allowed(code) || (blocked_valid && code == blocked_code))
+      return 1'b1;
+    if (u_scoreboard.commit_pending && code == u_scoreboard.commit_seq[1:0])
+      return 1'b1;
+    foreach (u_core.commits[i])
+      if (u_core.commits[i] == code)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void traffic_start();
     matrix_seq = u_scoreboard.current;
     matrix_left = 0;
