@@ -32,6 +32,11 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) top=$(1) 'files=$(2)' sdc=$(3) netlist=$(4
 count_cells = $(SYNTH) counts --top $(1) $(foreach lib,$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) -o $(3) $(2)
 
 # LAYOUT
+# The tree builder's own bounds on skew and leaf slew. The layout scripts expand this word list with the
+# level's CTS_MAX_SKEW and CTS_MAX_SLEW, so they keep to OpenROAD's clock_tree_synthesis otherwise.
+export CTS_TOOL_ARGS = -max_skew $$::env(CTS_MAX_SKEW) -max_slew $$::env(CTS_MAX_SLEW)
+# The top's tree is evened out on its global routes by the router's own command.
+export ROUTE_CLOCK_HOOK = tools/hooks/route_clock.tcl
 # A layout script in a session of its own: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 # Pictures come from OpenROAD, which reads the DEF: $(call run_picture,SCRIPT,LOG)
