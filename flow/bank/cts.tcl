@@ -15,7 +15,8 @@ set sram_clock [$sram findITerm clk]
 $sram_clock disconnect
 
 # CLOCK TREE
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+# Bounds of skew and leaf slew, in the form the router takes, come from the tool settings.
+clock_tree_synthesis {*}[subst $::env(CTS_TOOL_ARGS)]
 report_cts -out_file $reports/7_cts_tree.rpt
 
 # The SRAM gets a copy of a leaf buffer of the ungated tree, driven from the same net as that leaf, so that

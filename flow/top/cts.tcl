@@ -9,7 +9,8 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_
 # One tree for clk, from its pin at the foot of the column, and one for ring_clk. The banks' clock pins are
 # sinks whose views carry their own insertion delay, so the tree reaches them that much earlier than the
 # top's registers. Each bank's gate was placed beside its clock pin, so the branch behind it is short.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+# Bounds of skew and leaf slew, in the form the router takes, come from the tool settings.
+clock_tree_synthesis {*}[subst $::env(CTS_TOOL_ARGS)]
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # FENCED LEAVES

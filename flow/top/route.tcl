@@ -13,11 +13,11 @@ puts [format "route: at global route before repair, setup WNS %.1f ps (slow), ho
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
 # CLOCK TREE ON GLOBAL ROUTES
-# The routed clock nets run longer than their estimate, and spread the registers' latency; the tree is evened
-# out on its global routes before timing is repaired.
-repair_clock_tree
-estimate_parasitics -global_routing
-report_clock_skew -digits 1
+# The routed clock nets run longer than their estimate, and spread the registers' latency. The router's own
+# step that evens the tree out on its global routes is a hook of the tool settings.
+if {[info exists ::env(ROUTE_CLOCK_HOOK)] && $::env(ROUTE_CLOCK_HOOK) ne ""} {
+  source $::env(ROUTE_CLOCK_HOOK)
+}
 
 # REPAIR ON GLOBAL ROUTES
 # Timing repair alone: repair_design on these routes buffered 34,556 nets against long wires that no limit
