@@ -1,6 +1,9 @@
-import sys
-
 import pya
+
+
+# KLayout ends with status 0 on sys.exit, so a fault is raised: that ends the run with status 1.
+def fail(message):
+    raise RuntimeError(f"GDS: {message}")
 
 
 def names_in(path):
@@ -21,7 +24,7 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(design)  # noqa: F821
 if top is None:
-    sys.exit(f"GDS: no cell {design} in {def_file}")  # noqa: F821
+    fail(f"no cell {design} in {def_file}")  # noqa: F821
 
 # CELLS FROM THE KIT
 # Cells drawn from their LEF are emptied and take the kit's layout. Black boxes stay empty: only their pins,
@@ -33,7 +36,7 @@ boxes = set(black_boxes.split())  # noqa: F821
 used = {layout.cell(index).name for index in top.each_child_cell()}
 missing = sorted(used - kit_cells - boxes - {name for name in used if name.startswith("VIA")})
 if missing:
-    sys.exit(f"GDS: no layout for {', '.join(missing)}")
+    fail(f"no layout for {', '.join(missing)}")
 for cell in layout.each_cell():
     if cell.name in kit_cells or cell.name in boxes:
         cell.clear()
@@ -53,7 +56,7 @@ result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)  # noqa: F821
 orphans = [cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0]  # noqa: F821
 if orphans:
-    sys.exit(f"GDS: cells that nothing places: {', '.join(orphans)}")
+    fail(f"cells that nothing places: {', '.join(orphans)}")
 result.write(out_file)  # noqa: F821
 empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
 print(f"GDS: {out_file} with {sum(1 for _ in result.each_cell())} cells; empty, as black boxes: {', '.join(empty) or 'none'}")  # noqa: F821
