@@ -30,3 +30,6 @@ top-11,2026-12-20,2cf51c2,kalix_vwb,place,39025,54.6,0.0,14.3,0,,,RTL of 2cf51c2
 top-12,2026-12-20,2cf51c2,kalix_vwb,cts,45012,21.1,0.0,6.0,,,6031,layout of top-11; latency 475 ps SS and 279 FF; bank clock pins 252 to 273 ps SS; registers -7.2 to +19.7 ps around the mean; hold_ps at FF
 top-13,2026-12-20,2cf51c2,kalix_vwb,route,47451,45.8,0.0,-2.8,0,0,6696,layout of top-12; global route 25.2% without overflow; detailed route with no violation in 12 min; extracted hold at FF -2.8 ps on shift paths
 top-14,2026-12-20,2cf51c2,kalix_vwb,final,51675,45.6,0.0,11.2,0,0,6942,layout of top-13 after the ECO on extracted wires: 4224 delay cells and 8183 nets routed again with no violation; hold 27.6 ps SS; SLVT 9.0%; latency 427 ps SS
+top-15,2026-12-20,2cf51c2,kalix_vwb,signoff,51675,45.0,0.0,10.5,0,,6942,layout of top-14; sign-off without drc bench coverage mutants: slack electrical routing ir (0.91%) power (30.2 mW) pass; clocks slew 66.9 ps at TT on 10 fenced probe registers; lvs wells 1408 (top taps _L and bank taps _R); equiv and rtl with test_mode free
+top-16,2026-12-20,2cf51c2,kalix_vwb,final,50369,21.1,0.0,9.6,0,0,6810,top taps TAPCELL_ASAP7_75t_R (lvs then 7 of 7); tree aimed at 45 ps: still 62.4 ps at a register on estimated wires; evening out the routed tree took both rounds back
+top-17,2026-12-20,2cf51c2,kalix_vwb,final,49649,37.7,0.0,9.1,1,0,6775,clock buffers that drive fenced registers join the fence (50): register clock slew at most 46.4 ps at SS extracted; one global-route edge over by one track at bank 2's corner resolved by the detailed route; 3689 ECO delay cells; SLVT 9.6%

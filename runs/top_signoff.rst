@@ -1,11 +1,11 @@
 Sign-off of the top
 ===================
 
-The top's sign-off was run with ``signoff run signoff/kalix_vwb.toml -j 8 --only ...`` on the layout of the
-RTL of commit 2cf51c2 (``build/kalix_vwb/signoff-main``), leaving out drc, bench, coverage and mutants. The
-bank's own whole run was not on hand: its latest report, ``build/signoff/vwb_bank.layout``, is a partial
-run. A second run on the final layout, with the tree aimed at 45 ps, checked drc and the layout and timing
-groups again (``build/kalix_vwb/signoff-final``).
+The top's sign-off was first run with ``signoff run signoff/kalix_vwb.toml -j 8 --only ...`` on the layout
+of the RTL of commit 2cf51c2 (``build/kalix_vwb/signoff-main``), leaving out drc, bench, coverage and mutants.
+The bank's whole run was not on hand then. The fixes below went into the final layout of 18:30, on which a
+whole run of the top started at 18:33 (``build/signoff/kalix_vwb``), after the bank's whole run of 18:25
+(FAIL on gatesim alone).
 
 First run
 ---------
@@ -41,10 +41,12 @@ The flow's fault, and its fix:
   ``TAPCELL_ASAP7_75t_L`` and the banks ``TAPCELL_ASAP7_75t_R``, so every well inside the banks looked untied.
   The top now uses the banks' tap, and ``--only lvs`` passes (7 of 7, ``build/kalix_vwb/signoff-lvs``).
 - ``clocks:slew``: the tree aimed at 60 ps at SS on estimated wires, and the routed leaves of the column's
-  foot reached 77 ps at SS. ``repair_clock_tree`` on the routed tree took both its rounds back. The tree now
+  foot reached 77 ps at SS. Evening out the routed tree took both its rounds back. The tree now
   aims at 45 ps.
 
-Not the layout's to fix, and listed in ``signoff/pending``:
+Not the layout's to fix. Before the whole run, the configuration took ``test_mode = 0`` under
+``[[inserted]]``, an ``[[allow]]`` for the unread address bits, qualified crossings for the ring bundles and
+the missing port entries, and the bench its reset cases:
 
 - ``equiv`` and ``rtl`` (6,131 and 6,127 registers): the layout ties the SE pin of the 889 inferred clock
   gates to ``test_mode`` for scan, and ``[[inserted]]`` holds only ``scan_en``. With ``test_mode = 0`` held as
@@ -58,3 +60,28 @@ Not the layout's to fix, and listed in ``signoff/pending``:
   driver of the clocks, resets and test controls.
 - ``levels``, ``goals`` and ``record``: the bank's whole run, the bench's figures and a row in
   ``runs/signoff.csv`` are missing.
+
+Final layout
+------------
+
+The final layout takes both fixes: ``--only lvs`` passed 7 of 7 on the GDS with the banks' taps, and the
+extracted tree reaches 46.4 ps at SS at most. Its own figures are in the route record (setup +37.7 ps at SS,
+hold +9.1 ps at FF, no router violation).
+
+The whole run of 18:33 had not ended when this was written. Its drc had read 90 of the die's 236 windows,
+and besides the rules that stock blocks break it had marked:
+
+===================  ======  =========================================================
+Rule                 Count   Where
+===================  ======  =========================================================
+GCUT.AUX.1           192     cell edges near the crossing, where flipped cells (S, FN)
+                             stand beside others, e.g. x = 229.23 um, y = 99.2 um
+M4.W.5               156     short M4 edges in the spine, e.g. x = 168.36 um
+M3.A.1, M2.A.1       16, 14  small M2 and M3 pieces in the spine, e.g. y = 134.66 um
+M3.W.1, M6.W.5       12, 6
+V1.M2.EN.2, M5.W.5   5, 2
+===================  ======  =========================================================
+
+These were not diagnosed. They go in ``signoff/pending`` until the whole run's list is read.
+
+Not run by us: bench, coverage and mutants (the whole run of 18:33 has them), and drc to the end.
