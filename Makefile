@@ -42,8 +42,10 @@ ci-early: $(BANK_RESULTS)/5_stitch.odb
 	$(SIGNOFF) run signoff/vwb_bank.toml --early $(BANK_RESULTS)/5_stitch.def --out $(CI_OUT)/vwb_bank.early
 	$(SIGNOFF) run signoff/kalix_vwb.toml --early $(TOP_NETLIST) --out $(CI_OUT)/kalix_vwb.early
 
-ci-floorplan: $(BANK_RESULTS)/5_stitch.odb
-	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/5_stitch.def --settings flow/flow.mk \
+# Global placement may leave cells in the SRAM's keep-out strip until legalization, so the legal placement
+# is the one held to the floorplan.
+ci-floorplan: $(BANK_RESULTS)/6_place.odb
+	python3 flow/check_floorplan.py --level bank --def $(BANK_RESULTS)/6_place.def --settings flow/flow.mk \
 		--prefix BANK_ $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
 # SIGN-OFF (outside CI)
