@@ -90,8 +90,35 @@ Utilization            55.2%          55.8%
 DRC markers            0              0
 =====================  =============  =============
 
-Open items
-----------
+Whole run on the final layout
+-----------------------------
+
+A second whole run, ``signoff run signoff/vwb_bank.toml -j 6`` (commit 34bf989, layout bank-16, bench with
+the model cases), gave ``SIGNOFF FAIL`` with 26 checks passed and two failed:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed      (0.35%, 2.45 mV, limit 0.4%)
+    PASS  power        3 of 3 items passed      (12.17 mW, of which the SRAM 7.51 mW)
+    PASS  mutants      2 of 2 items passed      (27 of 30, 20 of 20 in control logic)
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed      (16,287 markers in rules that stock blocks break too)
+    FAIL  gatesim      20 of 22 items passed
+            fail synth/test=resets: fails from seed2: ... testbench: probe tagged with an epoch whose commit
+            is in the commit pipeline
+    ERROR record       runs/signoff.csv has no row for vwb_bank
+
+The gate-level failure was the bench's own stimulus: its reset case sent a probe with the code of a commit
+still waiting, which the interface forbids the core. After the bench's fix (commit 180e6ea) a run of
+``--only gatesim`` passes every run on both netlists from every start. ``record`` needs a whole run with
+``--record``, which has not been made yet.
+
+Figures of this run: setup slack +130.5 ps at SS, hold slack +8.4 ps at FF, clock skew 20.7 ps, port skew
+13.4 ps, clock slew 42.3 ps at TT, utilisation 55.8%, 19,076 placed cells, die 9,057 um2.
+
+Open items of the first run (all settled since but record)
+--------------------------------------------------------
 
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the testbench: every run of
   ``kalix_vwb_tb`` reports probe 0 showing MISS while the ports are closed, on the RTL as well as on both
