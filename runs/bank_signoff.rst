@@ -118,7 +118,7 @@ Figures of this run: setup slack +130.5 ps at SS, hold slack +8.4 ps at FF, cloc
 13.4 ps, clock slew 42.3 ps at TT, utilisation 55.8%, 19,076 placed cells, die 9,057 um2.
 
 Open items of the first run (all settled since but record)
---------------------------------------------------------
+----------------------------------------------------------
 
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the testbench: every run of
   ``kalix_vwb_tb`` reports probe 0 showing MISS while the ports are closed, on the RTL as well as on both
