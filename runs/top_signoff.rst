@@ -85,3 +85,31 @@ V1.M2.EN.2, M5.W.5   5, 2
 These were not diagnosed. They go in ``signoff/pending`` until the whole run's list is read.
 
 Not run by us: bench, coverage and mutants (the whole run of 18:33 has them), and drc to the end.
+
+Whole run
+---------
+
+The whole run, ``signoff run signoff/kalix_vwb.toml -j 8`` (commit 75eff91, layout top-17, 50 minutes of
+checks and one hour with drc), gave ``SIGNOFF FAIL`` with 26 checks passed:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed      (setup +28.4 ps at SS, hold +8.7 ps at FF)
+    PASS  clocks       16 of 16 items passed      (skew 29.9 ps, port skew 14.8 ps, slew 30.9 ps at TT)
+    PASS  ir           2 of 2 items passed        (1.07%, limit 1.6%)
+    PASS  drc          3 of 3 items passed        (236 of 1,176 windows; 209,579 markers in stock rules)
+    PASS  lvs, routing, grid, macros, placement, power, equiv, rtl, structure, crossings, sdc, mutants,
+          coverage, bench, goals
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst u_bank6/test_mode 0.3214 ns (at most 0.3058)
+    FAIL  gatesim      22 of 23 items passed
+            fail pending/*/test=resets: nothing fails under the pending row: remove the row
+    OPEN  levels       the bank's whole run was FAIL (gatesim before the bench's fix, record)
+    OPEN  record       runs/signoff.csv has no row for kalix_vwb
+
+The gate-level runs all pass with the bench's fix; only the stale open item failed, and it is removed. The
+slew miss on the test_mode and scan-enable nets is listed in signoff/pending. The tree's own slew limit
+closed the clocks check that failed in the first run.
+
+Figures: 140,962 cells over both levels, 49,649 placed cells at the top, die 417.528 x 270.540 um
+(112,958 um2), utilisation 70.3%, power 126.7 mW with each bank's own 12.17 mW, clock latency 456 ps.

@@ -27,7 +27,7 @@ fakeram7_64x256 views and are estimates.
 | one line in and one out per cycle, two probes and one check per cycle | 1000 stores, 998 drains, 2000 probes, 1000 checks per 1000 cycles (goals 990, 990, 1980, 990) | bench workload |
 | idle power at most 15% of full load | 7.9% (6.57 of 83.46 mW standard-cell power, typical corner) | check-idle-power, routed netlists |
 | SLVT at most 25% of cells | 2.5% (bank 0.2%, top 9.8%) | check-slvt, final netlists |
-| static IR drop within 2% per rail (0.4% bank, 1.6% top) | bank 0.35%; top 1.03% | sign-off, ir |
+| static IR drop within 2% per rail (0.4% bank, 1.6% top) | bank 0.35%; top 1.07% | sign-off, ir |
 | port budgets per partition | **missed**: the top delivers bank inputs up to 634 ps after the clock against the bank's 500 ps | check-port-budgets |
 | flat timing with extracted parasitics | setup +44.8 ps at SS; **hold -6.6 ps at FF** on three input-port paths | check-flat-timing |
 | scan chains of at most 400 flops, inside one partition | 132 chains of 197 to 386 flops, each within one partition | check-scan-bank, check-scan-top |
@@ -78,8 +78,6 @@ Open (signoff/pending):
 - Bank utilization 55.8% after the tree and hold repair, against the 52% at which its outline was drawn.
 - Top electrical: the test_mode net into u_bank6 and 12 scan-enable pins reach 321 ps of slew at SS against
   the 306 ps that Liberty allows.
-- Top DRC: markers in rules that stock blocks do not break (GCUT.AUX.1 and M4.W.5 among cells flipped beside
-  each other near the crossing, and a few M2 to M6 width and area markers).
 - The top's levels check read the bank's whole run from before the bench's reset fix; the bank's gate-level
   runs pass since (`--only gatesim`), but its whole run has not been repeated.
 - runs/signoff.csv has no recorded row yet (`signoff run --record`), so `record` fails at both levels.
