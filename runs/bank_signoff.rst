@@ -117,8 +117,23 @@ still waiting, which the interface forbids the core. After the bench's fix (comm
 Figures of this run: setup slack +130.5 ps at SS, hold slack +8.4 ps at FF, clock skew 20.7 ps, port skew
 13.4 ps, clock slew 42.3 ps at TT, utilisation 55.8%, 19,076 placed cells, die 9,057 um2.
 
-Open items of the first run (all settled since but record)
-----------------------------------------------------------
+Signed-off run
+--------------
+
+After the bench's fix, signoff run signoff/vwb_bank.toml -j 12 --record on commit dcabde9 (the same layout,
+bank-16) gave:
+
+.. code-block:: text
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vwb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Open items of the first run (all settled since)
+-----------------------------------------------
 
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on the testbench: every run of
   ``kalix_vwb_tb`` reports probe 0 showing MISS while the ports are closed, on the RTL as well as on both

@@ -40,7 +40,8 @@ fakeram7_64x256 views and are estimates.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have run whole through the sign-off command in
+The bank partition is signed off: `signoff run signoff/vwb_bank.toml --record` gave SIGNOFF PASS on commit
+dcabde9 (runs/bank_signoff.rst). The top, and so the design, is **not signed off**. Both levels are routed and have run whole through the sign-off command in
 the func and shift modes at the slow, typical and fast corners, and every item that still fails is listed with
 its figure in signoff/pending (the sign-off command keeps one list; the project's own checks are the rows
 without a colon).
@@ -78,9 +79,9 @@ Open (signoff/pending):
 - Bank utilization 55.8% after the tree and hold repair, against the 52% at which its outline was drawn.
 - Top electrical: the test_mode net into u_bank6 and 12 scan-enable pins reach 321 ps of slew at SS against
   the 306 ps that Liberty allows.
-- The top's levels check read the bank's whole run from before the bench's reset fix; the bank's gate-level
-  runs pass since (`--only gatesim`), but its whole run has not been repeated.
-- runs/signoff.csv has no recorded row yet (`signoff run --record`), so `record` fails at both levels.
+- The top's last whole run read the bank's earlier FAIL report; the bank has passed since, and the top's
+  whole run has not been repeated.
+- runs/signoff.csv has no recorded row for the top yet (`signoff run --record`).
 
 Known weaknesses: the mutants that survive (3 of 50 in the bank, 5 of 50 at the top) change only power, leave
 no visible trace or need a sequence-number distance that cannot occur, and have no better test yet; two branches of the ring slave are unreached; some time limits of the
