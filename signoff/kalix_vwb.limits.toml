@@ -126,3 +126,9 @@ max = 7
 [[goal]]
 figure = "bench_probe_latency_spread_cycles"
 max = 0
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"
+max = 112960                   # 417.528 x 270.540 um, fixed at RTL freeze

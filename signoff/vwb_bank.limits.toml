@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"
+max = 9057                     # 92.664 x 97.740 um, fixed at RTL freeze
