@@ -43,18 +43,27 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Inputs come from a top register beside the bank, outputs go to the spine. Budgets count from the mean
-# clock arrival at the bank's registers.
+# clock arrival at the bank's registers, and hold for every copy in the top (specification, section Partition
+# port budgets).
 set outside [at_mean_arrival clk]
-set input_max 500
-set input_min 0
-set output_max 500
-set output_min 0
+set input_max 680
+set input_min 20
+set output_max 650
+set output_min -25
 
-# RESET AND SCAN
-set control_in [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $input_max $control_in
-set_input_delay {*}$outside -min $input_min $control_in
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
+# RESET
+set_input_delay {*}$outside -max $input_max [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+
+# SCAN
+# The scan ports switch only while shifting, at a tenth of the functional clock. The functional mode times them
+# at 1 GHz only so that the layout repairs hold on the shift paths, so they keep a budget of half the period
+# and scan_en gets no fast tree across 5,400 flops.
+set scan_input_max 500
+set scan_output_max 500
+set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 
 # STORE

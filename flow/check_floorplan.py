@@ -421,6 +421,11 @@ def check_bank(report, design, macros, settings):
         report.result("utilization:setting", abs(float(setting) - UTILIZATION) <= UTILIZATION_TOLERANCE,
                       f"CORE_UTILIZATION is {setting}")
 
+    die = design["die"]
+    frozen = (float(settings.get("DIE_WIDTH", 0)), float(settings.get("DIE_HEIGHT", 0)))
+    report.result("die:outline", abs(die[2] - die[0] - frozen[0]) < 1e-3 and abs(die[3] - die[1] - frozen[1]) < 1e-3,
+                  f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen outline {frozen[0]:.3f} x {frozen[1]:.3f})")
+
     netlist = Netlist(design, macros)
     chains = int(settings.get("SCAN_CHAINS", 0))
     report.result("scan:setting", 0 < chains, f"SCAN_CHAINS is {chains}")

@@ -56,8 +56,11 @@ BANK_SCRIPTS = flow/bank
 BANK_FINAL = $(BANK_BUILD)/final
 
 # FLOORPLAN
-# The outline follows from the trial netlist at 52% utilization, with an aspect that brings the top's die
-# near 1.6:1 (see floorplan.tcl). TOP_GAPS is the sum of the two channels and the crossbar column.
+# The outline followed from the trial netlist at 52% utilization, with an aspect that brings the top's die
+# near 1.6:1 (see floorplan.tcl), and was frozen with the RTL. TOP_GAPS is the sum of the two channels and
+# the crossbar column.
+BANK_DIE_WIDTH = 92.664
+BANK_DIE_HEIGHT = 97.740
 BANK_CORE_UTILIZATION = 52
 BANK_CORE_MARGIN = 1.08
 BANK_TOP_ASPECT = 1.6
@@ -88,17 +91,19 @@ BANK_SCAN_EXCLUDE =
 BANK_CTS_MAX_SKEW = 30
 BANK_CTS_MAX_SLEW = 60
 BANK_SRAM_CLOCK_REACH = 40
+# One level up the leaf's branch: the SRAM's 50 ps input hold then needs fewer delay cells (run bank-24).
+BANK_SRAM_CLOCK_LEVELS = 1
 BANK_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # The clock has its tree, and test_mode is held in each mode.
 BANK_CONSTANT_PORTS = clk test_mode
 BANK_SETUP_MARGIN = 20
 BANK_HOLD_MARGIN = 5
-# Hold at the fast corner fell by up to 11 ps from the global route to the extracted wires, so the repair on
-# global routes keeps more in hand.
-BANK_ROUTE_HOLD_MARGIN = 12
-# The last hold repair reads the extracted wires of the routed bank. The sign-off read one input path 6.6 ps
-# worse than the flow's extraction.
-BANK_ECO_HOLD_MARGIN = 10
+# The repair on global routes keeps a few ps for the extracted wires and for flat timing, where hold inside a
+# bank reads a few ps worse than alone.
+BANK_ROUTE_HOLD_MARGIN = 6
+# The last hold repair reads the extracted wires and mends real misses only. At a margin of zero or more the
+# repair also pads every endpoint that meets hold narrowly, which took 490 delay cells (run bank-25).
+BANK_ECO_HOLD_MARGIN = -0.01
 BANK_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTING
@@ -113,7 +118,8 @@ BANK_ENV_COMMON = DESIGN_NAME=$(BANK) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TE
 	PLACE_SITE=$(PLACE_SITE) SDC_FILE=$(BANK_SDC) NETLIST=$(BANK_NETLIST) RESULTS_DIR=$(BANK_RESULTS) \
 	REPORTS_DIR=$(BANK_REPORTS) DONT_USE_CELLS='$(BANK_DONT_USE)' TAP_CELL_NAME=TAPCELL_ASAP7_75t_R \
 	SRAM_MASTER=fakeram7_64x256 SRAM_ORIENT=R0 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6
-BANK_ENV_FLOORPLAN = CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) CORE_MARGIN=$(BANK_CORE_MARGIN) \
+BANK_ENV_FLOORPLAN = DIE_WIDTH=$(BANK_DIE_WIDTH) DIE_HEIGHT=$(BANK_DIE_HEIGHT) \
+	CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) CORE_MARGIN=$(BANK_CORE_MARGIN) \
 	TOP_ASPECT=$(BANK_TOP_ASPECT) TOP_SPINE=$(BANK_TOP_SPINE) TOP_GAPS=$(BANK_TOP_GAPS) \
 	SRAM_HALO=$(BANK_SRAM_HALO) SRAM_PIN_STRIP=$(BANK_SRAM_PIN_STRIP) TAP_DISTANCE=$(BANK_TAP_DISTANCE) \
 	IO_PLACER_H=M4 IO_PLACER_V='M3 M5'
@@ -123,7 +129,8 @@ BANK_ENV_PLACE = PLACE_DENSITY=$(BANK_PLACE_DENSITY) PLACE_SEED=$(BANK_PLACE_SEE
 BANK_ENV_SCAN = SCAN_CHAINS=$(BANK_SCAN_CHAINS) SCAN_FIRST=0 SCAN_CHAIN_MAX=$(BANK_SCAN_CHAIN_MAX) \
 	SCAN_EXCLUDE='$(BANK_SCAN_EXCLUDE)'
 BANK_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST) $(MACRO_LIBS_FAST)' CTS_MAX_SKEW=$(BANK_CTS_MAX_SKEW) \
-	CTS_MAX_SLEW=$(BANK_CTS_MAX_SLEW) SRAM_CLOCK_REACH=$(BANK_SRAM_CLOCK_REACH) PORT_BUFFER=$(BANK_PORT_BUFFER) \
+	CTS_MAX_SLEW=$(BANK_CTS_MAX_SLEW) SRAM_CLOCK_REACH=$(BANK_SRAM_CLOCK_REACH) SRAM_CLOCK_LEVELS=$(BANK_SRAM_CLOCK_LEVELS) \
+	PORT_BUFFER=$(BANK_PORT_BUFFER) \
 	CONSTANT_PORTS='$(BANK_CONSTANT_PORTS)' SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
 	HOLD_CELLS='$(BANK_HOLD_CELLS)'
 BANK_ENV_ROUTE = $(BANK_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(BANK_ROUTE_HOLD_MARGIN) \

@@ -33,3 +33,13 @@ top-14,2026-12-20,2cf51c2,kalix_vwb,final,51675,45.6,0.0,11.2,0,0,6942,layout of
 top-15,2026-12-20,2cf51c2,kalix_vwb,signoff,51675,45.0,0.0,10.5,0,,6942,layout of top-14; sign-off without drc bench coverage mutants: slack electrical routing ir (0.91%) power (30.2 mW) pass; clocks slew 66.9 ps at TT on 10 fenced probe registers; lvs wells 1408 (top taps _L and bank taps _R); equiv and rtl with test_mode free
 top-16,2026-12-20,2cf51c2,kalix_vwb,final,50369,21.1,0.0,9.6,0,0,6810,top taps TAPCELL_ASAP7_75t_R (lvs then 7 of 7); tree aimed at 45 ps: still 62.4 ps at a register on estimated wires; evening out the routed tree took both rounds back
 top-17,2026-12-20,2cf51c2,kalix_vwb,final,49649,37.7,0.0,9.1,1,0,6775,clock buffers that drive fenced registers join the fence (50): register clock slew at most 46.4 ps at SS extracted; one global-route edge over by one track at bank 2's corner resolved by the detailed route; 3689 ECO delay cells; SLVT 9.6%
+bank-17,2026-12-20,uncommitted,vwb_bank,final,19807,80.9,0.0,12.7,0,0,3262.0,partition budgets (inputs 20 to 680 ps; outputs -25 to 650 ps; scan ports 500 ps) and the frozen outline as a setting; 3080 delay cells; 56.1%
+bank-18,2026-12-20,uncommitted,vwb_bank,final,19218,80.1,0.0,11.4,0,0,3220.5,input minimum 30 ps; 2493 delay cells; 55.6%
+bank-19,2026-12-20,uncommitted,vwb_bank,final,19760,94.8,0.0,12.4,0,0,3243.5,SRAM clocked one tree level up and HB1xp67 as input port buffer; 3035 delay cells; 55.9%
+bank-20,2026-12-20,uncommitted,vwb_bank,final,19454,80.2,0.0,12.3,0,0,3228.8,HB1xp67 input port buffer alone; 2729 delay cells; 55.7%
+bank-21,2026-12-20,uncommitted,vwb_bank,final,18816,78.6,0.0,11.3,0,0,3196.6,BUFx2 port buffers; hold margin on global routes 6 ps; 2091 delay cells; 55.3%
+bank-22,2026-12-20,uncommitted,vwb_bank,final,18692,87.4,0.0,10.8,0,0,3188.0,chain leaves in falling clock arrival; ECO margin 7 ps; 1932 delay cells; 55.2%
+bank-23,2026-12-20,uncommitted,vwb_bank,final,19015,98.9,0.0,10.1,0,0,3213.3,input minimum back to 20 ps; 2256 delay cells; 55.5%
+bank-24,2026-12-20,uncommitted,vwb_bank,signoff,18987,101.1,0.0,12.2,0,0,3206.6,SRAM clocked one tree level up; whole sign-off: electrical fails on the slew of two delay cells at SRAM inputs (341 ps against 320)
+bank-25,2026-12-20,uncommitted,vwb_bank,final,18949,95.7,0.0,13.0,0,0,3205.3,budgets read again on the parasitics; design repair after the ECO; the ECO pads 490 narrow endpoints with no miss
+bank-26,2026-12-20,uncommitted,vwb_bank,final,18459,95.8,0.0,8.1,0,0,3176.7,ECO mends real hold misses only (margin just under zero); 1695 delay cells; 55.1%

@@ -21,12 +21,21 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # PORT BUDGETS
-# Derived in the specification, section Partition port budgets, from the farthest bank copy.
+# Derived in the specification, section Partition port budgets, from flat timing of the near and far copies.
+# The scan ports switch only in shift at 100 MHz; the functional mode times them for hold repair alone.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+output_ns = [-0.025, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.68]
+output_ns = [-0.025, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -37,9 +46,17 @@ stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
 [[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 0.5]
+output_ns = [-0.025, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.68]
+output_ns = [-0.025, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

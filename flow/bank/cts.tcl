@@ -94,18 +94,30 @@ foreach net [$block getNets] {
 if {$chosen eq "NULL"} {
     error "Clock: no leaf buffer of the ungated tree within $::env(SRAM_CLOCK_REACH) um of the SRAM clock pin"
 }
-$sram_clock connect [input_net $chosen]
+
+# The copy's own delay and the wire to the SRAM's pin clocked it about 28 ps after the registers, which adds to
+# the 50 ps hold of its inputs. The copy hangs SRAM_CLOCK_LEVELS buffers further up the chosen leaf's branch.
+set source $chosen
+for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set parent [net_driver [input_net $source]]
+    if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]
+        || ![on_free_clock [$parent getInst]]} {
+        error "Clock: the branch of [$chosen getName] has no buffer $::env(SRAM_CLOCK_LEVELS) levels up"
+    }
+    set source [$parent getInst]
+}
+$sram_clock connect [input_net $source]
 insert_buffer -buffer_cell [[$chosen getMaster] getName] -load_pins [list [$sram getName]/clk] \
     -buffer_name sram_clock_buffer -net_name sram_clock \
     -location [list [micron [expr {$pin_x - [ord::microns_to_dbu 6]}]] [micron $pin_y]]
 [$sram_clock getNet] setSigType CLOCK
-puts [format "Clock: SRAM clock from a copy of %s, whose registers are %.1f ps from the mean" \
-    [$chosen getName] $best_offset]
+puts [format "Clock: SRAM clock from a copy of %s, whose registers are %.1f ps from the mean, hung %d levels up at %s" \
+    [$chosen getName] $best_offset $::env(SRAM_CLOCK_LEVELS) [$source getName]]
 
 # SCAN ORDER BY CLOCK LEAF
 # The chains were stitched by place before the tree, so neighbours in a chain often hang on different
 # branches and their shift paths miss hold. Each chain keeps its flops and ports, and visits them leaf net by
-# leaf net, in the order in which it first reached each leaf. Buffers that placement put on a shift path
+# leaf net, keeping their order within each leaf. Buffers that placement put on a shift path
 # are passed by and removed where nothing else reads them.
 proc shift_source {pin} {
     set passed {}
@@ -155,9 +167,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach inst $members {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
+
+    # Leaves in the order of falling clock arrival, so that each shift path between two leaves starts on the
+    # later clock and needs no hold delay. Setup on these direct paths has the whole cycle less the skew.
+    set arrivals {}
+    dict for {leaf insts} $leaves {
+        set times [lmap inst $insts {dict get $latency [string map {\\ ""} [$inst getName]]/CLK}]
+        lappend arrivals [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+    set order {}
+    foreach pair [lsort -real -decreasing -index 1 $arrivals] {
+        lappend order {*}[dict get $leaves [lindex $pair 0]]
+    }
     set net [$in_port getNet]
     set position 0
-    foreach inst [concat {*}[dict values $leaves]] {
+    foreach inst $order {
         if {$inst ne [lindex $members $position]} {
             incr moved
         }
@@ -193,9 +217,9 @@ puts "Ports: $port_buffers ports met logic and got a buffer"
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets {estimate_parasitics -placement}
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

@@ -10,9 +10,13 @@ unset_dont_use $::env(HOLD_CELLS)
 # reads the extraction. It drops the router's patches, which the detailed route below puts back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/9_eco_before.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/9_eco_before.spef
+proc read_extraction {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+read_extraction $reports/9_eco_before.spef
+read_budgets {read_extraction $reports/9_eco_before.spef}
 puts [format "ECO: extracted hold WNS %.1f ps (slow), %.1f ps (fast)" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
@@ -42,6 +46,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# A delay cell that lands far from an SRAM input drives a long wire, and its slew crossed the Liberty limit.
+repair_design
 detailed_placement
 foreach inst $placed {
     $inst setPlacementStatus PLACED

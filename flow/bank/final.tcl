@@ -14,9 +14,13 @@ write_verilog -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)] $
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$design.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $final/$design.spef
+proc read_extraction {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+read_extraction $final/$design.spef
+read_budgets {read_extraction $final/$design.spef}
 
 # REPORTS
 source [file dirname [info script]]/report.tcl

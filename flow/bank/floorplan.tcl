@@ -58,14 +58,24 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set sites [expr {int(round($width / $site_width))}]
 set rows [expr {2 * int(round($height / $row_height / 2.0))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set top_width [expr {4 * $die_width + $gaps}]
-set top_height [expr {2 * $die_height + $spine}]
 puts [format "Floorplan: cells %.1f um2 (%d flops as scan flops), SRAM %.1f um2, about %.0f taps" \
     $cell_area $flops $macro_area $taps]
+puts [format "Floorplan: this netlist at %.0f%% would take a core of %.3f x %.3f um" \
+    $::env(CORE_UTILIZATION) [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+# The outline was frozen with the RTL, so the die comes from the settings and the estimate above is only
+# reported.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "Floorplan: a die of $die_width x $die_height um leaves no whole rows and sites inside the margin"
+}
+set top_width [expr {4 * $die_width + $gaps}]
+set top_height [expr {2 * $die_height + $spine}]
 puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
     $core_width $core_height $rows $sites $die_width $die_height]
 puts [format "Floorplan: top die about %.1f x %.1f um, %.2f:1" $top_width $top_height \

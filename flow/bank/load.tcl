@@ -27,6 +27,15 @@ proc load_stage {stage} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# The port budgets take their reference register from the clock arrivals of the session, so the SDC is read
+# again once the wires have parasitics, as the sign-off reads it after its extraction. A load set by the SDC is
+# timed right only after the parasitics are read once more, so the caller passes the command that reads them.
+proc read_budgets {parasitics} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    uplevel 1 $parasitics
+}
+
 proc save_stage {stage} {
     write_db $::env(RESULTS_DIR)/$stage.odb
     write_def $::env(RESULTS_DIR)/$stage.def

@@ -7,6 +7,7 @@ set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
+read_budgets {estimate_parasitics -global_routing}
 puts [format "Route: at global route before repair, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -1,0 +1,141 @@
+Bank closure against the partition budgets
+==========================================
+
+Runs bank-17 to bank-26 rebuilt the bank from synthesis with the partition budgets of the specification
+(section Partition port budgets) and the outline that was frozen with the RTL (92.664 x 97.740 um, now a
+setting of the floorplan rather than a result of it). Each run took about a minute from synthesis to the
+final database on 8 threads. They were judged by the final database's cell area, its hold cells and its
+slack at both corners. Utilization counts the cells, the taps (33.5 um2) and the SRAM (1,556.1 um2) over the
+core of 8,650.4 um2, as ``check-utilization`` does.
+
+Budgets
+-------
+
+Run bank-17 took input budgets of 20 to 680 ps and output budgets of -25 to 650 ps for every port. The first
+try gave the scan ports the same 680 ps, and ``scan_en`` then needed 1,059 buffers in 10 levels at
+placement, against 263 in 8 at 500 ps. The scan ports switch only while shifting, so they keep 500 ps
+(constraints and ``signoff/vwb_bank.toml``), and the run was started again. It met timing with 80.9 ps of
+setup slack at SS, but came out larger than bank-16 (3,262.0 against 3,236.3 um2): it held 3,080 delay
+cells, against 2,158 in bank-16.
+
+Hold cells
+----------
+
+Most of the bank's cell area above the synthesized netlist is delay cells. The following runs each changed
+one cause and kept what helped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 12 12 10 10
+
+   * - run
+     - change
+     - delay cells
+     - cell area (um2)
+     - util. (%)
+     - hold FF (ps)
+   * - bank-16
+     - before: budgets 0 to 500 ps
+     - 2,158
+     - 3,236.3
+     - 55.8
+     - 11.8
+   * - bank-17
+     - budgets of the specification, input minimum 20 ps
+     - 3,080
+     - 3,262.0
+     - 56.1
+     - 12.7
+   * - bank-18
+     - input minimum 30 ps
+     - 2,493
+     - 3,220.5
+     - 55.6
+     - 11.4
+   * - bank-19
+     - SRAM clocked one tree level up, HB1xp67 as input port buffer
+     - 3,035
+     - 3,243.5
+     - 55.9
+     - 12.4
+   * - bank-20
+     - HB1xp67 input port buffer, SRAM as before
+     - 2,729
+     - 3,228.8
+     - 55.7
+     - 12.3
+   * - bank-21
+     - BUFx2 port buffers again, hold margin on global routes 12 to 6 ps
+     - 2,091
+     - 3,196.6
+     - 55.3
+     - 11.3
+   * - bank-22
+     - chain leaves in falling clock arrival, ECO hold margin 10 to 7 ps
+     - 1,932
+     - 3,188.0
+     - 55.2
+     - 10.8
+   * - bank-23
+     - input minimum back to 20 ps
+     - 2,256
+     - 3,213.3
+     - 55.5
+     - 10.1
+   * - bank-24
+     - SRAM clocked one tree level up
+     - 2,225
+     - 3,206.6
+     - 55.4
+     - 11.7
+   * - bank-25
+     - budgets read again on the parasitics; slew repair after the ECO
+     - 2,185
+     - 3,205.3
+     - 55.4
+     - 13.0
+   * - bank-26
+     - ECO mends real hold misses only
+     - 1,695
+     - 3,176.7
+     - 55.1
+     - 8.1
+
+The delays at FF are the flow's own, on its extraction. Area moved by up to 15 um2 between runs that changed
+nothing of substance (bank-19 against bank-24), so single steps smaller than that are not told apart.
+
+- Shift paths. All 329 shift paths that still had delay cells in bank-21 crossed from one clock leaf to
+  another. The chains now visit their leaves in falling order of clock arrival, so that each crossing
+  launches on the later clock. Delay cells on shift paths fell from 406 to 189.
+- SRAM clock. The copy of a leaf buffer that clocks the SRAM put it 28 ps after the registers at SS, on top
+  of its 50 ps input hold. Hung one level further up, it is clocked 5 ps after them.
+- Input minimum. At 30 ps the bank needs about 25 um2 fewer delay cells than at 20, but the top gives its
+  inputs 26 ps without delay (specification, section Partition port budgets), so 20 stays.
+- Margins. The repair on global routes kept 12 ps and found 947 endpoints under it. At 6 ps, hold at FF on
+  the extracted wires was still 8.1 ps before the ECO. The ECO's repair, at any margin of zero or more, also
+  pads endpoints that meet hold narrowly: in bank-25 it found no miss and added 490 delay cells. At a margin
+  just under zero it mends misses alone, and added none in bank-26.
+- Port buffers. The sign-off wants a buffer at every input that meets logic. HB1xp67 in place of BUFx2 saved
+  5 um2 of buffers but the repair then added more delay cells than that (bank-19, bank-20).
+
+Utilization
+-----------
+
+None of these runs brings the bank to 54%, the upper edge of the band at which the outline was drawn. The
+best is 55.1% (bank-26, 3,176.7 um2); 54% needs 3,080 um2. The synthesized netlist counts 2,906 um2 with its
+flops at scan size, so the clock tree, the port buffers and the delay cells may add 6% to it, and they add
+9%: 208 clock buffers, 656 port buffers (45.7 um2) and 1,695 delay cells (109 um2), most of them at the
+SRAM's inputs and at input registers. The miss stays in ``signoff/pending`` with this figure.
+
+Sign-off of bank-24
+-------------------
+
+The whole sign-off ran on bank-24 (``build/lead/so_bank1``). Every check of the layout passed but one:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed, 171 s
+            fail slew/func/SS: 2 pins over; worst hold3706/Y 0.3407 ns (at most 0.32), hold3707/Y 0.3265 ns
+
+Both are delay cells that the ECO placed away from the SRAM input they drive. The ECO now runs the design
+repair after its hold repair, which buffered both nets (bank-25).
