@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
@@ -50,11 +51,12 @@ ci-floorplan: $(BANK_RESULTS)/6_place.odb
 
 # SIGN-OFF (outside CI)
 # Both levels from a clean checkout to GDS and the sign-off command, the bank first, since the top's
-# levels check reads the bank's run; then the project's own checks.
+# levels check reads the bank's run; then the hand-off views and the project's own checks.
 OWN_CHECKS = check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
 
 signoff: signoff-bank signoff-top
+	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
 own-checks: $(OWN_CHECKS)

@@ -2,71 +2,227 @@
 Integration notes
 ==================
 
-kalix-vwb sits between the matrix unit (west), the core's load-store unit (south), L2 (east) and the register
-ring (north) of one matrix coprocessor. These notes list what each neighbour must do for the buffer to keep its
-ordering promises, and what the chip team gets at hand-off. The signal-level rules are in the interface
-specification, and the figures quoted here come from it.
+kalix-vwb is placed as one hard block, ``kalix_vwb``, between the matrix unit (west), the core's load-store unit
+(south), L2 (east) and the register ring (north) of one matrix coprocessor. Inside it eight copies of the bank
+partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 and 2 (and 5 and 6). These notes
+give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
+buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Core
-====
+Figures name the run they come from (the run table and its records): top-17 is the routed top, bank-16 the
+routed bank it was laid out against, and handoff-01 the hand-off views of top-17 with the bank of run bank-26,
+closed against the partition budgets. Every figure will be read again after the final runs of both levels.
 
-- Tag every probe and check with the epoch code of its place in program order. Send an operation tagged e only
-  after the matrix unit's stores of every older epoch have been accepted at the west port, and at least two cycles
-  after the last of them, since a store accepted in cycle n is seen from cycle n+2 on. After a replay from epoch
-  E, this means the replayed stores of epochs E to e-1.
-- The buffer orders requests by their acceptance and does not wait for a store that has not arrived. An older
-  tile store accepted after a check is not seen by it, and it will overwrite the core's store in L2 when it
-  drains. The buffer does not detect this, so the rule above is the core's to keep.
-- Send ``ec(e)`` only for the oldest open epoch, and only in a cycle after the last probe and check tagged e. Until
-  ``ec_ready`` is high again, send no operation with the code of e, since that code still means e until the
-  commit is processed.
-- Expect each probe's answer exactly 7 cycles after it was sent. Resend a probe answered RETRY or WAIT. A MISS means
-  the line is to be read from L2.
-- Avoid sending both probes to one bank in one cycle, and more than four consecutive probes to one bank, since the
-  extra ones get RETRY.
-- Hold a core store while its check returns ``sc_wait``, and check again later. The store may go to the cache or
-  L2 only after a check with ``sc_conflict`` and ``sc_wait`` both 0.
-- On ``sc_conflict`` for epoch e, discard the core's own work of epoch e and younger. A commit of e accepted in
-  the 7 cycles before ``sc_conflict`` shows the conflict, or from then through the replay handshake, is dropped
-  and flagged, so commit e again after the handshake.
-- After a core-domain reset, restart the epoch numbering at code 0 together with the matrix unit.
+Floorplan
+=========
 
-Matrix unit
-===========
+The block is 417.528 x 270.540 um (112,958 um2), drawn in R0 with its long edges north and south. The core
+fills the outline, so rows, taps and the supply rails run to the edges. It is placed in R0, so that each
+interface faces its neighbour. Any other orientation moves the pin sides and the bump sites below with it.
 
-- Send stores in epoch order, one full line per transfer, and advance by at most three epochs between two
-  consecutive stores. A store that would open a fourth uncommitted epoch is accepted and waits in the buffer until
-  the core commits. No store is accepted behind it: ``st_ready`` stays low until the waiting store moves on.
-- Keep ``st_valid`` and the store stable until ``st_ready``, except across a core reset, which closes the port
-  without a transfer.
-- On ``rp_valid``, stop the old stream. Every store accepted from the conflict up to and including the handshake
-  cycle is discarded by the buffer, so withdraw any old store still pending, raise ``rp_ready``, and after the
-  handshake replay every store from epoch ``rp_epoch`` on.
-- ``rp_epoch`` is final once ``rp_valid`` is high. A later conflict of an older epoch can only change it before
-  then.
+Pins
+----
 
-L2
-==
+Every signal pin is a single rectangle that touches the outline. Pins on the west and east edges are on M4
+(0.084 x 0.024 um) or M6 (0.069 x 0.032 um), pins on the north and south edges on M5 (0.024 x 0.084 um) or M7
+(0.032 x 0.069 um). Positions are those of the hand-off LEF (top-17).
 
-- Accept drained lines on ``dr_valid`` and ``dr_ready``. ``dr_addr`` is a line address.
-- Make a line accepted on the drain port visible to every core read that reaches L2 after the acceptance. The
-  buffer stops forwarding a line only after L2 has accepted it, so a core read after a MISS finds the line in L2.
-- Lines of one address always come from one bank and in order. Lines of different addresses may come in any
-  order.
-- ``dr_valid`` can fall without a transfer when the buffer's core domain is reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 14 26
 
-Ring master
-===========
+   * - neighbour
+     - edge
+     - ports
+     - layers
+     - span along the edge (um)
+   * - matrix unit
+     - west
+     - ``st_valid``, ``st_ready``, ``st_addr``, ``st_epoch``, ``st_data``, ``rp_valid``, ``rp_ready``,
+       ``rp_epoch``
+     - M4, M6
+     - y 99.80 to 170.75
+   * - core LSU
+     - south
+     - ``pr0_*``, ``pr1_*``, ``sc_*``, ``ec_*``, ``clk``, ``rst_n``
+     - M5, M7
+     - x 194.90 to 222.59 (``clk`` at 207.996)
+   * - L2
+     - east
+     - ``dr_valid``, ``dr_ready``, ``dr_addr``, ``dr_data``
+     - M4, M6
+     - y 132.83 to 170.75
+   * - register ring
+     - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - M5, M7
+     - x 201.28 to 204.75
+   * - test
+     - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M5, M7
+     - x 194.90 to 222.59
 
-- Send frames of four bytes on consecutive ``ring_clk`` cycles: node id, command, data, status 0x00. This node's
-  id is 0x5A. Every byte comes back 8 ring cycles later, answered if the frame was for this node.
-- Leave at least 8 ring cycles between the starts of two frames for this node, so that every access finishes in
-  time. A closer frame may be answered with error status 0x01.
-- Read status 0x01 as "not done", for example while the core domain is in reset. A write answered 0x01 may or may
-  not have taken effect, so read it back.
+The south and north pins stand at the foot and the head of the column, the west and east pins along the spine.
 
-Clocks and resets at the pins
-=============================
+Layers and keep-outs
+--------------------
+
+- The block owns every metal layer over its outline, M1 to M7 for its cells, wires and grid and M8 and M9 for
+  the supply mesh. The abstract obstructs M1 to M9 over the whole outline, so no chip wire crosses the block,
+  and the supply enters only at the bump sites.
+- Inside, each bank owns M1 to M6 over its own outline. The top routes on M2 to M7, crosses the banks on M7
+  only, and ties its M7 straps to the banks' M6 supply straps.
+- Between x 193.968 and 223.560 um the column's M5 supply straps reach 23 nm past the north and south edges,
+  and its M1 and M2 rails 9 nm. The abstract's obstructions include them (y -0.023 to 270.563 um), so a
+  neighbour keeps its layer's spacing from these shapes there and may abut elsewhere.
+
+Supply and bumps
+----------------
+
+The supply pins ``VDD`` and ``VSS`` are the bump sites, one M9 rectangle of 1.6 x 16 um under each 16 um pad.
+Each rail has a bump every 50 um in x and y, and VSS lies half a pitch east of VDD. The grid's offset puts a VDD
+and a VSS bump over every bank's SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - rail
+     - x of the bump centres (um)
+     - y of the bump centres (um)
+     - bumps
+   * - ``VDD``
+     - 12.4 + 50 i, i = 0 to 8
+     - 35.28 + 50 j, j = 0 to 4
+     - 45
+   * - ``VSS``
+     - 37.4 + 50 i, i = 0 to 7
+     - 35.28 + 50 j, j = 0 to 4
+     - 40
+
+The chip's bump grid must land a bump of the same rail on every site, since the static drop below was
+computed with a feed at each. Under the bumps, M9 and M8 straps of 1.6 um repeat every 10 um, M7 straps of
+0.544 um every 10.8 um, and M6 strap pairs and M5 straps every 5.4 um, down to the M1 and M2 rails.
+
+Banks inside the block
+----------------------
+
+The bank is 92.664 x 97.740 um, with all 1,342 pins on its port edge (north in R0) between x 2.10 and
+90.54 um, 777 of them on M3 (0.018 x 0.037 um) and 565 on M5 (0.024 x 0.084 um). Its supply pins are M6 straps
+across the bank every 5.4 um. Its SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands at (58.334, 1.104) um in
+R0, opposite the port edge, with a row-free halo of 3.24 um. The copies stand as follows (top-17):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - banks
+     - origins (um)
+     - orientation
+   * - 0, 1, 2, 3 (south row)
+     - x 0, 100.224, 224.640, 324.864; y 0.012
+     - R0
+   * - 4, 5, 6, 7 (north row)
+     - x 0, 100.224, 224.640, 324.864; y 172.800
+     - MX
+
+Clocks
+======
+
+``clk`` enters at the foot of the column and ``ring_clk`` at its head. The two are asynchronous. Both are
+propagated in the constraints, and the port budgets count from the mean arrival at the block's own port
+registers. To give a neighbour its full budget, the chip's tree reaches ``clk`` ahead of the neighbour's
+registers by the block's mean latency at the corner in question.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 12 12 20
+
+   * - latency (ps)
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk`` to the top's registers, mean
+     - 456
+     - 336
+     - 271
+     - top-17, sign-off
+   * - ``ring_clk`` to the ring registers, mean
+     - 178
+     - 135
+     - 109
+     - top-17, sign-off
+   * - bank clock pin to the bank's registers, mean
+     - 193
+     - 141
+     - 112
+     - bank-16, sign-off
+
+At SS the top's registers lie 17.0 ps before to 14.8 ps after their mean, the sign-off reads a skew of
+29.9 ps and a port skew of 14.8 ps (limit 50 ps), and clock slew is at most 30.9 ps at TT (limit 60 ps). The
+bank's own tree has a skew of 20.7 ps (bank-16). Each bank's clock pin is reached 190 to 200 ps (SS) before
+the top's registers, the bank's own latency, so that the bank's registers are clocked with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - bank
+     - ``clk`` pin, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 0
+     - 252.3
+     - 186.6
+     - 151.2
+   * - 1
+     - 255.9
+     - 189.9
+     - 154.2
+   * - 2
+     - 254.6
+     - 185.8
+     - 148.1
+   * - 3
+     - 255.8
+     - 186.8
+     - 149.1
+   * - 4
+     - 254.2
+     - 188.5
+     - 153.0
+   * - 5
+     - 258.7
+     - 192.8
+     - 157.0
+   * - 6
+     - 260.3
+     - 191.2
+     - 153.2
+   * - 7
+     - 257.6
+     - 188.7
+     - 150.8
+
+Each bank pin's figure is the midpoint of its early and late arrival, read on top-17 in the sessions of
+handoff-01. They equal the top's own final report (252.3 to 260.2 ps at SS, 148.1 to 157.0 ps at FF).
+
+Gating
+------
+
+- Each bank has one clock gate (``ICGx1_ASAP7_75t_R``) in the top beside its clock pin. As the interface
+  specification gives it (section Clock gating), its enable holds the gate open for a transfer's pipeline
+  depth, while ``busy`` is high, for epoch broadcasts and through reset until every bank reports
+  ``reset_done``.
+- Inside each bank, 41 gates from the RTL clock the 32 table entries, the 4 queue lines, the drain registers
+  and the match data register.
+- Synthesis inferred 889 further gates (``ICGx1_ASAP7_75t_L``) on the top's own registers.
+- The test enable of every gate is ``test_mode``, so every gate is open in the shift mode.
+- ``ring_clk`` has no gate. It clocks the ring domain's 199 registers.
+
+Resets
+======
 
 .. list-table::
    :header-rows: 1
@@ -75,61 +231,381 @@ Clocks and resets at the pins
    * - pin
      - edge
      - requirement
-   * - ``clk``
-     - south
-     - 1.0 GHz in the functional mode, 10 ns in the shift mode. Must run while ``rst_n`` is low.
-   * - ``ring_clk``
-     - north
-     - 250 MHz, asynchronous to ``clk``, 10 ns in the shift mode. Must run while ``ring_rst_n`` is low.
    * - ``rst_n``
      - south
-     - Active low, may fall and rise at any time. Hold it low for at least 4 ``clk`` cycles.
+     - Active low, may fall and rise at any time. Hold it low for at least 4 ``clk`` cycles with ``clk``
+       running.
    * - ``ring_rst_n``
      - north
-     - Active low, may fall and rise at any time. Hold it low for at least 4 ``ring_clk`` cycles.
+     - Active low, may fall and rise at any time. Hold it low for at least 4 ``ring_clk`` cycles with
+       ``ring_clk`` running.
 
-Each reset is synchronized inside, and the handshake outputs of its domain change only at clock edges. The core
-ports open some cycles after ``rst_n`` rises, once every bank has finished its reset. Probes get RETRY until then.
-Port budgets at the pins are 0.40 ns west, 0.45 ns south, 0.55 ns east and 2.0 ns on the ring, counted from the
-mean clock arrival at the port registers.
+Each reset pin feeds only the first stage of its domain's two-flop synchronizer, and past it every reset is
+synchronous. The core reset reaches every bank through registers of equal depth, and each bank registers it
+once more.
 
-Scan
+- No port accepts a transfer while the logic behind it is in reset. The core ports close one edge after the
+  synchronized request rises (``st_ready``, ``sc_ready``, ``ec_ready``, ``dr_valid`` and ``rp_valid`` low,
+  every probe answered RETRY), and the logic resets one edge later. They open only when the request has fallen,
+  the core logic is out of reset and every bank reports ``reset_done``. ``ring_out_valid`` falls one edge after
+  the ring request and the ring logic resets one edge later.
+- A core reset alone leaves the ring running. Frames for other nodes pass unchanged, and frames for this node
+  are answered with status 0x01 while the core ports are closed. A line shown on ``dr_valid`` and not taken is
+  withdrawn, and so is a pending ``rp_valid``.
+- A ring reset alone leaves the buffer, the core domain and its registers untouched. Bytes entering during the
+  reset are dropped, and an access in flight is abandoned, so a write in flight may or may not take effect.
+- Handshake outputs change only at clock edges, never from the raw pin (DR-19).
+
+Timing
+======
+
+Port budgets
+------------
+
+Budgets are the neighbour's share of the period, from the mean clock arrival at the block's port registers, and
+only the scan ports' differ between the modes. The hand-off SDC names the register nearest that mean as the
+reference pin of each input and output delay, so it is plain SDC. Every input is driven by ``BUFx2_ASAP7_75t_R``
+in the constraints, and every output carries 5 fF, the east outputs 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 12 17 17
+
+   * - interface
+     - ports
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - west
+     - ``st_*``, ``rp_*``
+     - clk
+     - 400 / 0
+     - 400 / 0
+   * - south
+     - ``pr0_*``, ``pr1_*``, ``sc_*``, ``ec_*``
+     - clk
+     - 450 / 0
+     - 450 / 0
+   * - east
+     - ``dr_*``
+     - clk
+     - 550 / 0
+     - 550 / 0
+   * - ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - 2000 / 0
+     - 2000 / 0
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out`` bits 0 to 130; bit 131
+     - clk; ring_clk
+     - 400 / 0
+     - 400 / 0
+   * - scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - as above
+     - 4000 / 0
+     - 4000 / 0
+
+- ``rst_n`` and ``ring_rst_n`` arrive at 0 ps from their clock's mean, with a path bound of 1000 ps and
+  4000 ps that ignores clock latency and no hold check, since only the synchronizer's first stage reads them.
+- ``scan_en`` and ``test_mode`` are static, held by case analysis at 0 in the functional mode and at 1 in the
+  shift mode.
+
+Partition budgets
+-----------------
+
+The bank is closed alone against budgets at its ports, and the top against the bank's timing views. The
+specification derives them from flat timing of all eight copies (section Partition port budgets, runs top-17
+and bank-16). Each budget is the time the top takes, from the mean clock arrival at the bank's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 36 32
+
+   * - budget
+     - ps
+     - the top's worst copy
+     - the bank's side
+   * - input, max
+     - 680
+     - 634, bank 7, ``st_data``
+     - 290 ps from the pin to its capturing register's setup
+   * - input, min
+     - 20
+     - 26, bank 0, ``st_data``
+     - hold met for inputs that change 20 ps after its clock
+   * - output, max
+     - 650
+     - 610, bank 3, ``pr_data``
+     - outputs at the pin 320 ps after its clock
+   * - output, min
+     - -25
+     - outputs held until 28 ps, bank 5, ``reset_done``
+     - outputs held 25 ps past its clock, 33 ps with the hold uncertainty
+   * - scan ports, max
+     - 500
+     - switch only while shifting at 100 MHz
+     - the rest of the cycle
+
+The scan ports keep the minimum budgets of the others. The derivation reads flat timing, which gives no wire
+to the nets that a bank drives (run record "Hand-off views and their timing", section Arcs through a bank), so
+the output budgets should be read again once flat timing counts those wires.
+
+Using the timing views
+----------------------
+
+- The views are of the functional mode, one per corner, written from the SDC without its port drivers, so the
+  next level drives the pins with its own cells.
+- Their setup and hold checks include the constraints' 5% on-chip variation, but their delay arcs
+  (clock to output, clock latency) do not. Apply ``set_timing_derate -cell_delay`` of 0.95 early and 1.05 late
+  where the view is used, as the top's constraints do for the bank's view. So used, the top's view matched
+  flat timing of its own paths, and hierarchical timing of the paths through the banks, within 1.1 ps at SS
+  and FF (handoff-01).
+- No arc of either view passes through the SRAM, since every bank port is registered, and the SRAM's own
+  derate of 10% stays inside the bank's sign-off.
+- Path bounds given with ``-to``, the ring crossing's, are not in the views. The crossing lies wholly inside
+  the block and is signed off there.
+- Flat timing from the hand-off netlists, with each bank's SPEF read under its copy, leaves the wires out of the
+  nets driven from inside a bank (all 795 sampled in handoff-01, up to 18 fF in the top's SPEF), and reads
+  paths out of the banks up to 85 ps early at SS. Time the block with its views, or hierarchically with the
+  top's netlist and the bank's views, as its sign-off does.
+
+Ring crossing
+=============
+
+The ring slave runs on ``ring_clk`` and reaches the registers in the core domain by a four-phase request and
+acknowledge. ``u_ring_slave.ring_req`` and ``u_ring_regs.ring_ack`` each pass a two-flop synchronizer. The
+address, write flag and write data stay stable while the request is high, and the read data and error flag
+while the acknowledge is high. Each bundle is read only under its synchronized handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - paths
+     - constraint
+   * - ``ring_clk`` to ``clk``
+     - ``set_max_delay 1000 -ignore_clock_latency``, hold not checked. The bundle settles within one ``clk``
+       cycle, before the synchronized request is seen two ``clk`` edges later.
+   * - ``clk`` to ``ring_clk``
+     - ``set_max_delay 1000 -ignore_clock_latency``, hold not checked. One ``clk`` cycle is well inside the two
+       ``ring_clk`` edges that the synchronized acknowledge takes.
+
+The bounds assume ``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz at most. The sign-off's crossing check
+passes on top-17, with the handshake declared as synchronized, the two bundles as qualified by it and the reset
+pins as reset crossings. An access finishes in time when frames for this node are at least 8 ring cycles apart
+(section Ring master).
+
+Test
 ====
 
-- ``scan_en`` and ``test_mode`` are 0 in the functional mode and 1 in the shift mode. With ``test_mode`` high every
-  clock gate is open.
-- ``scan_in`` and ``scan_out`` carry 132 chains of at most 400 flops each. Bits ``14b`` to ``14b+13`` belong to
-  bank b, and bits 112 to 131 to the top, bit 131 being the ring domain's chain. Chains on the ring domain shift
-  with ``ring_clk`` and the others with ``clk``.
-- Reset synchronizer flops are not in any chain.
+- ``scan_en`` and ``test_mode`` are 0 in the functional mode and 1 in the shift mode, where both clocks run at
+  10 ns (100 MHz). With ``test_mode`` high every clock gate is open.
+- ``scan_in`` and ``scan_out`` carry 132 chains, none of which leaves a partition or mixes clocks. Bits
+  ``14b`` to ``14b+13`` belong to bank b, bits 112 to 131 to the top, and bit 131 is the ring domain's chain.
+  Chains on ``ring_clk`` shift with it and the others with ``clk``.
+- The four flops of the two reset synchronizers are in no chain.
+- The sign-off times the shift mode at +247 ps of setup at SS and +8.7 ps of hold at FF (top-17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - chains
+     - clock
+     - flops each
+     - inverting
+     - run
+   * - 0 to 111, 14 a bank
+     - clk
+     - 385 to 386
+     - even index in the bank
+     - bank-16
+   * - 112 to 129
+     - clk
+     - 383
+     - all
+     - top-17
+   * - 130
+     - clk
+     - 376
+     - no
+     - top-17
+   * - 131
+     - ring_clk
+     - 197
+     - yes
+     - top-17
+
+That is 50,643 scan flops, shifted end to end through every chain by the project's scan check. The top's
+``test_mode`` net into bank 6 and 12 scan-enable pins reach 321 ps of slew at SS against the 306 ps of the
+cells' Liberty, an open item.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure, typical corner
+     - value
+     - run
+   * - full load, whole block
+     - 126.7 mW
+     - top-17, sign-off
+   * - of which the eight banks
+     - 97.4 mW
+     - bank-16, sign-off: 12.17 mW each, 7.51 mW of it the SRAM
+   * - of which the top's own cells
+     - 29.3 mW
+     - top-17, sign-off, 5.3 mW of it the clock
+   * - idle, standard cells against full load
+     - 6.57 of 83.46 mW, 7.9%
+     - the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
+
+Full load is the bench's sustained workload, with one line in and one drained, two probes and one check every
+cycle. Idle is the clock running with no requests after the buffer has drained, when the bank gates have
+closed. The rows come from two analyses, since the sign-off adds each bank's own result while the idle check
+takes both levels flat.
+
+Static IR drop at TT against each level's share of the 2% budget (DR-12), the bank's with ideal supplies at
+its M6 pins, the top's with a feed at every bump:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 28 12
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - bank
+     - 0.4%
+     - 0.34% (2.37 mV), at the SRAM
+     - 0.35% (2.45 mV), at the SRAM
+     - bank-16
+   * - top
+     - 1.6%
+     - 1.03% (7.23 mV), over bank 1
+     - 1.07% (7.52 mV), over bank 2
+     - top-17
+
+Rules the design relies on
+==========================
+
+DR-25 of the review table is an integration rule, with no change in the design. The rules below also carry the
+neighbours' side of DR-2, DR-4, DR-6, DR-8, DR-14 and DR-18, as the interface specification states them, and
+DR-26 gives a limit that L2 sees.
+
+Core
+----
+
+- Tag every probe and check with the epoch code of its place in program order. Send an operation tagged e only
+  after the matrix unit's stores of every older epoch have been accepted at the west port, and at least two
+  cycles after the last of them, since a store accepted in cycle n is seen from cycle n+2 on. After a replay
+  from epoch E, this means the replayed stores of epochs E to e-1 (DR-25).
+- The buffer orders requests by their acceptance and does not wait for a store that has not arrived. An older
+  tile store accepted after a check is not seen by it, and it will overwrite the core's store in L2 when it
+  drains. The buffer does not detect this, so the rule above is the core's to keep.
+- Send ``ec(e)`` only for the oldest open epoch, and only in a cycle after the last probe and check tagged e.
+  Until ``ec_ready`` is high again, send no operation with the code of e, since that code still means e until
+  the commit is processed (DR-2).
+- Expect each probe's answer exactly 7 cycles after it was sent. Resend a probe answered RETRY or WAIT. A MISS
+  means the line is to be read from L2.
+- Avoid sending both probes to one bank in one cycle, and more than four consecutive probes to one bank, since
+  the extra ones get RETRY (DR-6).
+- Hold a core store while its check returns ``sc_wait``, and check again later. The store may go to the cache
+  or L2 only after a check with ``sc_conflict`` and ``sc_wait`` both 0 (DR-14).
+- On ``sc_conflict`` for epoch e, discard the core's own work of epoch e and younger. A commit of e accepted in
+  the 7 cycles before ``sc_conflict`` shows the conflict, or from then through the replay handshake, is dropped
+  and flagged, so commit e again after the handshake (DR-4).
+- After a core-domain reset, restart the epoch numbering at code 0 together with the matrix unit.
+
+Matrix unit
+-----------
+
+- Send stores in epoch order, one full line per transfer, and advance by at most three epochs between two
+  consecutive stores (DR-2). A store that would open a fourth uncommitted epoch is accepted and waits in the
+  buffer until the core commits. No store is accepted behind it: ``st_ready`` stays low until the waiting store
+  moves on.
+- Keep ``st_valid`` and the store stable until ``st_ready``, except across a core reset, which closes the port
+  without a transfer.
+- On ``rp_valid``, stop the old stream. Every store accepted from the conflict up to and including the
+  handshake cycle is discarded by the buffer, so withdraw any old store still pending, raise ``rp_ready``, and
+  after the handshake replay every store from epoch ``rp_epoch`` on (DR-18, DR-21).
+- ``rp_epoch`` is final once ``rp_valid`` is high. A later conflict of an older epoch can only change it before
+  then.
+
+L2
+--
+
+- Accept drained lines on ``dr_valid`` and ``dr_ready``. ``dr_addr`` is a line address.
+- Make a line accepted on the drain port visible to every core read that reaches L2 after the acceptance. The
+  buffer stops forwarding a line only after L2 has accepted it, so a core read after a MISS finds the line in
+  L2 (DR-8).
+- Lines of one address always come from one bank and in order. Lines of different addresses may come in any
+  order.
+- ``dr_valid`` can fall without a transfer when the buffer's core domain is reset.
+- Under an endless stream of conflicts into one bank, a committed line of that bank can wait for its drain
+  without bound. Without rollbacks it waits at most 315 cycles (DR-26).
+
+Ring master
+-----------
+
+- Send frames of four bytes on consecutive ``ring_clk`` cycles: node id, command, data, status 0x00. This node's
+  id is 0x5A. Every byte comes back 8 ring cycles later, answered if the frame was for this node.
+- Leave at least 8 ring cycles between the starts of two frames for this node, so that every access finishes in
+  time. A closer frame may be answered with error status 0x01.
+- Read status 0x01 as "not done", for example while the core domain is in reset. A write answered 0x01 may or may
+  not have taken effect, so read it back.
+
+Estimates on the SRAM views
+===========================
+
+Each bank's fakeram7_64x256 has an abstract LEF and one Liberty view, at the typical corner, which serves
+every corner. What rests on them is an estimate:
+
+- the bank's paths into and out of the SRAM, the probe's read among them, timed with the typical view under a
+  derate of 10%;
+- the SRAM's power (7.51 mW of each bank's 12.17 mW at full load, and its leakage when idle) and so the static
+  drop, whose worst point in the bank lies on the SRAM;
+- the SRAM's hold at its inputs, which the bank's hold repair met against the same view.
+
+The SRAM has no layout in the kit. Its cell in the GDS is empty and stands only for its LEF pins, so the chip
+team merges the memory's own layout there and checks it in its LVS.
 
 Hand-off views
 ==============
 
-Make builds the views of each level under ``build/<level>/views/``, where the level is ``vwb_bank`` or
-``kalix_vwb``, as the last step of that level's layout. ``make signoff`` rebuilds both levels from a clean
-checkout.
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/``, and
+``make signoff`` runs it once both levels are signed off. Each file is made again only when the content of
+its inputs changes, and a final check fails the target unless every level's LEF, netlists, Liberty and SDC
+name the same pins, the pins sit on the outline and on the layers above, and the abstract obstructs the
+level's own layers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 66
 
-   * - view
+   * - files (level is ``vwb_bank`` or ``kalix_vwb``)
      - content
-   * - GDS
-     - The merged layout of the level, the bank's placed eight times in the top's.
-   * - LEF
-     - The bank's abstract with its port-edge pins on M3 and M5 and supply pins on M6, and the top's with its
-       edge pins.
-   * - Liberty
-     - Timing views of each level at the SS, TT and FF corners. Figures through the SRAM rest on its
-       typical-only abstract and are estimates.
-   * - netlist
-     - The final Verilog netlist of each level, scan stitched.
-   * - SPEF
-     - Extracted parasitics of each level's routed database.
-   * - SDC
-     - Constraints by mode (functional and shift), with the bank's port budgets and the top's pin budgets.
-
-The top's views treat the bank as a hard macro. Flat timing across both levels uses the top's netlist and SPEF
-with each bank's netlist and SPEF.
+   * - ``level.gds``
+     - The level's layout. The top's holds each bank's layout; the SRAM cell is empty.
+   * - ``level.lef``
+     - The abstract: outline, signal pins, ``VDD`` and ``VSS`` (bank on M6, top on M9) and obstructions over
+       every layer the level owns.
+   * - ``level.v``, ``level_physical.v``
+     - The final netlist without taps and fill, and with them and every supply connection. Neither level has
+       decap cells.
+   * - ``level_slow.lib``, ``level_typical.lib``, ``level_fast.lib``
+     - Timing views at SS, TT and FF, each written in a session that reads only its own corner's libraries. The
+       top's rest on the bank's of the same corner.
+   * - ``level_func.sdc``, ``level_shift.sdc``
+     - The constraints of each mode as the layout was timed, the bank's with the partition budgets.
+   * - ``level.spef``
+     - The parasitics of the flow's final extraction. The kit has one set of extraction rules, so one file
+       serves every corner, as the sign-off's SS, TT and FF parasitics are one extraction too. The sign-off's
+       own extraction reads a few percent less capacitance and more resistance (handoff-01).
