@@ -841,7 +841,8 @@ Let edge k be the edge that loads a request into the bank's input register.
 
 The bank drains its oldest committed version that is not yet draining, once both halves are written, into one of
 two drain registers with two SRAM reads. Its single SRAM port serves probe reads first, then line writes (words
-2i and 2i+1 of slot i), then drain reads.
+2i and 2i+1 of slot i), then drain reads. A line's word 2i is written first and word 2i+1 in a later cycle, so
+bytes 0 to 31 of a version can be forwarded at least one cycle before bytes 32 to 63.
 
 ``busy`` is high while the bank has queue or SRAM work pending, committed versions not yet read for drain, a
 drain read in progress, credit or free pulses owed, a rollback in progress, or a probe or check in its pipeline.
@@ -855,5 +856,6 @@ The top has one clock gate for each bank, beside the bank's clock pin. Its enabl
 transfer hold counter is non-zero, ``busy`` is high, an epoch broadcast is in flight, the core reset or its
 pipeline is active, or not every bank reports ``reset_done``. Every transfer to a bank (store, probe, check, drain
 take, ``dr_done``) loads that bank's counter with the bank's pipeline depth, at least 6 cycles. Every commit or
-rollback loads all eight. ``test_mode`` forces every gate open. Gating is not visible at the pins, except in
-power.
+rollback loads all eight. ``test_mode`` forces every gate open. In every other cycle the enable is low, so the
+bank clocks of an idle buffer stop once the ports are open and the last hold counter has run out. The idle power
+target rests on this. Gating is not visible at the pins, except in power.

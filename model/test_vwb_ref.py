@@ -47,6 +47,21 @@ class Trace:
     def drain(self, cycle, line, value):
         return self.add(cycle, "DR %09x %s" % (line, line_data(value)))
 
+    # A ring cycle is four core cycles, and every byte leaves eight ring cycles after it entered.
+    def frame(self, cycle, request, answer=None):
+        answer = request if answer is None else answer
+        for position, value in enumerate(request):
+            self.add(cycle + 4 * position, "RI %d %02x" % (cycle // 4 + position, value))
+        for position, value in enumerate(answer):
+            self.add(cycle + 4 * (position + 8), "RO %d %02x" % (cycle // 4 + position + 8, value))
+        return self
+
+    def read(self, cycle, address, value, status=0):
+        return self.frame(cycle, [0x5A, address, 0x00, 0x00], [0x5A, 0x40 | address, value, status])
+
+    def write(self, cycle, address, value, status=0):
+        return self.frame(cycle, [0x5A, 0x80 | address, value, 0x00], [0x5A, 0xC0 | address, value, status])
+
     def run(self, proposed=False):
         return TraceChecker(proposed).run(self.lines)
 
@@ -96,7 +111,7 @@ class ProbeAndCheckRules(unittest.TestCase):
 
 
 class CommitAndDrain(unittest.TestCase):
-    def test_dr3_and_case4_late_store_enters_committed(self):
+    def test_dr3_dr17_late_store_enters_committed(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).store(22, LINE_X, 0, 0xB0)
         trace.drain(40, LINE_X, 0xA0).drain(45, LINE_X, 0xB0).run()
 
@@ -218,7 +233,7 @@ class RollbackAndReplay(unittest.TestCase):
         with self.assertRaises(Mismatch):
             self.conflict().check(40, LINE_Y, 2, 0, 0).add(50, "RP 1").run()
 
-    def test_case5_stores_before_handshake_discarded(self):
+    def test_dr21_store_in_handshake_cycle_discarded(self):
         # an old epoch 1 store accepted in the handshake cycle must never drain
         trace = self.conflict().store(50, LINE_X, 1, 0xEE).add(50, "RP 1").store(51, LINE_X, 1, 0xD1)
         trace.commit(55, 0).commit(70, 1).drain(90, LINE_X, 0xA0).drain(95, LINE_X, 0xD1).run()
@@ -228,28 +243,28 @@ class RollbackAndReplay(unittest.TestCase):
             trace.drain(95, LINE_X, 0xEE).run()
 
 
-class IssueCases(unittest.TestCase):
-    def test_case1_wait_for_older_buffered_line(self):
+class SecondPlanReview(unittest.TestCase):
+    def test_dr14_wait_for_older_buffered_line(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0)
         trace.check(40, LINE_X, 1, 0, 1).run()
         with self.assertRaises(Mismatch):
             Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).check(40, LINE_X, 1, 0, 0).run()
 
-    def test_case1_wait_until_dr_done_window(self):
+    def test_dr14_wait_until_dr_done_window(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).drain(50, LINE_X, 0xA0)
         trace.check(50, LINE_X, 1, 0, 1).check(80, LINE_X, 1, 0, 0).run()
 
-    def test_case2_commit_does_not_wait_for_held_store(self):
+    def test_dr15_commit_does_not_wait_for_held_store(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(20, 0).store(21, LINE_X, 1, 0xA1).commit(40, 1)
         trace.drain(60, LINE_X, 0xA0).drain(62, LINE_X, 0xA1).run()
 
-    def test_case3_held_store_seen_by_probe_and_check(self):
+    def test_dr16_held_store_seen_by_probe_and_check(self):
         trace = Trace().store(20, LINE_X, 0, 0xA0)
         trace.probe(22, LINE_X, 1, "WAIT").check(23, LINE_X, 0, 1, 0).add(40, "RP 0").run()
         with self.assertRaises(Mismatch):
             Trace().store(20, LINE_X, 0, 0xA0).probe(22, LINE_X, 1, "MISS").run()
 
-    def test_case4_commit_before_last_store(self):
+    def test_dr17_commit_before_last_store(self):
         trace = Trace()
         for cycle in range(20, 60):
             trace.store(cycle, LINE_X, 0, cycle)
@@ -258,7 +273,7 @@ class IssueCases(unittest.TestCase):
             trace.drain(cycle, LINE_X, 20 + number)
         trace.run()
 
-    def test_case5_old_store_decoded_as_replay_rejected(self):
+    def test_dr18_old_store_decoded_as_replay_rejected(self):
         # the old stream's epoch 2 store before the handshake must not open epoch 2
         trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_X, 1, 0xA1)
         trace.check(30, LINE_X, 1, 1, 1).store(45, LINE_Y, 2, 0xF2).add(50, "RP 1")
@@ -346,6 +361,87 @@ class RetryRules(unittest.TestCase):
         trace = Trace().store(20, LINE_X, 0, 0xA0).commit(21, 0).add(30, "RST core").add(45, "OPEN")
         with self.assertRaises(Mismatch):
             trace.drain(60, LINE_X, 0xA0).run()
+
+
+class RegisterRing(unittest.TestCase):
+    def test_fixed_registers(self):
+        Trace().read(40, 0x00, 0xB7).read(80, 0x01, 32).run()
+        with self.assertRaises(Mismatch):
+            Trace().read(40, 0x00, 0xB6).run()
+
+    def test_refused_accesses(self):
+        Trace().read(40, 0x20, 0x00, status=1).write(80, 0x00, 0x12, status=1).run()
+        with self.assertRaises(Mismatch):
+            Trace().read(40, 0x20, 0x00).run()
+        with self.assertRaises(Mismatch):
+            Trace().write(40, 0x04, 0x12).run()
+        with self.assertRaises(Mismatch):
+            Trace().read(40, 0x00, 0xB7, status=1).run()
+
+    def test_error_answer_keeps_request_data(self):
+        with self.assertRaises(Mismatch):
+            Trace().frame(40, [0x5A, 0x20, 0x33, 0x00], [0x5A, 0x60, 0x34, 0x01]).run()
+
+    def test_scratch(self):
+        Trace().read(40, 0x0F, 0x00).write(80, 0x0F, 0xA5).read(120, 0x0F, 0xA5).run()
+        with self.assertRaises(Mismatch):
+            Trace().write(80, 0x0F, 0xA5).read(120, 0x0F, 0x00).run()
+        with self.assertRaises(Mismatch):
+            Trace().frame(80, [0x5A, 0x8F, 0xA5, 0x00], [0x5A, 0xCF, 0xA4, 0x00]).run()
+
+    def test_write_of_frame_cut_after_its_data(self):
+        Trace().frame(40, [0x5A, 0x8F, 0x96], [0x5A, 0x8F, 0x96]).read(120, 0x0F, 0x96).run()
+        with self.assertRaises(Mismatch):
+            Trace().frame(40, [0x5A, 0x8F, 0x96], [0x5A, 0x8F, 0x96]).read(120, 0x0F, 0x00).run()
+
+    def test_counters(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 0, 0xC0).probe(22, LINE_X, 1, "WAIT")
+        trace.check(23, LINE_X, 1, 0, 1).read(60, 0x04, 2).read(100, 0x06, 1).read(140, 0x07, 1).run()
+        for address, value in [(0x04, 3), (0x06, 0), (0x07, 2), (0x08, 1), (0x09, 1), (0x05, 1)]:
+            trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 0, 0xC0).probe(22, LINE_X, 1, "WAIT")
+            with self.assertRaises(Mismatch):
+                trace.check(23, LINE_X, 1, 0, 1).read(60, address, value).run()
+
+    def test_epoch_register(self):
+        # O 0 and S 1 with two epochs open, then a rollback in progress
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 1, 0xC1).read(40, 0x02, 0x06)
+        trace.check(100, LINE_Y, 1, 1, 0).read(120, 0x02, 0x46).add(200, "RP 1").read(220, 0x02, 0x01).run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 1, 0xC1).read(40, 0x02, 0x02).run()
+
+    def test_commit_order_flag(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 1, 0xC1).commit(30, 1)
+        trace.read(60, 0x03, 0x01).write(100, 0x03, 0x01).read(140, 0x03, 0x00).run()
+        with self.assertRaises(Mismatch):
+            Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 1, 0xC1).commit(30, 1).read(60, 0x03, 0x00).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).store(21, LINE_Y, 1, 0xC1).commit(30, 1)
+        with self.assertRaises(Mismatch):
+            trace.read(60, 0x03, 0x01).write(100, 0x03, 0x01).read(140, 0x03, 0x01).run()
+
+    def test_commit_rolled_back_flag(self):
+        trace = Trace().store(20, LINE_X, 0, 0xA0).check(30, LINE_X, 0, 1, 0).commit(40, 0).add(60, "RP 0")
+        trace.read(80, 0x03, 0x02).run()
+        trace = Trace().store(20, LINE_X, 0, 0xA0).check(30, LINE_X, 0, 1, 0).commit(40, 0).add(60, "RP 0")
+        with self.assertRaises(Mismatch):
+            trace.read(80, 0x03, 0x00).run()
+
+    def test_core_reset(self):
+        # RST in cycle 100 closes the ports by cycle 104; they open again in cycle 200
+        trace = Trace().write(40, 0x0F, 0x77).add(100, "RST core").read(140, 0x00, 0x00, status=1)
+        trace.add(200, "OPEN").read(240, 0x0F, 0x00).read(280, 0x04, 0x00).run()
+        trace = Trace().write(40, 0x0F, 0x77).add(100, "RST core")
+        with self.assertRaises(Mismatch):
+            trace.read(140, 0x00, 0xB7).run()
+        trace = Trace().write(40, 0x0F, 0x77).add(100, "RST core").add(200, "OPEN")
+        with self.assertRaises(Mismatch):
+            trace.read(240, 0x0F, 0x77).run()
+
+    def test_frames_for_other_nodes_pass(self):
+        Trace().frame(40, [0x11, 0x02, 0x03, 0x04]).frame(80, [0x5A, 0x40, 0x77, 0x00]).run()
+        with self.assertRaises(Mismatch):
+            Trace().frame(40, [0x11, 0x02, 0x03, 0x04], [0x11, 0x42, 0x03, 0x04]).run()
+        with self.assertRaises(Mismatch):
+            Trace().frame(40, [0x11, 0x02, 0x03, 0x04], [0x11, 0x02, 0x03]).add(120, "EC 0").run()
 
 
 class CommandLine(unittest.TestCase):

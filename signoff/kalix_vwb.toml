@@ -79,3 +79,15 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# COVERAGE
+# Two branches of the ring slave that no input reaches (bench cases tried in the ring run).
+[[coverage.exclude]]
+module = "vwb_ring_slave"
+text = ["end else if (settle_count != 0) begin"]
+reason = "the empty else of the settle count: in IDLE the requester is already released, and in RELEASE a zero count with the acknowledge low releases it first, so only the unused fourth state code reaches it"
+
+[[coverage.exclude]]
+module = "vwb_ring_slave"
+text = ["default: answer = line_data[LINE_LAST];"]
+reason = "byte 0 of a frame is never marked as this node's, so the answer case sees only positions 1 to 3"

@@ -238,7 +238,12 @@ module kalix_vwb_tb;
     .dr_valid    (dr_valid),
     .dr_ready    (dr_ready),
     .dr_addr     (dr_addr),
-    .dr_data     (dr_data)
+    .dr_data     (dr_data),
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
   );
 
   // Outputs may only move at a rising edge of their own clock.
@@ -275,7 +280,7 @@ module kalix_vwb_tb;
   string       test_name = "";
   int          seed = 1;
   int          test_errors = 0;
-  int          watchdog_cycles = 30000;
+  int          watchdog_cycles = 60000;
   int          notes = 0;
 
   function automatic void fail(input string text);

@@ -51,6 +51,7 @@ module vwb_tb_scoreboard
     int            squash_end;             // replay handshake
     int            reset_cycle;
     int            written_from[2];        // probes from this cycle on must find the half written
+    int            waited_until[2];        // last probe answered WAIT with this version alone in question
   } version_t;
 
   typedef struct {
@@ -253,6 +254,27 @@ module vwb_tb_scoreboard
     return at - since > WRITE_BOUND;
   endfunction
 
+  // SEQUENCE DISTANCES SEEN BY THE BANKS
+  // Every version of the bank that its table may still hold uncommitted, against an operation of sequence number
+  // seq decoded with O = oldest_then. Stores beyond the window wait in the ingress and are left out.
+  function automatic void check_distances(input string what, input int at, input int bank, input logic [2:0] seq,
+                                          input logic [2:0] oldest_then);
+    foreach (bank_q[bank][i]) begin
+      automatic version_t version = versions[bank_q[bank][i]];
+      automatic int older = rel(seq, version.seq);
+      automatic int younger = rel(version.seq, seq);
+      if (version.late)
+        continue;
+      if (version.commit_cycle != NEVER && at >= version.commit_cycle + COMMIT_DELAY)
+        continue;
+      if (rel(version.seq, oldest_then) inside {[3:5]})
+        continue;
+      if (!(older inside {[1:4]} || younger inside {[0:2]}))
+        fail($sformatf("%s of cycle %0d (seq %0d, O %0d) meets line %h (serial %0d, seq %0d) at distance %0d",
+                       what, at, seq, oldest_then, version.line, version.serial, version.seq, older));
+    end
+  endfunction
+
   // PROBE ANSWER
   function automatic void answer_probe(input int port, input int at, input logic [1:0] status,
                                        input logic [CHUNK_W-1:0] data, input bit pair, ref bit taken[BANKS]);
@@ -352,9 +374,22 @@ module vwb_tb_scoreboard
           ok = 1'b1;
           if (versions[candidates[i]].written_from[half] > at)
             versions[candidates[i]].written_from[half] = at;
+          if (half == 1 && version.waited_until[0] >= at - 1)
+            fail($sformatf("line %h (serial %0d): high half forwarded in cycle %0d, low half WAIT in cycle %0d",
+                           probe.line, version.serial, at, version.waited_until[0]));
         end
         if (status == ST_WAIT && may_wait)
           ok = 1'b1;
+      end
+
+      // The low half is written at least one cycle ahead of the high half.
+      if (status == ST_WAIT && candidates.size() == 1) begin
+        automatic int id = candidates[0];
+        if (versions[id].waited_until[half] < at)
+          versions[id].waited_until[half] = at;
+        if (half == 0 && versions[id].written_from[1] <= at + 1)
+          fail($sformatf("line %h (serial %0d): low half WAIT in cycle %0d, high half forwarded from cycle %0d",
+                         probe.line, versions[id].serial, at, versions[id].written_from[1]));
       end
       if (free_ids.size() > 0 && sure_id >= 0)
         options = {options, " (or an earlier one)"};
@@ -804,6 +839,8 @@ module vwb_tb_scoreboard
           version.reset_cycle = NEVER;
           version.written_from[0] = NEVER;
           version.written_from[1] = NEVER;
+          version.waited_until[0] = -1;
+          version.waited_until[1] = -1;
           versions[next_id] = version;
           line_ids[st_addr].push_back(next_id);
           bank_q[version.bank].push_back(next_id);
@@ -851,6 +888,7 @@ module vwb_tb_scoreboard
         check.accept = cycle;
         if (!code_allowed(sc_epoch) || (commit_now && check.seq == oldest_at_start))
           fail("testbench: check tagged with an epoch whose commit is in the commit pipeline");
+        check_distances("check", cycle, line_bank(sc_addr), check.seq, oldest_at_start);
         checks[cycle % 16] = check;
       end else begin
         checks[cycle % 16].valid = 1'b0;
@@ -871,6 +909,8 @@ module vwb_tb_scoreboard
         probe.crowded = last_crowded;
         if (valid && (!code_allowed(code) || (commit_now && probe.seq == oldest_at_start)))
           fail("testbench: probe tagged with an epoch whose commit is in the commit pipeline");
+        if (valid)
+          check_distances($sformatf("probe %0d", port), cycle, probe.bank, probe.seq, oldest_at_start);
         probes[port][cycle % 16] = probe;
       end
 

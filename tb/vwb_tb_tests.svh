@@ -362,6 +362,12 @@
       $display("CASE every slot of bank %0d", bank);
       slot_sweep(bank);
     end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("CASE halves of a line written in order in bank %0d", bank);
+      halves_in_order(bank);
+      $display("CASE tags of other banks' stores at every slot of bank %0d", bank);
+      sibling_sweep(bank);
+    end
     drain_all();
   endtask
 
@@ -439,10 +445,10 @@
     full_window();
     commit_out_of_order();
     commit_without_store();
-    model_t2_commit_with_store_beyond();
-    model_f1_held_store_overtaken();
-    model_f2_check_of_store_beyond();
-    model_f5_store_after_check();
+    dr20_commit_with_store_beyond();
+    dr22_held_store_overtaken();
+    dr23_check_of_store_beyond();
+    dr25_store_after_check();
     begin
       traffic_t mix;
       mix = traffic_defaults();
@@ -722,8 +728,8 @@
   endtask
 
   // After a commit of an epoch with no store, S is O-2 and ec_ready stays low until a store arrives. That store
-  // carries the committed epoch's code, so it is late and drains without a commit of its own. Model finding F1:
-  // a probe with that code, sent two cycles after the late store, gets WAIT or FORWARD, never MISS.
+  // carries the committed epoch's code, so it is late and drains without a commit of its own. DR-22: a probe
+  // with that code, sent two cycles after the late store, gets WAIT or FORWARD, never MISS.
   task automatic commit_without_store();
     logic [2:0]  e;
     int unsigned late;
@@ -733,7 +739,7 @@
     logic [1:0]  status;
     logic [CHUNK_W-1:0] data;
 
-    $display("CASE model F1 commit of an epoch with no store, then a late store");
+    $display("CASE DR-22 commit of an epoch with no store, then a late store");
     drain_all();
     expect_true(u_scoreboard.open_epochs() == 0, "empty commit: epochs still open");
     e = u_scoreboard.oldest;
@@ -750,7 +756,7 @@
         u_core.push_slot(k == 2, probe_addr(line_of(2, 8'h28, 0), 2'd0), e[1:0], 1'b0, '0, '0, tags[k], tag1);
       wait_answer(tags[2], status, data);
       expect_true(status == ST_WAIT || status == ST_FORWARD,
-                  $sformatf("model F1: probe of a late store answered %s", status_name(status)));
+                  $sformatf("DR-22: probe of a late store answered %s", status_name(status)));
       step(60);
       expect_true(u_l2.drained_serial(late), "empty commit: the late store was not drained");
       expect_true(u_core.commits_accepted == previous + 1, "empty commit: commit not accepted after the late store");
@@ -760,13 +766,13 @@
     end
   endtask
 
-  // Model trace T2 (case 2, DR-3): ec(O) with S = O-1, then a store of O and a store of O+3 that waits beyond the
-  // window. The commit does not wait for the held store, and the store drains after ec(O+1) to ec(O+3).
-  task automatic model_t2_commit_with_store_beyond();
+  // DR-20: ec(O) with S = O-1, then a store of O and a store of O+3 that waits beyond the window. The commit does
+  // not wait for the held store, and the store drains after ec(O+1) to ec(O+3).
+  task automatic dr20_commit_with_store_beyond();
     logic [2:0]  o;
     int unsigned serials[2];
 
-    $display("CASE model T2 commit with a store beyond the window behind it");
+    $display("CASE DR-20 commit with a store beyond the window behind it");
     drain_all();
     o = u_scoreboard.oldest;
     if (rel(u_scoreboard.current, o) == 6) begin
@@ -776,7 +782,7 @@
       drain_all();
     end
     if (rel(u_scoreboard.current, o) != 7) begin
-      note("model T2: S is not O-1 after the drain, case skipped");
+      note("DR-20: S is not O-1 after the drain, case skipped");
       return;
     end
     for (int waited = 0; waited < 50 && !ec_ready; waited++)
@@ -786,25 +792,25 @@
     serials[0] = store(line_of(1, 8'h29, 0), o);
     serials[1] = store(line_of(2, 8'h29, 1), o + 3'd3);
     step(COMMIT_DELAY + 6);
-    expect_true(u_matrix.depth() == 0, "model T2: a store was not accepted");
-    expect_true(u_scoreboard.oldest == o + 3'd1, "model T2: the commit was not processed");
-    expect_true(ec_ready, "model T2: ec_ready not high again after the commit");
+    expect_true(u_matrix.depth() == 0, "DR-20: a store was not accepted");
+    expect_true(u_scoreboard.oldest == o + 3'd1, "DR-20: the commit was not processed");
+    expect_true(ec_ready, "DR-20: ec_ready not high again after the commit");
     for (int k = 1; k <= 3; k++)
       commit_epoch(o + 3'(k));
     u_l2.mode = u_l2.L2_READY;
     step(60);
     expect_true(u_l2.drained_serial(serials[0]) && u_l2.drained_serial(serials[1]),
-                "model T2: a store was not drained after the commits");
+                "DR-20: a store was not drained after the commits");
   endtask
 
-  // Model finding F1, second form: a store held for an entry credit while commits of its epoch and four more go past
-  // must still enter committed and drain.
-  task automatic model_f1_held_store_overtaken();
+  // DR-22, second form: a store held for an entry credit while commits of its epoch and four more go past must
+  // still enter committed and drain.
+  task automatic dr22_held_store_overtaken();
     logic [2:0]  e;
     int unsigned stuck;
     int unsigned behind;
 
-    $display("CASE model F1 held store overtaken by five commits");
+    $display("CASE DR-22 held store overtaken by five commits");
     drain_all();
     u_l2.mode = u_l2.L2_STALL;
     e = next_epoch();
@@ -820,23 +826,23 @@
       for (int k = 0; k < 5; k++)
         commit_epoch(e + 3'(k));
     end else begin
-      note("model F1: the store to the full bank was not accepted, so no store is held while commits go past");
+      note("DR-22: the store to the full bank was not accepted, so no store is held while commits go past");
     end
     u_l2.mode = u_l2.L2_READY;
     drain_all();
     expect_true(u_l2.drained_serial(stuck) && u_l2.drained_serial(behind),
-                "model F1: a store held while commits went past was not drained");
+                "DR-22: a store held while commits went past was not drained");
   endtask
 
-  // Model finding F2: a store beyond the window conflicts with a check of any epoch. First the model's trace
+  // DR-23: a store beyond the window conflicts with a check of any epoch. First the messages model's trace
   // (stores of O and O+3 to one line), then the held store alone.
-  task automatic model_f2_check_of_store_beyond();
+  task automatic dr23_check_of_store_beyond();
     logic [2:0]  o;
     line_t       line;
     int          replays;
 
     for (int form = 0; form < 2; form++) begin
-      $display("CASE model F2 check of a line with a store beyond the window, form %0d", form + 1);
+      $display("CASE DR-23 check of a line with a store beyond the window, form %0d", form + 1);
       drain_all();
       o = next_epoch();
       line = line_of(3, 8'h2b, form);
@@ -844,22 +850,22 @@
       void'(store(line, o + 3'd3));
       step(4);
       replays = u_matrix.replays;
-      expect_check($sformatf("model F2 form %0d", form + 1), line, o, 1'b1, 1'b0);
-      wait_replay("model F2", replays);
-      expect_true(u_matrix.last_replay_epoch == o[1:0], "model F2: replay of the wrong epoch");
+      expect_check($sformatf("DR-23 form %0d", form + 1), line, o, 1'b1, 1'b0);
+      wait_replay("DR-23", replays);
+      expect_true(u_matrix.last_replay_epoch == o[1:0], "DR-23: replay of the wrong epoch");
     end
     drain_all();
   endtask
 
-  // Model finding F5: a check tagged O+1 with nothing buffered, then the matrix unit's store of O to that line three
-  // cycles later. The specification answers over the stores accepted so far (integration rule), so 0 and 0.
-  task automatic model_f5_store_after_check();
+  // DR-25: a check tagged O+1 with nothing buffered, then the matrix unit's store of O to that line three cycles
+  // later. The specification answers over the stores accepted so far (integration rule), so 0 and 0.
+  task automatic dr25_store_after_check();
     logic [2:0]  o;
     line_t       line;
     int          tag;
     int unsigned serial;
 
-    $display("CASE model F5 store of an older epoch accepted after a check");
+    $display("CASE DR-25 store of an older epoch accepted after a check");
     drain_all();
     o = next_epoch();
     line = line_of(2, 8'h2c, 0);
@@ -871,16 +877,16 @@
     for (int waited = 0; waited < 40 && !u_core.check_done.exists(tag); waited++)
       step();
     expect_true(u_core.check_done.exists(tag) && !u_core.check_done[tag].conflict && !u_core.check_done[tag].wait_flag,
-                "model F5: a check saw a store accepted after it");
+                "DR-25: a check saw a store accepted after it");
     expect_true(u_matrix.last_accept_cycle >= u_core.check_done[tag].accept_cycle + 2,
-                "model F5: the store was not accepted after the check");
+                "DR-25: the store was not accepted after the check");
     drain_all();
-    expect_true(u_l2.drained_serial(serial), "model F5: the store was not drained");
+    expect_true(u_l2.drained_serial(serial), "DR-25: the store was not drained");
   endtask
 
-  // Model trace T5 (case 5): while rp_ready is low the matrix unit's old stream sends stores of every code. All of
-  // them are discarded, and none reaches L2.
-  task automatic model_t5_old_stream_after_rp_valid();
+  // DR-21: while rp_ready is low the matrix unit's old stream sends stores of every code. All of them are
+  // discarded, and none reaches L2.
+  task automatic dr21_old_stream_after_rp_valid();
     logic [2:0]  o;
     line_t       line;
     int unsigned old_serials[4];
@@ -888,7 +894,7 @@
     int          replays;
     int          drained;
 
-    $display("CASE model T5 old stream while rp_ready is low");
+    $display("CASE DR-21 old stream while rp_ready is low");
     drain_all();
     o = next_epoch();
     line = line_of(5, 8'h37, 0);
@@ -901,10 +907,10 @@
     void'(u_core.push_check(line, o[1:0]));
     for (int waited = 0; waited < 40 && !rp_valid; waited++)
       step();
-    expect_true(rp_valid, "model T5: no rp_valid after the conflict");
+    expect_true(rp_valid, "DR-21: no rp_valid after the conflict");
     for (int k = 0; k < 4; k++)
       old_serials[k] = store(line_of(k, 8'h37, 1 + k), o + 3'(k));
-    wait_replay("model T5", replays);
+    wait_replay("DR-21", replays);
     u_matrix.replay_delay = 0;
     again = store(line, o);
     settle(20);
@@ -912,19 +918,19 @@
     u_l2.mode = u_l2.L2_READY;
     step(60);
     for (int k = 0; k < 4; k++)
-      expect_true(!u_l2.drained_serial(old_serials[k]), $sformatf("model T5: old store of code %0d reached L2", k));
+      expect_true(!u_l2.drained_serial(old_serials[k]), $sformatf("DR-21: old store of code %0d reached L2", k));
     expect_true(u_l2.drained_serial(again) && u_l2.drained == drained + 1,
-                "model T5: L2 did not get exactly the replayed store");
+                "DR-21: L2 did not get exactly the replayed store");
   endtask
 
-  // Model finding F4: checks of O+1 and then O in consecutive cycles both conflict; the replay is of O.
-  task automatic model_f4_two_conflicts();
+  // DR-24: checks of O+1 and then O in consecutive cycles both conflict, and the replay is of O.
+  task automatic dr24_two_conflicts();
     logic [2:0]  o;
     line_t       line;
     int          tags[2];
     int          replays;
 
-    $display("CASE model F4 younger then older conflict in consecutive cycles");
+    $display("CASE DR-24 younger then older conflict in consecutive cycles");
     drain_all();
     o = next_epoch();
     line = line_of(6, 8'h38, 0);
@@ -935,13 +941,13 @@
     u_matrix.replay_delay = 0;
     tags[0] = u_core.push_check(line, 2'(o + 3'd1));
     tags[1] = u_core.push_check(line, o[1:0]);
-    wait_replay("model F4", replays);
+    wait_replay("DR-24", replays);
     expect_true(u_core.check_done.exists(tags[0]) && u_core.check_done[tags[0]].conflict &&
                 u_core.check_done.exists(tags[1]) && u_core.check_done[tags[1]].conflict,
-                "model F4: both checks must conflict");
+                "DR-24: both checks must conflict");
     expect_true(u_core.check_done.exists(tags[1]) && u_core.check_done[tags[1]].accept_cycle ==
-                u_core.check_done[tags[0]].accept_cycle + 1, "model F4: checks not in consecutive cycles");
-    expect_true(u_matrix.last_replay_epoch == o[1:0], "model F4: replay of the younger epoch");
+                u_core.check_done[tags[0]].accept_cycle + 1, "DR-24: checks not in consecutive cycles");
+    expect_true(u_matrix.last_replay_epoch == o[1:0], "DR-24: replay of the younger epoch");
     drain_all();
   endtask
 
@@ -963,8 +969,8 @@
     dr5_full_bank_and_window();
     dr16_store_in_ingress();
     dr18_old_stream();
-    model_t5_old_stream_after_rp_valid();
-    model_f4_two_conflicts();
+    dr21_old_stream_after_rp_valid();
+    dr24_two_conflicts();
     for (int bank = 0; bank < BANKS; bank++) begin
       $display("CASE stores squashed on arrival at bank %0d", bank);
       arrival_squash(bank);
@@ -1495,6 +1501,8 @@
       expect_true(u_l2.drained_serial(first_serial), "first store after reset was not drained");
       u_l2.mode = u_l2.L2_RANDOM;
     end
+    reset_with_offered_lines();
+    u_l2.mode = u_l2.L2_RANDOM;
     run_traffic(mix, 300);
     traffic_quiesce();
 
@@ -1525,6 +1533,41 @@
       traffic_quiesce();
     end
     drain_all();
+  endtask
+
+  // Every bank offers a line and holds the next in its drain registers while L2 takes none, and then the core
+  // resets. Those lines are lost with the rest, and the banks drain normally afterwards.
+  task automatic reset_with_offered_lines();
+    logic [2:0]  e;
+    int          drained;
+    int unsigned fresh[BANKS];
+
+    $display("CASE DR-11 core reset while every bank offers a line");
+    traffic_quiesce();
+    drain_all();
+    u_l2.mode = u_l2.L2_STALL;
+    e = next_epoch();
+    for (int i = 0; i < 3 * BANKS; i++)
+      void'(store(line_of(i % BANKS, 8'h52, i), e));
+    settle(20);
+    commit_epoch(e);
+    step(100);
+    expect_true(dr_valid && u_scoreboard.buffered() >= 2 * BANKS, "offered lines: the banks hold too few lines");
+    drained = u_l2.drained;
+    core_reset(30);
+    wait_open();
+    u_l2.mode = u_l2.L2_READY;
+    step(100);
+    expect_true(u_l2.drained == drained, "offered lines: L2 got a line buffered before the core reset");
+    e = next_epoch();
+    for (int bank = 0; bank < BANKS; bank++)
+      fresh[bank] = store(line_of(bank, 8'h53, bank), e);
+    settle(20);
+    drain_all();
+    for (int bank = 0; bank < BANKS; bank++)
+      expect_true(u_l2.drained_serial(fresh[bank]), $sformatf("offered lines: bank %0d did not drain after the reset",
+                                                              bank));
+    expect_true(u_l2.drained == drained + BANKS, "offered lines: L2 got more lines than were stored after the reset");
   endtask
 
   // REGISTER RING
@@ -1807,6 +1850,88 @@
         settle(10);
       end
     end
+  endtask
+
+  // A store to a quiet bank, then a probe of its low half and one of its high half in the next cycle, sent delay
+  // cycles after the store. The low half is written first, so the pair never answers WAIT and then FORWARD.
+  task automatic halves_pair(input int bank, input line_t line, input logic [2:0] e, input int delay,
+                             output logic [1:0] low, output logic [1:0] high);
+    int          tags[2];
+    int          unused;
+    logic [CHUNK_W-1:0] data;
+
+    step(16);
+    for (int waited = 0; waited < 20 && !st_ready; waited++)
+      step();
+    void'(store(line, e));
+    for (int k = 0; k < delay; k++)
+      u_core.push_slot(1'b0, '0, '0, 1'b0, '0, '0, unused, unused);
+    u_core.push_slot(1'b1, probe_addr(line, 2'(delay % 2)), 2'(e + 3'd1), 1'b0, '0, '0, tags[0], unused);
+    u_core.push_slot(1'b1, probe_addr(line, 2'(2 + delay % 2)), 2'(e + 3'd1), 1'b0, '0, '0, tags[1], unused);
+    for (int waited = 0; waited < 40 && !u_core.answers.exists(tags[1]); waited++)
+      step();
+    expect_true(u_core.answers.exists(tags[0]) && u_core.answers.exists(tags[1]) &&
+                u_core.answers[tags[0]].cycle == u_matrix.last_accept_cycle + delay,
+                $sformatf("halves bank %0d: the low half probe did not follow the store by %0d cycles", bank, delay));
+    wait_answer(tags[0], low, data);
+    wait_answer(tags[1], high, data);
+    expect_true(!(low == ST_WAIT && high == ST_FORWARD),
+                $sformatf("halves bank %0d: probes %0d and %0d cycles after the store answered %s, then %s",
+                          bank, delay, delay + 1, status_name(low), status_name(high)));
+  endtask
+
+  // The pair is first sent at growing delays until the low half forwards. At that delay the high half is one
+  // write behind, and the pair is then sent once for every slot of the bank.
+  task automatic halves_in_order(input int bank);
+    logic [2:0]  e;
+    logic [1:0]  low;
+    logic [1:0]  high;
+    int          first_forward;
+    int          hits;
+
+    drain_all();
+    e = next_epoch();
+    first_forward = -1;
+    for (int delay = 0; delay < 10 && first_forward < 0; delay++) begin
+      halves_pair(bank, line_of(bank, 8'h19, bank * 64 + delay), e, delay, low, high);
+      if (low == ST_FORWARD)
+        first_forward = delay;
+    end
+    expect_true(first_forward > 0,
+                $sformatf("halves bank %0d: the low half never changed from WAIT to FORWARD within the sweep", bank));
+    drain_all();
+    if (first_forward > 0) begin
+      e = next_epoch();
+      hits = 0;
+      for (int i = 0; i < VERSIONS; i++) begin
+        halves_pair(bank, line_of(bank, 8'h19, bank * 64 + 16 + i), e, first_forward, low, high);
+        hits += low == ST_FORWARD ? 1 : 0;
+      end
+      if (hits < VERSIONS)
+        note($sformatf("halves bank %0d: the low half forwarded at delay %0d in only %0d of %0d slots", bank,
+                       first_forward, hits, VERSIONS));
+      drain_all();
+    end
+  endtask
+
+  // Each slot of the bank in turn lies at the tail of its table while a store to another bank is on the store
+  // bus. The line of this bank with that store's tag was never stored, so its probe misses.
+  task automatic sibling_sweep(input int bank);
+    logic [2:0]  e;
+
+    drain_all();
+    e = next_epoch();
+    for (int i = 0; i < VERSIONS; i++) begin
+      automatic line_t other = line_of((bank + 1 + i % (BANKS - 1)) % BANKS, 8'h1a, bank * 64 + i);
+      for (int waited = 0; waited < 20 && !st_ready; waited++)
+        step();
+      void'(store(line_of(bank, 8'h1a, bank * 64 + 32 + i), e));
+      void'(store(other, e));
+      step(12);
+      expect_probe($sformatf("sibling sweep bank %0d, store %0d", bank, i), i % 2,
+                   line_in_bank(bank, other[LINE_ADDR_W-1:3]), 2'(i), e + 3'd1, ST_MISS);
+    end
+    drain_all();
   endtask
 
   // Stores streaming into a bank when a rollback reaches it are squashed on arrival, and every queue credit

@@ -36,7 +36,12 @@ module vwb_tb_trace
   input  logic                    dr_valid,
   input  logic                    dr_ready,
   input  logic [LINE_ADDR_W-1:0]  dr_addr,
-  input  logic [LINE_W-1:0]       dr_data
+  input  logic [LINE_W-1:0]       dr_data,
+  input  logic                    ring_clk,
+  input  logic                    ring_in_valid,
+  input  logic [7:0]              ring_in_data,
+  input  logic                    ring_out_valid,
+  input  logic [7:0]              ring_out_data
 );
 
   bit          enabled = 0;
@@ -45,6 +50,8 @@ module vwb_tb_trace
   bit          core_low = 0;
   bit          ring_low = 0;
   bit          opening = 0;
+  int          ring_cycle = 0;
+  bit          ring_reset_seen = 0;
 
   initial begin
     enabled = $test$plusargs("trace");
@@ -100,6 +107,20 @@ module vwb_tb_trace
       probe_due[1][cycle % 16] = pr1_valid;
       check_due[cycle % 16] = sc_valid && sc_ready;
     end
+  end
+
+  // Ring bytes carry the ring cycle for the frame timing and the core cycle under way for the register values.
+  always @(posedge ring_clk) begin
+    if (enabled) begin
+      if (!ring_rst_n != ring_reset_seen)
+        $display("TRACE %0d RR %0d %0d", cycle, ring_cycle, ring_rst_n);
+      ring_reset_seen = !ring_rst_n;
+      if (ring_in_valid)
+        $display("TRACE %0d RI %0d %h", cycle, ring_cycle, ring_in_data);
+      if (ring_out_valid)
+        $display("TRACE %0d RO %0d %h", cycle, ring_cycle, ring_out_data);
+    end
+    ring_cycle++;
   end
 
 endmodule
