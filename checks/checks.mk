@@ -33,7 +33,7 @@ fresh = test -f $@ $(foreach file,$(1),&& test $@ -nt $(file))
 .PHONY: checks check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power check-selftests check-selftest-scan \
 	check-selftest-xprop check-selftest-slvt check-selftest-utilization check-selftest-flat-timing \
-	check-selftest-port-budgets check-selftest-idle-power
+	check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
 
 checks: check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
@@ -362,7 +362,7 @@ check-idle-power: $(flat_inputs) $(CELL_MODELS) checks/idle_power.tcl
 		grep -E "^Error" $(POWER)/power.log | head -5; exit 1; }
 	@grep -E "^power: (top|bank)" $(POWER)/power.log
 	@python3 checks/idle_power.py --folder $(POWER) --limit $(IDLE_POWER_LIMIT) \
-		--label $(flat_label)
+		--bank-netlist $(call flat_netlist,$(BANK)) --banks $(FLAT_BANKS) --label $(flat_label)
 
 # Self-test: the idle report replaced by the workload's, so that idle draws full power.
 check-selftest-idle-power:
@@ -371,11 +371,27 @@ check-selftest-idle-power:
 	@cp $(POWER)/workload.power $(POWER)/workload.annotation $(CHECKS)/selftest-power/
 	@cp $(POWER)/workload.power $(CHECKS)/selftest-power/idle.power
 	@cp $(POWER)/idle.annotation $(CHECKS)/selftest-power/idle.annotation
-	@if python3 checks/idle_power.py --folder $(CHECKS)/selftest-power > $(CHECKS)/selftest-power/run.log 2>&1; then \
+	@cp $(POWER)/workload.saif $(POWER)/idle.saif $(CHECKS)/selftest-power/
+	@if python3 checks/idle_power.py --folder $(CHECKS)/selftest-power --bank-netlist $(call flat_netlist,$(BANK)) \
+		--banks $(FLAT_BANKS) > $(CHECKS)/selftest-power/run.log 2>&1; then \
 		echo "self-test FAIL: check-idle-power passed an idle power equal to the workload's"; exit 1; fi
 	@echo "self-test: check-idle-power fails as expected: $$(grep FAIL $(CHECKS)/selftest-power/run.log)"
 
+# Self-test: the idle activity of bank 3's clock root taken from the workload, as with a gate that never closes.
+check-selftest-idle-clock:
+	$(call need,$(POWER)/workload.power $(POWER)/idle.power $(POWER)/workload.annotation $(POWER)/idle.annotation \
+		$(POWER)/workload.saif $(POWER)/idle.saif)
+	@rm -rf $(CHECKS)/selftest-clock && mkdir -p $(CHECKS)/selftest-clock
+	@cp $(POWER)/workload.power $(POWER)/idle.power $(POWER)/workload.annotation $(POWER)/idle.annotation \
+		$(POWER)/workload.saif $(CHECKS)/selftest-clock/
+	@python3 checks/saif_copy_scope.py --from $(POWER)/workload.saif --into $(POWER)/idle.saif --scope dut/u_bank3 \
+		-o $(CHECKS)/selftest-clock/idle.saif
+	@if python3 checks/idle_power.py --folder $(CHECKS)/selftest-clock --bank-netlist $(call flat_netlist,$(BANK)) \
+		--banks $(FLAT_BANKS) > $(CHECKS)/selftest-clock/run.log 2>&1; then \
+		echo "self-test FAIL: check-idle-power passed a bank clock that runs when idle"; exit 1; fi
+	@echo "self-test: check-idle-power fails as expected: $$(grep FAIL $(CHECKS)/selftest-clock/run.log)"
+
 check-selftests: check-selftest-scan check-selftest-xprop check-selftest-slvt check-selftest-utilization \
-	check-selftest-flat-timing check-selftest-port-budgets check-selftest-idle-power
+	check-selftest-flat-timing check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
 
 .DEFAULT_GOAL := $(goal_before_checks)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power against the sustained workload's, from report_power of the same database and corner."""
+"""Idle standard-cell power against the sustained workload's, from report_power of the same database and corner,
+and the stopped bank clocks of the idle window."""
 
 import argparse
 import re
@@ -36,14 +37,78 @@ def annotated_share(path):
     return 100.0 * (total - counts["unannotated"]) / total
 
 
+def clock_roots(netlist, module, port):
+    """Cell pins that the module's clock port drives directly, as (instance, pin)."""
+    text = open(netlist).read()
+    start = re.search(rf"^module\s+{module}\b", text, re.M)
+    if not start:
+        raise PowerError(f"{netlist}: no module {module}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    roots = []
+    for cell, instance, pins in re.findall(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", body, re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins):
+            if net == port:
+                roots.append((instance.lstrip("\\"), pin))
+    if not roots:
+        raise PowerError(f"{netlist}: nothing in {module} reads its {port} port")
+    return roots
+
+
+def toggle_counts(path, wanted):
+    """Toggle counts of the wanted (scope path, pin) items of a SAIF file, scopes joined by '/'."""
+    found, scopes, depth = {}, [], 0
+    for line in open(path):
+        text = line.strip()
+        match = re.match(r"^\(INSTANCE\s+(\S+)", text)
+        if match:
+            scopes.append((match.group(1).lstrip("\\"), depth))
+        else:
+            match = re.match(r"^\((\w+)\s+\(T0.*\(TC\s+(\d+)\)\)$", text)
+            path_name = "/".join(name for name, _ in scopes)
+            if match and (path_name, match.group(1)) in wanted:
+                found[(path_name, match.group(1))] = int(match.group(2))
+        depth += text.count("(") - text.count(")")
+        while scopes and depth <= scopes[-1][1]:
+            scopes.pop()
+    missing = [item for item in wanted if item not in found]
+    if missing:
+        raise PowerError(f"{path}: no toggle count of {'/'.join(missing[0])} and {len(missing) - 1} more")
+    return found
+
+
+def idle_clocks(folder, netlist, module, scope, banks):
+    """The specification's rule that an idle buffer's bank clocks stop: the pins behind each copy's clock port
+    toggle in the workload window and never in the idle window."""
+    roots = clock_roots(netlist, module, "clk")
+    wanted = {(f"{scope}/{bank}/{instance}", pin): bank for bank in banks for instance, pin in roots}
+    busy = toggle_counts(f"{folder}/workload.saif", wanted)
+    idle = toggle_counts(f"{folder}/idle.saif", wanted)
+    for bank in banks:
+        items = [item for item, owner in wanted.items() if owner == bank]
+        workload_toggles = max(busy[item] for item in items)
+        idle_toggles = max(idle[item] for item in items)
+        if workload_toggles == 0:
+            raise PowerError(f"{bank}: its clock never toggles in the workload window, so idle gating can't be told")
+        print(f"power: {bank} clock toggles {workload_toggles} times in the workload window and {idle_toggles} "
+              f"when idle")
+        if idle_toggles:
+            raise PowerError(f"{bank}: its clock toggles {idle_toggles} times in the idle window, where the "
+                             f"specification stops it")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
     parser.add_argument("--coverage", type=float, default=95.0, help="least share of pins with activity")
     parser.add_argument("--label", default="")
+    parser.add_argument("--bank-netlist", required=True, help="the bank's netlist, for the cells behind its clock port")
+    parser.add_argument("--bank-module", default="vwb_bank")
+    parser.add_argument("--scope", default="dut", help="the top's scope in the SAIF files")
+    parser.add_argument("--banks", nargs="+", required=True, help="the bank copies' instance names")
     arguments = parser.parse_args()
     try:
+        idle_clocks(arguments.folder, arguments.bank_netlist, arguments.bank_module, arguments.scope, arguments.banks)
         figures = {}
         for name in ("workload", "idle"):
             groups = read_power(f"{arguments.folder}/{name}.power")
