@@ -37,6 +37,8 @@ count_cells = $(SYNTH) counts --top $(1) $(foreach lib,$(CELL_LIBS_SLOW) $(MACRO
 export CTS_TOOL_ARGS = -max_skew $$::env(CTS_MAX_SKEW) -max_slew $$::env(CTS_MAX_SLEW)
 # The top's tree is evened out on its global routes by the router's own command.
 export ROUTE_CLOCK_HOOK = tools/hooks/route_clock.tcl
+# The top's estimates of wires follow the kit's extraction rules, by the router's own command.
+export ESTIMATE_HOOK = tools/hooks/estimates.tcl
 # A layout script in a session of its own: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 # Pictures come from OpenROAD, which reads the DEF: $(call run_picture,SCRIPT,LOG)
