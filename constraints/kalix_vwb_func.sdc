@@ -22,8 +22,55 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {dr_valid dr_addr dr_data}]
 
+# PORT BUDGET REFERENCE
+# Budgets count from the mean clock arrival at the top's own registers, the port registers of the interface
+# specification. Flat timing also sees the banks' registers, which are clocked earlier and would move that
+# mean and every input's hold with it, so there they are left out and both views count from the same register.
+proc top_mean_arrival {clock} {
+  set banks [get_cells -quiet -filter "ref_name == vwb_bank" *]
+  set inside [lmap bank $banks { string cat [get_full_name $bank] / }]
+  if {![llength $banks] || ![llength [get_cells -quiet [lmap prefix $inside { string cat $prefix * }]]]} {
+    return [at_mean_arrival $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    set in_bank 0
+    foreach prefix $inside {
+      if {[string first $prefix $label] == 0} {
+        set in_bank 1
+      }
+    }
+    if {!$in_bank} {
+      dict set own $pin $corners
+    }
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
 # CORE CLOCK INTERFACES
-set core_outside [at_mean_arrival clk]
+set core_outside [top_mean_arrival clk]
 
 set west_inputs [get_ports {st_valid st_addr st_epoch st_data rp_ready}]
 set west_outputs [get_ports {st_ready rp_valid rp_epoch}]
@@ -47,7 +94,7 @@ set_output_delay {*}$core_outside -max 550 $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
 # RING CLOCK INTERFACE
-set ring_outside [at_mean_arrival ring_clk]
+set ring_outside [top_mean_arrival ring_clk]
 
 set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_valid ring_in_data}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data}]

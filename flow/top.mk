@@ -19,7 +19,7 @@ TOP_SCRIPTS = flow/top
 # The bank's own files stay out; its gate with the hold counter stands in the top beside each bank.
 BANK_ONLY_RTL = rtl/vwb_bank.sv rtl/vwb_sram.sv $(filter-out rtl/vwb_bank_gate.sv,$(wildcard rtl/vwb_bank_*.sv))
 TOP_RTL = rtl/vwb_pkg.sv $(filter-out rtl/vwb_pkg.sv $(BANK_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
-TOP_SETTINGS = $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/geometry.tcl
+TOP_SETTINGS = $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/geometry.tcl $(ESTIMATE_HOOK)
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' LIB_FILES='$(CELL_LIBS_SLOW)' \
 	TOP_LAYOUT=$(TOP_LAYOUT) TOP_REPORTS=$(TOP_REPORTS) BANK_VIEWS=$(BANK_VIEWS) BANK_DEF=$(TOP_BANK_DEF) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC)
@@ -31,6 +31,8 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' L
 # between the banks' views and flat timing.
 TOP_CTS_MAX_SKEW = 25
 TOP_CTS_MAX_SLEW = 45
+# The root buffer stands at the clock pin and drives the trunk to the spine, in place of the port.
+TOP_CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 TOP_SETUP_MARGIN = 15
 TOP_HOLD_MARGIN = 6
 TOP_ROUTE_HOLD_MARGIN = 10
@@ -40,6 +42,7 @@ TOP_CONSTANT_PORTS = clk ring_clk test_mode
 TOP_CLOCK_LAYER = M4
 TOP_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST)' CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
+	CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
 	PORT_BUFFER=$(TOP_PORT_BUFFER) CONSTANT_PORTS='$(TOP_CONSTANT_PORTS)'
 TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
@@ -50,7 +53,7 @@ TOP_ECO_ROUNDS = 3
 TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-report top-check top-pictures \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-shift top-gds top-report top-check top-pictures \
 	top-final-picture top-sources top-run signoff-top
 
 # SYNTHESIS
@@ -87,8 +90,8 @@ $(eval $(call top_stage,1_floorplan,$(TOP_NETLIST),$(BANK_VIEWS)/$(BANK).lef $(B
 $(eval $(call top_stage,2_scan,$(TOP_LAYOUT)/1_floorplan.odb,,scan_swap.tcl,))
 $(eval $(call top_stage,3_power,$(TOP_LAYOUT)/2_scan.odb,$(TOP_BANK_DEF),power.tcl,))
 $(eval $(call top_stage,4_pins,$(TOP_LAYOUT)/3_power.odb,,pins.tcl,))
-$(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb,$(TOP_SCRIPTS)/scan_stitch.tcl,place.tcl,))
-$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl,cts.tcl,$$(TOP_ENV_CTS)))
+$(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb,$(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/test_tree.tcl $(TOP_SCRIPTS)/figures.tcl,place.tcl,))
+$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl,cts.tcl,$$(TOP_ENV_CTS)))
 $(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb,$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE)))
 $(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb,$(TOP_SCRIPTS)/figures.tcl,eco.tcl,$$(TOP_ENV_ECO)))
 $(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(TOP_SCRIPTS)/figures.tcl,final.tcl,$$(TOP_ENV_FINAL)))
@@ -99,6 +102,12 @@ top-cts: $(TOP_LAYOUT)/6_cts.odb
 top-route: $(TOP_LAYOUT)/7_route.odb
 top-eco: $(TOP_LAYOUT)/8_eco.odb
 top-final: $(TOP_LAYOUT)/9_final.odb
+
+# SHIFT MODE
+# The final layout timed with the shift constraints and the final parasitics, at both corners.
+top-shift: $(TOP_LAYOUT)/9_final.odb
+	@$(TOP_ENV) $(TOP_ENV_FINAL) TOP_SDC=$(TOP_SHIFT_SDC) $(call run_layout,$(TOP_SCRIPTS)/shift.tcl,$(TOP_LOGS)/shift.log)
+	@grep -E "^(shift|stage shift)" $(TOP_LOGS)/shift.log
 
 # A script of one's own on the saved stages, as make top-run SCRIPT=file.tcl; RUN_ENV='$(TOP_ENV_ROUTE)'
 # gives it the settings of a later stage.

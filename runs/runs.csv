@@ -43,3 +43,12 @@ bank-23,2026-12-20,uncommitted,vwb_bank,final,19015,98.9,0.0,10.1,0,0,3213.3,inp
 bank-24,2026-12-20,uncommitted,vwb_bank,signoff,18987,101.1,0.0,12.2,0,0,3206.6,SRAM clocked one tree level up; whole sign-off: electrical fails on the slew of two delay cells at SRAM inputs (341 ps against 320)
 bank-25,2026-12-20,uncommitted,vwb_bank,final,18949,95.7,0.0,13.0,0,0,3205.3,budgets read again on the parasitics; design repair after the ECO; the ECO pads 490 narrow endpoints with no miss
 bank-26,2026-12-20,uncommitted,vwb_bank,final,18459,95.8,0.0,8.1,0,0,3176.7,ECO mends real hold misses only (margin just under zero); 1695 delay cells; 55.1%
+top-18,2026-12-20,uncommitted,kalix_vwb,cts,42044,45.8,0.0,6.1,,,6000,RTL of 2cf51c2 on the views of bank-16; test_mode and scan_en trees by branch (87 and 606 buffers); chains ordered by clock leaf (5386 to 1263 neighbours on different leaves); 1956 delay cells at the tree; latency 505 ps SS
+top-19,2026-12-20,uncommitted,kalix_vwb,cts,42658,20.4,0.0,6.0,,,6269,placement of top-18; five trees one session each; BUFx24 root at the clock pin: latency 505 to 415 ps SS and bank clock pins 288 to 203 ps; 70 um reach and a list without BUFx2/BUFx3 worse; estimates from the extraction rules: 436 ps on global routes against 479 and 3500 delay cells through global route against 5584
+top-20,2026-12-20,uncommitted,kalix_vwb,final,47209,40.3,0.0,10.5,0,0,7016,root at the pin on the platform's estimates; latency 405 ps SS and 257 FF extracted; delay cells 2175 tree + 3409 route + 1140 ECO = 6724 (top-17 8084); scan_en trunk input 410 ps; scan shift check passes
+top-21,2026-12-20,uncommitted,kalix_vwb,final,41513,70.2,0.0,13.3,0,0,6244,estimates from the extraction rules; budgets from the top's own registers in flat timing (st_epoch[0] path +39.2 flat against +38.9 alone on top-17); latency 385 ps SS; 5170 delay cells; 5 pins over 320 ps slew (SI 390 ps)
+top-22,2026-12-20,uncommitted,kalix_vwb,final,41521,31.0,0.0,12.1,0,0,6311,flow of top-21 with repeaters on the test trunks and a 20% slew margin at placement and tree; 5514 delay cells; one scan input at 406 ps slew on extracted wires (estimated 202 ps over 190 um)
+top-23,2026-12-20,uncommitted,kalix_vwb,final,40861,44.6,0.0,12.5,0,0,6385,wires over 150 um buffered at placement and tree; latency 408 ps SS and 249 FF; 4774 delay cells (top-17 8084); test_mode 159 ps and scan_en 139 ps slew; 3 pins over 320 ps (336); flat hold +3.3 ps at FF with bank-16; shift hold +32.3 SS +12.5 FF
+top-24,2026-12-20,uncommitted,kalix_vwb,final,45356,35.2,0.0,11.9,0,0,6561,wires over 100 um buffered: about 3800 more buffers and 6 pins over the slew limit (382 ps); not kept
+top-25,2026-12-20,uncommitted,kalix_vwb,eco,40861,44.6,0.0,12.5,0,0,6385,ECO of top-23 with drivers of pins over the slew limit made stronger on extracted wires: 2 drivers; no pin over a limit; hold and setup as top-23; repair_design there buffered 11785 nets and was dropped
+top-26,2026-12-20,uncommitted,kalix_vwb,final,40861,44.6,0.0,12.5,0,0,6385,whole flow as handed over: top-23 and the slew step of the ECO (2 drivers); no pin over a limit; latency 408 ps SS and 249 FF; 4774 delay cells (top-17 8084); test_mode 159 ps and scan_en 139 ps slew; shift hold +32.3 SS +12.5 FF

@@ -43,6 +43,56 @@ proc route_changed_nets {block before} {
   return $count
 }
 
+# Drivers of the pins that the extracted wires put over their slew limit, from the limits report.
+proc slew_drivers {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# The strongest cell of the same function and threshold, up to a drive of 8, that placement does not bar
+# (AO21x1 to AO21x2, BUFx3 to BUFx8), or NULL.
+proc stronger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+?)x(\d+)f?_(ASAP7_75t_\w+)$} $name -> stem drive threshold]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive $drive
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${stem}x(\\d+)f?_${threshold}\$" [$master getName] -> other] || $other <= $best_drive
+          || $other > 8} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::DONT_USE_CELLS {
+        if {[string match $pattern [$master getName]]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set best $master
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
 # HOLD ON EXTRACTED WIRES
 # Hold at the fast corner fell by up to 13 ps from the global route to the extracted wires, most on shift paths
 # between neighbours of a chain. The last hold repair reads the extraction; only its new cells move, and the
@@ -51,7 +101,10 @@ read_extraction 8_eco_before
 set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 puts [format "eco: extracted hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
   [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
-if {$hold < $::env(ECO_HOLD_MARGIN)} {
+report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
+set slow_drivers [slew_drivers $reports/8_eco_slew.rpt]
+puts "eco: [llength $slow_drivers] drivers of pins over a slew limit on extracted wires"
+if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
   remove_fillers
   set before [net_pins $block]
   set placed {}
@@ -63,13 +116,41 @@ if {$hold < $::env(ECO_HOLD_MARGIN)} {
   }
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+  # SLEW ON EXTRACTED WIRES
+  # A few long nets of every run came out over the slew limit once extracted, each time others, and no repair
+  # after the tree sees them. Their drivers take the strongest cell of their kind and may move to fit; the
+  # nets on them are routed again. repair_design is no help here: it goes by its own estimates, not the
+  # extracted wires, and buffered 11,785 nets.
+  set resized {}
+  foreach inst $slow_drivers {
+    set master [stronger_master $inst]
+    if {$master eq "NULL"} {
+      puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    $inst swapMaster $master
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend resized $inst
+  }
   detailed_placement
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
   set rerouted [route_changed_nets $block $before]
+  foreach inst $resized {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
   global_route -end_incremental
-  puts "eco: $rerouted nets routed again after the hold repair"
+  puts "eco: [llength $resized] drivers made stronger for slew, $rerouted nets routed again after the repairs"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

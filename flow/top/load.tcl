@@ -33,11 +33,16 @@ unset_case_analysis [get_ports scan_en]
 
 # WIRES
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values. Clock nets are routed
-# on M4 and up, and are estimated on M5 rather than at the platform's blended value.
+# on M4 and up, and are estimated on M5 rather than at the platform's blended value. Where the tool settings
+# give a hook, estimates follow the extraction rules instead: on the platform's values the tree read 74 ps
+# later at SS on global routes than once extracted, and the route stage's hold repair paid for the difference.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+}
 
 proc save_stage {stage} {
   write_db $::build/$stage.odb

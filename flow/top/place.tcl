@@ -85,12 +85,20 @@ global_placement -timing_driven -density $PLACE_DENSITY
 source flow/top/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 
+# TEST CONTROLS
+# test_mode and scan_en reach every clock gate and scan flop. Their trees are built here from the placed loads
+# and kept from repair, which never sees test_mode under its case analysis.
+source flow/top/figures.tcl
+source flow/top/test_tree.tcl
+
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $REPAIR_SLEW_MARGIN -max_wire_length $REPAIR_MAX_WIRE
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+test_slews 5_place
 
 write_db $build/5_place.odb
 write_def $build/5_place.def

@@ -50,9 +50,21 @@ set RING_CHAINS 1                          ;# the last of the top's chains
 set SCAN_CHAIN_MAX_FLOPS 400
 set SCAN_EXCLUDE {u_reset_sync.* u_ring_reset_sync.*}   ;# reset synchronizers stay out of the chains
 set SCAN_NOT_LAST {*_sync.first_stage*}   ;# no chain ends on a synchronizer's first stage
+set SCAN_NEIGHBOUR_SKEW 10.0               ;# ps, counted in the report of the chains' order
+
+# TEST CONTROLS
+set TEST_PORTS {test_mode scan_en}
+set TEST_LEAF_CELL BUFx6f_ASAP7_75t_L
+set TEST_TRUNK_CELL BUFx12f_ASAP7_75t_L
+set TEST_LEAF_FANOUT 24
+set TEST_LEAF_SPAN 40.0                    ;# um each way
+set TEST_TRUNK_FANOUT 6
+set TEST_TRUNK_SPAN 120.0
 
 # PLACEMENT
 set PLACE_DENSITY 0.60
+set REPAIR_SLEW_MARGIN 20                  ;# percent, for routes longer than their estimate
+set REPAIR_MAX_WIRE 150.0                  ;# um, longest wire left without a buffer
 set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 set FOOT_REGISTERS {u_probe_xbar.probe_*}                            ;# south end of the column
 set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine crossing
