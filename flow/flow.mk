@@ -304,7 +304,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF_JOBS = 8
 
 signoff-bank: $(BANK_FINAL)/$(BANK).gds $(BANK_FINAL)/$(BANK).def $(BANK_NETLIST) bank-views bank-final-picture
-	$(SIGNOFF) run signoff/$(BANK).toml -j $(BANK_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(BANK).toml -j $(BANK_SIGNOFF_JOBS) --record
 
 # CONGESTION
 # A global route of the placed bank, read for its congestion and not kept.
