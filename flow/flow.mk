@@ -69,6 +69,9 @@ BANK_TOP_GAPS = 64
 BANK_SRAM_HALO = 3.24
 BANK_SRAM_PIN_STRIP = 4.32
 BANK_TAP_DISTANCE = 25
+# Pin places frozen with the outline: flow/bank/freeze_pins.py wrote them from the layout of run bank-16, to
+# which the top's spine is drawn.
+BANK_PIN_FILE = flow/bank/pins.csv
 
 # POWER GRID
 BANK_PDN_M5_PITCH = 5.4
@@ -122,7 +125,7 @@ BANK_ENV_FLOORPLAN = DIE_WIDTH=$(BANK_DIE_WIDTH) DIE_HEIGHT=$(BANK_DIE_HEIGHT) \
 	CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) CORE_MARGIN=$(BANK_CORE_MARGIN) \
 	TOP_ASPECT=$(BANK_TOP_ASPECT) TOP_SPINE=$(BANK_TOP_SPINE) TOP_GAPS=$(BANK_TOP_GAPS) \
 	SRAM_HALO=$(BANK_SRAM_HALO) SRAM_PIN_STRIP=$(BANK_SRAM_PIN_STRIP) TAP_DISTANCE=$(BANK_TAP_DISTANCE) \
-	IO_PLACER_H=M4 IO_PLACER_V='M3 M5'
+	PIN_FILE=$(BANK_PIN_FILE)
 BANK_ENV_PDN = PDN_M5_PITCH=$(BANK_PDN_M5_PITCH) PDN_M6_PITCH=$(BANK_PDN_M6_PITCH) \
 	PDN_ROW_END_INSET=$(BANK_PDN_ROW_END_INSET) SRAM_HALO=$(BANK_SRAM_HALO)
 BANK_ENV_PLACE = PLACE_DENSITY=$(BANK_PLACE_DENSITY) PLACE_SEED=$(BANK_PLACE_SEED)
@@ -179,7 +182,7 @@ $(BANK_RESULTS)/$(1).odb: $(BANK_STAMPS)/$(1).sha
 	@grep -E "^(Floorplan|Scan|Power|Placement|Clock|Ports|Route|ECO|Stage [^:]*):" $(BANK_LOGS)/$(1).log || true
 endef
 
-$(eval $(call bank_stage,1_floorplan,$(BANK_NETLIST),floorplan.tcl,$$(BANK_ENV_FLOORPLAN)))
+$(eval $(call bank_stage,1_floorplan,$(BANK_NETLIST) $(BANK_PIN_FILE),floorplan.tcl,$$(BANK_ENV_FLOORPLAN)))
 $(eval $(call bank_stage,2_scan,$(BANK_RESULTS)/1_floorplan.odb,scan_swap.tcl,$$(BANK_ENV_SCAN)))
 $(eval $(call bank_stage,3_pdn,$(BANK_RESULTS)/2_scan.odb,pdn.tcl,$$(BANK_ENV_PDN)))
 $(eval $(call bank_stage,4_global_place,$(BANK_RESULTS)/3_pdn.odb,global_place.tcl,$$(BANK_ENV_PLACE)))

@@ -121,7 +121,7 @@ nothing of substance (bank-19 against bank-24), so single steps smaller than tha
 Utilization
 -----------
 
-None of these runs brings the bank to 54%, the upper edge of the band at which the outline was drawn. The
+None of these runs, nor bank-27 below (55.0%), brings the bank to 54%, the upper edge of the band at which the outline was drawn. The
 best is 55.1% (bank-26, 3,176.7 um2); 54% needs 3,080 um2. The synthesized netlist counts 2,906 um2 with its
 flops at scan size, so the clock tree, the port buffers and the delay cells may add 6% to it, and they add
 9%: 208 clock buffers, 656 port buffers (45.7 um2) and 1,695 delay cells (109 um2), most of them at the
@@ -139,3 +139,34 @@ The whole sign-off ran on bank-24 (``build/lead/so_bank1``). Every check of the 
 
 Both are delay cells that the ECO placed away from the SRAM input they drive. The ECO now runs the design
 repair after its hold repair, which buffered both nets (bank-25).
+
+Pins frozen with the outline
+----------------------------
+
+The first top laid out on the views of bank-26 (run top-27) stopped at the detailed route with 49,960
+violations. Its global route had 13% of the die over capacity, up to 150% above bank 3's port edge, against
+7% and 131% on the views of bank-16, and the tree's registers spread to 72.7 ps after the mean. The bank's
+pins had moved: the floorplan placed them by the bank's own netlist within each interface's stretch of the
+edge, and a new synthesis moved 1,285 of the 1,342. The top's spine is drawn to the pins of bank-16, so the
+pins are now frozen with the outline: ``flow/bank/freeze_pins.py`` wrote their places from the DEF of
+bank-16 into ``flow/bank/pins.csv``, which the floorplan reads (run bank-27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure (flow's extraction)
+     - bank-26
+     - bank-27
+   * - cell area (um2), utilization
+     - 3,176.7, 55.1%
+     - 3,167.9, 55.0%
+   * - delay cells, clock buffers
+     - 1,695, 208
+     - 1,602, 193
+   * - setup at SS, hold at FF
+     - +95.8, +8.1 ps
+     - +92.0, +8.3 ps
+   * - registers from the mean at SS, SRAM
+     - -9.5 to +15.9, +5.1 ps
+     - -7.5 to +8.2, -23.7 ps

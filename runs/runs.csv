@@ -52,3 +52,6 @@ top-23,2026-12-20,uncommitted,kalix_vwb,final,40861,44.6,0.0,12.5,0,0,6385,wires
 top-24,2026-12-20,uncommitted,kalix_vwb,final,45356,35.2,0.0,11.9,0,0,6561,wires over 100 um buffered: about 3800 more buffers and 6 pins over the slew limit (382 ps); not kept
 top-25,2026-12-20,uncommitted,kalix_vwb,eco,40861,44.6,0.0,12.5,0,0,6385,ECO of top-23 with drivers of pins over the slew limit made stronger on extracted wires: 2 drivers; no pin over a limit; hold and setup as top-23; repair_design there buffered 11785 nets and was dropped
 top-26,2026-12-20,uncommitted,kalix_vwb,final,40861,44.6,0.0,12.5,0,0,6385,whole flow as handed over: top-23 and the slew step of the ECO (2 drivers); no pin over a limit; latency 408 ps SS and 249 FF; 4774 delay cells (top-17 8084); test_mode 159 ps and scan_en 139 ps slew; shift hold +32.3 SS +12.5 FF
+bank-27,2026-12-20,uncommitted,vwb_bank,final,18285,92.0,0.0,8.3,0,0,3167.9,pins frozen with the outline from the DEF of bank-16 (flow/bank/pins.csv); 1602 delay cells; 55.0%
+top-27,2026-12-20,uncommitted,kalix_vwb,route,,-26.1,-55.7,-21.6,13%,49960,,flow of top-26 on the views of bank-26: 1285 of the bank's pins had moved; 13% of the die over capacity up to 150% above bank 3; registers to 72.7 ps after the mean; stopped
+top-28,2026-12-20,uncommitted,kalix_vwb,final,42368,55.9,0.0,12.3,0,0,6535,flow of top-26 on the views of bank-27 (pins frozen); latency 417 ps SS; bank clock pins 204 to 218 ps; test_mode 215 ps and scan_en 117 ps slew at SS

@@ -128,7 +128,7 @@ proc shift_source {pin} {
             return [list $net $passed]
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             error "Scan: a shift path runs through [$inst getName], which is no buffer"
         }
         lappend passed $inst

@@ -135,8 +135,25 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_y $::env(SRAM_HALO)
 
 # PINS
-# All ports on the north edge, grouped by interface in the order of the data flow, each group on a stretch
-# of the edge in proportion to its pin count.
+# All ports on the north edge, grouped by interface in the order of the data flow. The places were frozen with
+# the outline, since the top's spine is drawn to them, and are read from PIN_FILE.
+set pins_placed 0
+set channel [open $::env(PIN_FILE)]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line ,] name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+        error "Floorplan: $::env(PIN_FILE) names $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr pins_placed
+}
+close $channel
+if {$pins_placed != [llength [get_ports *]]} {
+    error "Floorplan: $::env(PIN_FILE) places $pins_placed of [llength [get_ports *]] ports"
+}
 set groups [list \
     store  {st_valid st_tag[*] st_seq[*] st_data[*] st_credit st_free} \
     probe  {pr_valid pr_tag[*] pr_chunk[*] pr_seq[*] pr_status[*] pr_data[*]} \
@@ -146,25 +163,14 @@ set groups [list \
     drain  {dr_valid dr_ready dr_tag[*] dr_data[*] dr_done} \
     status {busy reset_done} \
     scan   {scan_en test_mode scan_in[*] scan_out[*]}]
-set total 0
 foreach {name patterns} $groups {
-    set ports($name) [get_ports $patterns]
-    incr total [llength $ports($name)]
+    set xs [lmap port [get_ports $patterns] {
+        set box [lindex [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+        micron [expr {([$box xMin] + [$box xMax]) / 2}]
+    }]
+    puts [format "Floorplan: %-6s %4d pins on x %.1f to %.1f um" $name [llength $xs] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
-if {$total != [llength [get_ports *]]} {
-    error "Floorplan: the pin groups hold $total of [llength [get_ports *]] ports"
-}
-set edge_start [expr {$margin + 1.0}]
-set edge_length [expr {$die_width - 2 * $edge_start}]
-set x $edge_start
-foreach {name patterns} $groups {
-    set length [expr {$edge_length * [llength $ports($name)] / $total}]
-    set names [lmap port $ports($name) {get_full_name $port}]
-    set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $x [expr {$x + $length}]]
-    puts [format "Floorplan: %-6s %4d pins on x %.1f to %.1f um" $name [llength $names] $x [expr {$x + $length}]]
-    set x [expr {$x + $length}]
-}
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1
 
 # UTILIZATION
 set tap_count 0
