@@ -198,4 +198,4 @@ $(BANK_SIGNOFF_REPORT):
 signoff-top:
 	$(MAKE) bank-views bank-gds $(BANK_SIGNOFF_REPORT)
 	$(MAKE) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def $(TOP_NETLIST) top-final-picture top-sources
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --record
