@@ -33,7 +33,7 @@ fresh = test -f $@ $(foreach file,$(1),&& test $@ -nt $(file))
 .PHONY: checks check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power check-selftests check-selftest-scan \
 	check-selftest-xprop check-selftest-slvt check-selftest-utilization check-selftest-flat-timing \
-	check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
+	check-selftest-flat-boundary check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
 
 checks: check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
@@ -206,7 +206,8 @@ check-selftest-utilization:
 ##############################################################################################################
 # FLAT TIMING
 # OpenSTA reads the top's netlist and the bank's under every copy, with the top's SPEF and the bank's SPEF
-# under each copy's path, one mode and one corner a session (make -j runs them side by side). Each level's
+# under each copy's path, one mode and one corner a session (make -j runs them side by side). The nets between
+# the top and the banks are read once more from a SPEF that joins both sides of each at the bank pin. Each level's
 # routed netlist and SPEF come from sign-off (its final netlist, SS and FF parasitics), or from the flow's final
 # folder where sign-off has not run on the latest layout (one SPEF for both corners, as ASAP7 has one set of
 # RC rules). A level with neither fails the check, unless PREVIEW=1: its latest DEF is then timed with
@@ -261,10 +262,27 @@ $(FLAT)/preview/$(TOP).spef: FORCE
 		&& grep "^preview:" $(@D)/$(TOP).log || { tail -5 $(@D)/$(TOP).log; rm -f $@; exit 1; }; }
 
 flat_inputs = $(foreach level,$(TOP) $(BANK),$(if $(filter preview,$(call source_of,$(level))),$(FLAT)/preview/$(level).spef))
+flat_known = @if [ "$(flat_preview)" = none ]; then echo "flat: FAIL no routed netlist and SPEF of $(flat_missing);" \
+	"PREVIEW=1 times the latest DEF of such a level instead"; exit 1; fi
 
-$(FLAT_SESSIONS): $(FLAT)/%.log: $(flat_inputs) checks/flat_timing.tcl FORCE
-	@if [ "$(flat_preview)" = none ]; then echo "flat: FAIL no routed netlist and SPEF of $(flat_missing);" \
-		"PREVIEW=1 times the latest DEF of such a level instead"; exit 1; fi
+# BOUNDARY NETS
+# Each corner's nets between the top and the bank copies, both sides joined at the bank pin. The file is
+# remade when an input is newer or another input is taken, as when sign-off catches up with the flow.
+FLAT_BOUNDARY = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/boundary_$(corner).spef)
+boundary_inputs = $(call flat_spef,$(TOP),$(1)) $(call flat_spef,$(BANK),$(1)) $(call flat_netlist,$(TOP)) \
+	$(call flat_netlist,$(BANK))
+
+$(FLAT_BOUNDARY): $(FLAT)/boundary_%.spef: $(flat_inputs) checks/stitch_spef.py FORCE
+	$(flat_known)
+	$(call need,$(call boundary_inputs,$*))
+	@$(call fresh,$(call boundary_inputs,$*) checks/stitch_spef.py) && \
+		[ "$$(cat $@.inputs 2>/dev/null)" = "$(call boundary_inputs,$*)" ] || { mkdir -p $(@D) && rm -f $@ && \
+		python3 checks/stitch_spef.py --top-spef $(call flat_spef,$(TOP),$*) --bank-spef $(call flat_spef,$(BANK),$*) \
+		--top-netlist $(call flat_netlist,$(TOP)) --bank-netlist $(call flat_netlist,$(BANK)) \
+		$(addprefix --copy ,$(FLAT_BANKS)) --output $@ && echo "$(call boundary_inputs,$*)" > $@.inputs; }
+
+$(FLAT_SESSIONS): $(FLAT)/%.log: $(flat_inputs) $(FLAT_BOUNDARY) checks/flat_timing.tcl FORCE
+	$(flat_known)
 	@mkdir -p $(@D)
 	@echo "Flat timing $*, log $@"
 	@FLAT_PREVIEW=$(flat_preview) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -273,6 +291,7 @@ $(FLAT_SESSIONS): $(FLAT)/%.log: $(flat_inputs) checks/flat_timing.tcl FORCE
 		FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_BANK_NETLIST=$(call flat_netlist,$(BANK)) \
 		FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(word 2,$(subst _, ,$*))) \
 		FLAT_BANK_SPEF=$(call flat_spef,$(BANK),$(word 2,$(subst _, ,$*))) \
+		FLAT_BOUNDARY_SPEF=$(FLAT)/boundary_$(word 2,$(subst _, ,$*)).spef \
 		FLAT_REPORT=$(@D)/$*.rpt FLAT_BUDGETS=$(@D)/$*.budgets \
 		timeout $(CHECK_TIMEOUT) sta -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl > $@.new 2>&1; \
 		status=$$?; mv $@.new $@; grep -q "^flat: done" $@ || { echo "flat: FAIL session $* (exit $$status)"; \
@@ -292,6 +311,27 @@ check-selftest-flat-timing:
 	@if python3 checks/flat_summary.py $(CHECKS)/selftest-flat/hold.log >> $(CHECKS)/selftest-flat/run.log 2>&1; then \
 		echo "self-test FAIL: check-flat-timing passed a hold miss"; exit 1; fi
 	@echo "self-test: check-flat-timing fails as expected:"; grep FAIL $(CHECKS)/selftest-flat/run.log
+
+# Self-test: the bank's SPEF without the net of its port st_valid, so that no copy's st_valid can be joined.
+check-selftest-flat-boundary:
+	$(flat_known)
+	$(call need,$(call boundary_inputs,slow))
+	@rm -rf $(CHECKS)/selftest-boundary && mkdir -p $(CHECKS)/selftest-boundary
+	@awk '/^\*D_NET/ { inside = 1; block = "" } inside { block = block $$0 "\n" } !inside { print } \
+		inside && /^\*END/ { inside = 0; if (block !~ /\n\*P st_valid /) printf "%s", block }' \
+		$(call flat_spef,$(BANK),slow) > $(CHECKS)/selftest-boundary/bank.spef
+	@test $$(grep -c '^\*D_NET' $(CHECKS)/selftest-boundary/bank.spef) -eq \
+		$$(($$(grep -c '^\*D_NET' $(call flat_spef,$(BANK),slow)) - 1)) \
+		|| { echo "self-test FAIL: no net of the port st_valid found to take out"; exit 1; }
+	@if python3 checks/stitch_spef.py --top-spef $(call flat_spef,$(TOP),slow) \
+		--bank-spef $(CHECKS)/selftest-boundary/bank.spef --top-netlist $(call flat_netlist,$(TOP)) \
+		--bank-netlist $(call flat_netlist,$(BANK)) $(addprefix --copy ,$(FLAT_BANKS)) \
+		--output $(CHECKS)/selftest-boundary/boundary.spef > $(CHECKS)/selftest-boundary/run.log 2>&1; then \
+		echo "self-test FAIL: the boundary nets were joined without the bank's st_valid"; exit 1; fi
+	@grep -q "no D_NET holds the bank's port st_valid" $(CHECKS)/selftest-boundary/run.log \
+		|| { echo "self-test FAIL: the boundary nets failed for another reason"; tail -3 $(CHECKS)/selftest-boundary/run.log; exit 1; }
+	@test ! -e $(CHECKS)/selftest-boundary/boundary.spef || { echo "self-test FAIL: a SPEF was left behind"; exit 1; }
+	@echo "self-test: the boundary nets fail as expected: $$(cat $(CHECKS)/selftest-boundary/run.log)"
 
 ##############################################################################################################
 # PORT BUDGETS
@@ -392,6 +432,7 @@ check-selftest-idle-clock:
 	@echo "self-test: check-idle-power fails as expected: $$(grep FAIL $(CHECKS)/selftest-clock/run.log)"
 
 check-selftests: check-selftest-scan check-selftest-xprop check-selftest-slvt check-selftest-utilization \
-	check-selftest-flat-timing check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
+	check-selftest-flat-timing check-selftest-flat-boundary check-selftest-port-budgets check-selftest-idle-power \
+	check-selftest-idle-clock
 
 .DEFAULT_GOAL := $(goal_before_checks)

@@ -20,13 +20,15 @@ foreach bank $banks {
 # PARASITICS
 # Read before the constraints, so that the mean clock arrival of the port budgets sees them. The top's are
 # read again after the SDC, whose set_load is otherwise timed wrongly.
-proc read_parasitics {banks} {
-  foreach bank $banks {
-    read_spef -path $bank $::env(FLAT_BANK_SPEF)
-  }
-  read_spef $::env(FLAT_TOP_SPEF)
+# OpenSTA times a driver with the network of the highest net it reaches, and the top's SPEF replaces the
+# bank's side of every net between the top and a bank with the top's side alone, so a bank output would drive
+# no wire at all. The boundary SPEF holds these nets whole and is read after the top's each time. A bank's SPEF
+# is read only once, because a second read under a path adds to the networks that are already there.
+foreach bank $banks {
+  read_spef -path $bank $::env(FLAT_BANK_SPEF)
 }
-read_parasitics $banks
+read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_BOUNDARY_SPEF)
 
 # CONSTRAINTS
 # A preview has no clock tree at the top, so its clocks stay ideal.
@@ -34,9 +36,49 @@ set ::clock_tree_built [expr {!$preview}]
 set MODE $::env(FLAT_MODE)
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_BOUNDARY_SPEF)
 if {!$preview} {
   set_propagated_clock [all_clocks]
 }
+
+# ANNOTATION
+# Every driver with a load must reach all of its loads through its network. Drivers that drive nothing have
+# none, and get_nets gives NULL for a pin left open.
+set annotation [file rootname $report].annotation
+report_parasitic_annotation -report_unannotated > $annotation
+set section ""
+set unloaded 0
+set missing {}
+set stream [open $annotation]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend missing $name
+  } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend missing $name
+    } else {
+      incr unloaded
+    }
+  } elseif {$section eq "" || ![string match " *" $line]} {
+    error "flat: unparsed line in $annotation: $line"
+  }
+}
+close $stream
+if {$section ne "partial"} {
+  error "flat: $annotation has no count of partly annotated drivers"
+}
+if {[llength $missing]} {
+  error "flat: [llength $missing] drivers lack parasitics to some of their loads, first [lrange $missing 0 4]; see $annotation"
+}
+puts "flat: parasitics reach every load ($unloaded drivers without loads have none)"
 
 # FIGURES
 set setup_wns [worst_slack -max]
