@@ -46,7 +46,7 @@ set_load 5 [all_outputs]
 # clock arrival at the bank's registers, and hold for every copy in the top (specification, section Partition
 # port budgets).
 set outside [at_mean_arrival clk]
-set input_max 680
+set input_max 740
 set input_min 20
 set output_max 650
 set output_min -25

@@ -367,6 +367,99 @@ utilization in the bank, the channel and column widths that the bump rounding le
 
 The die is 112,958 um2 with an aspect of 1.54:1, long edges north and south.
 
+Partition port budgets
+----------------------
+
+The bank is closed alone against budgets at its ports, and the top against the bank's timing views. Budgets
+count from the mean clock arrival at the bank's registers, as the sign-off measures them. A budget is the time
+that the top takes, so the bank keeps the rest of the cycle: for an input, the time from its pin to the capturing
+register's setup; for an output, the time from the clock to its pin.
+
+We derived the split from flat timing of the top with all eight routed copies, each boundary net annotated with
+both its top and its bank part (``make check-port-budgets``), at SS for the maximum and FF for the minimum, with
+5% OCV. The table gives what the top takes at each copy in runs top-28 and bank-27. South copies stand in R0 and
+north copies mirrored (MX); banks 1, 2, 5 and 6 are the near copies beside the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - copy
+     - place
+     - input max (ps)
+     - input min (ps)
+     - output max (ps)
+     - output min (ps)
+   * - bank 0
+     - south, far west
+     - 663.6
+     - 32.3
+     - 565.2
+     - 25.9
+   * - bank 1
+     - south, near
+     - 492.4
+     - 49.8
+     - 450.1
+     - -18.6
+   * - bank 2
+     - south, near
+     - 615.5
+     - 64.5
+     - 460.4
+     - 0.6
+   * - bank 3
+     - south, far east
+     - 706.7
+     - 126.1
+     - 544.7
+     - 36.9
+   * - bank 4
+     - north, far west
+     - 670.9
+     - 34.0
+     - 592.1
+     - 21.5
+   * - bank 5
+     - north, near
+     - 553.0
+     - 49.5
+     - 450.3
+     - -19.7
+   * - bank 6
+     - north, near
+     - 636.4
+     - 41.9
+     - 488.0
+     - 4.4
+   * - bank 7
+     - north, far east
+     - 704.3
+     - 99.6
+     - 620.0
+     - 33.8
+
+An output's minimum is the earliest change that the top's capturing registers allow, counted like the SDC's
+``-min`` output delay, so a negative value asks the bank to hold its outputs beyond the clock edge.
+
+- Input maximum 740 ps. The far east copies take up to 707 ps (bank 3, ``st_data``), so 740 leaves the top
+  33 ps. The bank keeps 1000 - 30 - 740 = 230 ps, and its longest functional input path needs about 140 ps of
+  it. A first split at 680 ps came from flat timing that left the top's part of the banks' boundary nets out;
+  the top then took up to 707 ps.
+- Output maximum 650 ps. The top takes 620 ps at most (bank 7, ``sc_conflict``), so the bank must present its
+  outputs 320 ps after its mean clock. They leave registers through one or two gates, about 240 ps.
+- Input minimum 20 ps. The top gives at least 32 ps (bank 0, ``st_data``). A minimum of 30 ps took about
+  25 um2 of delay cells out of each bank (runs bank-22 and bank-23), but the top would then need delay on every
+  input that arrives earlier, eight copies over.
+- Output minimum -25 ps. The top's registers need the bank's outputs to stay until 28 ps after its mean clock
+  (bank 5, ``reset_done``). With -25 the bank holds them 33 ps, 8 of which are the hold uncertainty.
+- The scan ports keep 500 ps. They switch only while shifting at 100 MHz, and the functional mode times them
+  only so that the layout repairs hold on the shift paths. A budget of 680 ps gave ``scan_en`` a tree of 1,059
+  buffers in 10 levels at placement, against 263 in 8.
+
+The split fits without moving a register. Every copy is checked against these budgets in flat timing of the
+final layout (``make check-port-budgets``).
+
 Estimates to replace
 ====================
 

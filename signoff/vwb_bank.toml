@@ -34,7 +34,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.68]
+input_ns = [0.02, 0.74]
 output_ns = [-0.025, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -56,7 +56,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.02, 0.68]
+input_ns = [0.02, 0.74]
 output_ns = [-0.025, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
