@@ -56,3 +56,4 @@ bank-27,2026-12-20,uncommitted,vwb_bank,final,18285,92.0,0.0,8.3,0,0,3167.9,pins
 top-27,2026-12-20,uncommitted,kalix_vwb,route,,-26.1,-55.7,-21.6,13%,49960,,flow of top-26 on the views of bank-26: 1285 of the bank's pins had moved; 13% of the die over capacity up to 150% above bank 3; registers to 72.7 ps after the mean; stopped
 top-28,2026-12-20,uncommitted,kalix_vwb,final,42368,55.9,0.0,12.3,0,0,6535,flow of top-26 on the views of bank-27 (pins frozen); latency 417 ps SS; bank clock pins 204 to 218 ps; test_mode 215 ps and scan_en 117 ps slew at SS
 bank-28,2026-12-20,uncommitted,vwb_bank,final,18490,81.5,0.0,6.1,0,0,3175.8,input maximum 740 ps after flat timing with whole boundary nets showed the top taking up to 707 ps (top-28); 1575 delay cells; 55.1%
+bank-29,2026-12-21,uncommitted,vwb_bank,final,18490,83.7,0.0,4.6,0,0,3175.8,delay cells barred again before the ECO's slew repair: in bank-28 the repair took HB1xp67 as the buffer of an SRAM input and sign-off read 338 ps of slew against 320; electrical passes

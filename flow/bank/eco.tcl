@@ -48,6 +48,8 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
 # A delay cell that lands far from an SRAM input drives a long wire, and its slew crossed the Liberty limit.
+# The delay cells are barred again first, or the repair takes one of them as the buffer (run bank-28).
+set_dont_use $::env(HOLD_CELLS)
 repair_design
 detailed_placement
 foreach inst $placed {
