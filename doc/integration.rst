@@ -8,9 +8,11 @@ partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 an
 give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
 buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Figures name the run they come from (the run table and its records): top-17 is the routed top, bank-16 the
-routed bank it was laid out against, and handoff-01 the hand-off views of top-17 with the bank of run bank-26,
-closed against the partition budgets. Every figure will be read again after the final runs of both levels.
+Figures name the run they come from. Release 1.0 (commit 1f65825) built both levels from a clean checkout
+with ``make signoff``, which runs the sign-off command on the bank and then on the top, writes the hand-off
+views and runs the project's own checks, and most figures below are its own. Those of the sign-off are read on
+its own extraction, those of the layout flow on the flow's. A few figures come from earlier runs of the run
+table and its records, which are named where they are used.
 
 Floorplan
 =========
@@ -24,7 +26,8 @@ Pins
 
 Every signal pin is a single rectangle that touches the outline. Pins on the west and east edges are on M4
 (0.084 x 0.024 um) or M6 (0.069 x 0.032 um), pins on the north and south edges on M5 (0.024 x 0.084 um) or M7
-(0.032 x 0.069 um). Positions are those of the hand-off LEF (top-17).
+(0.032 x 0.069 um). The layout flow places the pins within each edge's stretch, so their positions are read
+again from every final layout. The spans below give the pin centres of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +53,12 @@ Every signal pin is a single rectangle that touches the outline. Pins on the wes
      - east
      - ``dr_valid``, ``dr_ready``, ``dr_addr``, ``dr_data``
      - M4, M6
-     - y 132.83 to 170.75
+     - y 99.80 to 166.24
    * - register ring
      - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - M5, M7
-     - x 201.28 to 204.75
+     - x 201.28 to 204.73
    * - test
      - north
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
@@ -108,9 +111,11 @@ Banks inside the block
 ----------------------
 
 The bank is 92.664 x 97.740 um, with all 1,342 pins on its port edge (north in R0) between x 2.10 and
-90.54 um, 777 of them on M3 (0.018 x 0.037 um) and 565 on M5 (0.024 x 0.084 um). Its supply pins are M6 straps
-across the bank every 5.4 um. Its SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands at (58.334, 1.104) um in
-R0, opposite the port edge, with a row-free halo of 3.24 um. The copies stand as follows (top-17):
+90.54 um, 765 of them on M3 (0.018 x 0.038 um) and 577 on M5 (0.024 x 0.084 um). The pins are frozen with the
+outline (from run bank-27 on), so a new synthesis of the bank leaves them in place and the top's spine stays
+drawn to them. Its supply pins are M6 straps across the bank every 5.4 um. Its SRAM (fakeram7_64x256,
+33.25 x 46.8 um) stands at (58.334, 1.104) um in R0, opposite the port edge, with a row-free halo of 3.24 um.
+The copies stand as follows (release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +131,20 @@ R0, opposite the port edge, with a row-free halo of 3.24 um. The copies stand as
      - x 0, 100.224, 224.640, 324.864; y 172.800
      - MX
 
+The channels between the outer banks are 7.56 um wide and the column 31.752 um (release 1.0).
+
 Clocks
 ======
 
-``clk`` enters at the foot of the column and ``ring_clk`` at its head. The two are asynchronous. Both are
-propagated in the constraints, and the port budgets count from the mean arrival at the block's own port
-registers. To give a neighbour its full budget, the chip's tree reaches ``clk`` ahead of the neighbour's
-registers by the block's mean latency at the corner in question.
+``clk`` enters at the foot of the column and ``ring_clk`` at its head. The two are asynchronous. The core
+tree is rooted in a ``BUFx24`` at the clock pin. Both clocks are propagated in the constraints, and the port
+budgets count from the mean arrival at the top's own registers, the banks' registers left out. To give a
+neighbour its full budget, the chip's tree reaches ``clk`` ahead of the neighbour's registers by the block's
+mean latency at the corner in question.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 12 12 20
+   :widths: 40 14 10 14 22
 
    * - latency (ps)
      - SS
@@ -144,69 +152,34 @@ registers by the block's mean latency at the corner in question.
      - FF
      - run
    * - ``clk`` to the top's registers, mean
-     - 456
-     - 336
-     - 271
-     - top-17, sign-off
+     - 413.2
+     - 316.8
+     - 261.3
+     - release 1.0, sign-off
    * - ``ring_clk`` to the ring registers, mean
-     - 178
-     - 135
-     - 109
-     - top-17, sign-off
+     - 170.3
+     - 130.3
+     - 107.0
+     - release 1.0, sign-off
    * - bank clock pin to the bank's registers, mean
-     - 193
-     - 141
-     - 112
-     - bank-16, sign-off
+     - 201.7
+     - 146.9
+     - 116.4
+     - release 1.0, sign-off
+   * - ``clk`` to the banks' clock pins
+     - 184.3 to 204.0
+     - not measured
+     - 116.1 to 132.0
+     - release 1.0, flow
 
-At SS the top's registers lie 17.0 ps before to 14.8 ps after their mean, the sign-off reads a skew of
-29.9 ps and a port skew of 14.8 ps (limit 50 ps), and clock slew is at most 30.9 ps at TT (limit 60 ps). The
-bank's own tree has a skew of 20.7 ps (bank-16). Each bank's clock pin is reached 190 to 200 ps (SS) before
-the top's registers, the bank's own latency, so that the bank's registers are clocked with them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - bank
-     - ``clk`` pin, SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - 0
-     - 252.3
-     - 186.6
-     - 151.2
-   * - 1
-     - 255.9
-     - 189.9
-     - 154.2
-   * - 2
-     - 254.6
-     - 185.8
-     - 148.1
-   * - 3
-     - 255.8
-     - 186.8
-     - 149.1
-   * - 4
-     - 254.2
-     - 188.5
-     - 153.0
-   * - 5
-     - 258.7
-     - 192.8
-     - 157.0
-   * - 6
-     - 260.3
-     - 191.2
-     - 153.2
-   * - 7
-     - 257.6
-     - 188.7
-     - 150.8
-
-Each bank pin's figure is the midpoint of its early and late arrival, read on top-17 in the sessions of
-handoff-01. They equal the top's own final report (252.3 to 260.2 ps at SS, 148.1 to 157.0 ps at FF).
+The sign-off reads a skew of 29.7 ps at the top and a port skew of 12.3 ps (limit 50 ps), and clock slew of
+at most 43.2 ps at TT (limit 60 ps). The bank's own tree has a skew of 26.3 ps, a port skew of 17.0 ps and a
+clock slew of at most 43.0 ps. In the flow's final report at SS the top's registers lie 13.0 ps before to
+19.3 ps after their mean, and the bank's registers 9.8 ps before to 16.8 ps after theirs, with the SRAM
+clocked 4.5 ps before it. Each bank's clock pin is reached 204 to 224 ps before the mean of the top's
+registers at SS (408.4 ps on the flow's extraction), about the bank's own latency, so that the bank's
+registers are clocked with the top's. All of these come from release 1.0. The arrival at each copy's clock
+pin was not measured separately.
 
 Gating
 ------
@@ -217,7 +190,7 @@ Gating
   ``reset_done``.
 - Inside each bank, 41 gates from the RTL clock the 32 table entries, the 4 queue lines, the drain registers
   and the match data register.
-- Synthesis inferred 889 further gates (``ICGx1_ASAP7_75t_L``) on the top's own registers.
+- Synthesis inferred 889 further gates (``ICGx1_ASAP7_75t_L``) on the top's own registers (release 1.0).
 - The test enable of every gate is ``test_mode``, so every gate is open in the shift mode.
 - ``ring_clk`` has no gate. It clocks the ring domain's 199 registers.
 
@@ -262,10 +235,12 @@ Timing
 Port budgets
 ------------
 
-Budgets are the neighbour's share of the period, from the mean clock arrival at the block's port registers, and
-only the scan ports' differ between the modes. The hand-off SDC names the register nearest that mean as the
-reference pin of each input and output delay, so it is plain SDC. Every input is driven by ``BUFx2_ASAP7_75t_R``
-in the constraints, and every output carries 5 fF, the east outputs 10 fF.
+Budgets are the neighbour's share of the period, from the mean clock arrival at the top's own registers, the
+port registers of the interface specification, and only the scan ports' differ between the modes. The banks'
+registers are clocked earlier and are left out of that mean, also where they are visible, as in flat timing.
+The hand-off SDC names the top's register nearest the mean as the reference pin of each input and output
+delay, so it is plain SDC. Every input is driven by ``BUFx2_ASAP7_75t_R`` in the constraints, and every output
+carries 5 fF, the east outputs 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +291,9 @@ Partition budgets
 -----------------
 
 The bank is closed alone against budgets at its ports, and the top against the bank's timing views. The
-specification derives them from flat timing of all eight copies (section Partition port budgets, runs top-17
-and bank-16). Each budget is the time the top takes, from the mean clock arrival at the bank's registers:
+specification derives them from flat timing of all eight copies, with each net between the levels annotated
+whole (section Partition port budgets, runs top-28 and bank-27). Each budget is the time the top takes, from
+the mean clock arrival at the bank's registers:
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +304,18 @@ and bank-16). Each budget is the time the top takes, from the mean clock arrival
      - the top's worst copy
      - the bank's side
    * - input, max
-     - 680
-     - 634, bank 7, ``st_data``
-     - 290 ps from the pin to its capturing register's setup
+     - 740
+     - 706.7, bank 3, ``st_data``
+     - 230 ps from the pin to its capturing register's setup, of which the longest input path needs about
+       140 ps (bank-28)
    * - input, min
      - 20
-     - 26, bank 0, ``st_data``
+     - 32.3, bank 0, ``st_data``
      - hold met for inputs that change 20 ps after its clock
    * - output, max
      - 650
-     - 610, bank 3, ``pr_data``
-     - outputs at the pin 320 ps after its clock
+     - 620.0, bank 7, ``sc_conflict``
+     - outputs at the pin 320 ps after its clock, about 240 ps needed
    * - output, min
      - -25
      - outputs held until 28 ps, bank 5, ``reset_done``
@@ -348,9 +325,8 @@ and bank-16). Each budget is the time the top takes, from the mean clock arrival
      - switch only while shifting at 100 MHz
      - the rest of the cycle
 
-The scan ports keep the minimum budgets of the others. The derivation reads flat timing, which gives no wire
-to the nets that a bank drives (run record "Hand-off views and their timing", section Arcs through a bank), so
-the output budgets should be read again once flat timing counts those wires.
+The scan ports keep the minimum budgets of the others. The same budgets hold for every copy, placed in R0 or
+mirrored. The top's worst copy is checked against them in flat timing of the final layout.
 
 Using the timing views
 ----------------------
@@ -366,10 +342,64 @@ Using the timing views
   derate of 10% stays inside the bank's sign-off.
 - Path bounds given with ``-to``, the ring crossing's, are not in the views. The crossing lies wholly inside
   the block and is signed off there.
-- Flat timing from the hand-off netlists, with each bank's SPEF read under its copy, leaves the wires out of the
-  nets driven from inside a bank (all 795 sampled in handoff-01, up to 18 fF in the top's SPEF), and reads
-  paths out of the banks up to 85 ps early at SS. Time the block with its views, or hierarchically with the
-  top's netlist and the bank's views, as its sign-off does.
+- Flat timing from the hand-off netlists must annotate each net between the top and a bank whole. Read
+  under its copy, a bank's SPEF puts its side of a port net on the top's net, and the top's SPEF read after it
+  replaces that with the top's side alone, so a bank output drives no wire and paths out of the banks read up
+  to 84 ps early at SS (top-17 with bank-26). With the two sides joined at the bank pin, as the project's flat
+  timing does, arcs through the bank pins agree with the top timed on the bank's views within 1.3 ps at SS and
+  2.2 ps at FF (the same runs).
+
+Closure
+-------
+
+Both levels pass the sign-off command in release 1.0, the top timed on the bank's views. The last three rows
+come from the project's own checks of the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - bank
+     - top
+     - run
+   * - setup slack, functional mode, SS
+     - +83.7 ps
+     - +44.6 ps
+     - release 1.0, sign-off
+   * - hold slack, functional mode, FF
+     - +4.9 ps
+     - +12.4 ps
+     - release 1.0, sign-off
+   * - die
+     - 92.664 x 97.740 um
+     - 417.528 x 270.540 um
+     - release 1.0, sign-off
+   * - cells after layout, without taps and fill
+     - 18,490
+     - 43,191, banks apart
+     - release 1.0, sign-off
+   * - cells of the synthesized netlist, buffers and ties apart
+     - 15,043
+     - 20,795
+     - release 1.0, sign-off
+   * - flat timing, functional mode
+     - timed with the top
+     - setup +44.6 ps at SS, hold +7.0 ps at FF
+     - release 1.0, the project's flat timing
+   * - SLVT share of the cells (limit 25% for the design)
+     - 0.27%
+     - 1.07%, design 0.45%
+     - release 1.0, the project's SLVT check
+   * - utilization of the core (cells, taps and SRAM)
+     - 55.1%, **over** the band of 50 to 54%
+     - not judged
+     - release 1.0, the project's utilization check
+
+The bank's worst hold is on its inputs (+4.6 ps at SS from ``pr_tag[30]``). In all, the block holds 141,139
+synthesized cells. The bank's utilization fails the project's check, because its clock tree, 658 port buffers
+and the hold repair add 9% to the synthesized area, where the band's upper edge allows 6%. It does not change
+the outline or the pins, and it stays an open item.
 
 Ring crossing
 =============
@@ -393,9 +423,9 @@ while the acknowledge is high. Each bundle is read only under its synchronized h
        ``ring_clk`` edges that the synchronized acknowledge takes.
 
 The bounds assume ``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz at most. The sign-off's crossing check
-passes on top-17, with the handshake declared as synchronized, the two bundles as qualified by it and the reset
-pins as reset crossings. An access finishes in time when frames for this node are at least 8 ring cycles apart
-(section Ring master).
+declares the handshake as synchronized, the two bundles as qualified by it and the reset pins as reset
+crossings. It passes on release 1.0 with 164 crossings, all of them declared. An access finishes in time when
+frames for this node are at least 8 ring cycles apart (section Ring master).
 
 Test
 ====
@@ -406,7 +436,7 @@ Test
   ``14b`` to ``14b+13`` belong to bank b, bits 112 to 131 to the top, and bit 131 is the ring domain's chain.
   Chains on ``ring_clk`` shift with it and the others with ``clk``.
 - The four flops of the two reset synchronizers are in no chain.
-- The sign-off times the shift mode at +247 ps of setup at SS and +8.7 ps of hold at FF (top-17).
+- The sign-off times the shift mode at +344.8 ps of setup at SS and +12.4 ps of hold at FF (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -421,26 +451,28 @@ Test
      - clk
      - 385 to 386
      - even index in the bank
-     - bank-16
+     - release 1.0
    * - 112 to 129
      - clk
      - 383
      - all
-     - top-17
+     - release 1.0
    * - 130
      - clk
      - 376
      - no
-     - top-17
+     - release 1.0
    * - 131
      - ring_clk
      - 197
      - yes
-     - top-17
+     - release 1.0
 
-That is 50,643 scan flops, shifted end to end through every chain by the project's scan check. The top's
-``test_mode`` net into bank 6 and 12 scan-enable pins reach 321 ps of slew at SS against the 306 ps of the
-cells' Liberty, an open item.
+That is 50,643 scan flops. The project's scan check shifts a pattern end to end through every chain, and in
+release 1.0 each of the 132 chains shifts it in exactly its length. The
+test control nets are buffered trees, and at SS ``test_mode`` reaches 199.6 ps of slew and ``scan_en``
+127.3 ps at their worst pins in the flow's final report. No pin of either level is over a slew limit in the
+sign-off, where the top's worst pin reads 302 ps at SS against 320 ps (release 1.0).
 
 Power
 =====
@@ -453,17 +485,17 @@ Power
      - value
      - run
    * - full load, whole block
-     - 126.7 mW
-     - top-17, sign-off
+     - 129.5 mW
+     - release 1.0, sign-off
    * - of which the eight banks
-     - 97.4 mW
-     - bank-16, sign-off: 12.17 mW each, 7.51 mW of it the SRAM
+     - 96.5 mW
+     - release 1.0, sign-off: 12.06 mW each, 7.51 mW of it the SRAM
    * - of which the top's own cells
-     - 29.3 mW
-     - top-17, sign-off, 5.3 mW of it the clock
+     - 33.0 mW
+     - release 1.0, sign-off, 8.9 mW of it the clock
    * - idle, standard cells against full load
      - 6.57 of 83.46 mW, 7.9%
-     - the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
+     - the project's idle power check on top-17 and bank-16 (limit 15%), SRAM leakage of 1.03 mW apart
 
 Full load is the bench's sustained workload, with one line in and one drained, two probes and one check every
 cycle. Idle is the clock running with no requests after the buffer has drained, when the bank gates have
@@ -486,12 +518,12 @@ its M6 pins, the top's with a feed at every bump:
      - 0.4%
      - 0.34% (2.37 mV), at the SRAM
      - 0.35% (2.45 mV), at the SRAM
-     - bank-16
+     - release 1.0
    * - top
      - 1.6%
-     - 1.03% (7.23 mV), over bank 1
-     - 1.07% (7.52 mV), over bank 2
-     - top-17
+     - 1.03% (7.21 mV), over bank 1
+     - 1.12% (7.85 mV), in the spine at its west end
+     - release 1.0
 
 Rules the design relies on
 ==========================
@@ -570,8 +602,8 @@ every corner. What rests on them is an estimate:
 
 - the bank's paths into and out of the SRAM, the probe's read among them, timed with the typical view under a
   derate of 10%;
-- the SRAM's power (7.51 mW of each bank's 12.17 mW at full load, and its leakage when idle) and so the static
-  drop, whose worst point in the bank lies on the SRAM;
+- the SRAM's power (7.51 mW of each bank's 12.06 mW at full load in release 1.0, and its leakage when idle)
+  and so the static drop, whose worst point in the bank lies on the SRAM;
 - the SRAM's hold at its inputs, which the bank's hold repair met against the same view.
 
 The SRAM has no layout in the kit. Its cell in the GDS is empty and stands only for its LEF pins, so the chip
@@ -584,7 +616,8 @@ Hand-off views
 ``make signoff`` runs it once both levels are signed off. Each file is made again only when the content of
 its inputs changes, and a final check fails the target unless every level's LEF, netlists, Liberty and SDC
 name the same pins, the pins sit on the outline and on the layers above, and the abstract obstructs the
-level's own layers.
+level's own layers. In release 1.0 the check passed on both levels, with the bank's 1,342 pins on M3 and M5
+and the top's 1,780 pins on M4 to M7.
 
 .. list-table::
    :header-rows: 1

@@ -130,7 +130,7 @@ SRAM's inputs and at input registers. The miss stays in ``signoff/pending`` with
 Sign-off of bank-24
 -------------------
 
-The whole sign-off ran on bank-24 (``build/lead/so_bank1``). Every check of the layout passed but one:
+The whole sign-off ran on bank-24. Every check of the layout passed but one:
 
 .. code-block:: text
 
@@ -170,3 +170,12 @@ bank-16 into ``flow/bank/pins.csv``, which the floorplan reads (run bank-27).
    * - registers from the mean at SS, SRAM
      - -9.5 to +15.9, +5.1 ps
      - -7.5 to +8.2, -23.7 ps
+
+Input budget and the last slew repair
+-------------------------------------
+
+Flat timing with whole boundary nets showed the top taking up to 707 ps to the far east copies, so the input
+maximum went from 680 to 740 ps (run bank-28, 3,175.8 um2, 55.1%). The slew repair after the ECO then took
+HB1xp67, which the hold repair had freed, as the buffer of a long SRAM input wire, and the sign-off read 338 ps
+of slew against 320. With the delay cells barred again before that repair, electrical passes (run bank-29).
+Release 1.0 (run bank-30) repeats bank-29 exactly and signs off at 55.1%.

@@ -57,3 +57,6 @@ top-27,2026-12-20,uncommitted,kalix_vwb,route,,-26.1,-55.7,-21.6,13%,49960,,flow
 top-28,2026-12-20,uncommitted,kalix_vwb,final,42368,55.9,0.0,12.3,0,0,6535,flow of top-26 on the views of bank-27 (pins frozen); latency 417 ps SS; bank clock pins 204 to 218 ps; test_mode 215 ps and scan_en 117 ps slew at SS
 bank-28,2026-12-20,uncommitted,vwb_bank,final,18490,81.5,0.0,6.1,0,0,3175.8,input maximum 740 ps after flat timing with whole boundary nets showed the top taking up to 707 ps (top-28); 1575 delay cells; 55.1%
 bank-29,2026-12-21,uncommitted,vwb_bank,final,18490,83.7,0.0,4.6,0,0,3175.8,delay cells barred again before the ECO's slew repair: in bank-28 the repair took HB1xp67 as the buffer of an SRAM input and sign-off read 338 ps of slew against 320; electrical passes
+top-29,2026-12-21,uncommitted,kalix_vwb,final,43191,55.2,0.0,12.5,0,0,6546,flow of top-28 on the views of bank-29; flat timing with whole boundary nets: func setup +51.1 ps SS and hold +7.6 ps FF; port budgets within but u_bank3 busy 651.0 ps against 650
+bank-30,2026-12-21,1f65825,vwb_bank,signoff,18490,83.7,0.0,4.6,0,0,3175.8,release 1.0: clean clone and make signoff; SIGNOFF PASS with --record; equal to bank-29
+top-30,2026-12-21,1f65825,kalix_vwb,signoff,43191,44.6,0.0,12.4,0,0,6546,release 1.0: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-30); equal to top-29; 6381 delay cells (1896 tree, 2509 route, 1976 ECO)
