@@ -8,7 +8,7 @@ partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 an
 give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
 buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Figures name the run they come from. Release 1.0 (commit 1f65825) built both levels from a clean checkout
+Figures name the run they come from. Release 1.0 (commit 78d9a54, runs bank-31 and top-31) built both levels from a clean checkout
 with ``make signoff``, which runs the sign-off command on the bank and then on the top, writes the hand-off
 views and runs the project's own checks, and most figures below are its own. Those of the sign-off are read on
 its own extraction, those of the layout flow on the flow's. A few figures come from earlier runs of the run
@@ -494,8 +494,8 @@ Power
      - 33.0 mW
      - release 1.0, sign-off, 8.9 mW of it the clock
    * - idle, standard cells against full load
-     - 6.57 of 83.46 mW, 7.9%
-     - the project's idle power check on top-17 and bank-16 (limit 15%), SRAM leakage of 1.03 mW apart
+     - 7.375 of 83.505 mW, 8.83%
+     - release 1.0, the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
 
 Full load is the bench's sustained workload, with one line in and one drained, two probes and one check every
 cycle. Idle is the clock running with no requests after the buffer has drained, when the bank gates have

@@ -178,4 +178,4 @@ Flat timing with whole boundary nets showed the top taking up to 707 ps to the f
 maximum went from 680 to 740 ps (run bank-28, 3,175.8 um2, 55.1%). The slew repair after the ECO then took
 HB1xp67, which the hold repair had freed, as the buffer of a long SRAM input wire, and the sign-off read 338 ps
 of slew against 320. With the delay cells barred again before that repair, electrical passes (run bank-29).
-Release 1.0 (run bank-30) repeats bank-29 exactly and signs off at 55.1%.
+Release 1.0 (run bank-31, and bank-30 before it) repeats bank-29 exactly and signs off at 55.1%.

@@ -60,3 +60,5 @@ bank-29,2026-12-21,uncommitted,vwb_bank,final,18490,83.7,0.0,4.6,0,0,3175.8,dela
 top-29,2026-12-21,uncommitted,kalix_vwb,final,43191,55.2,0.0,12.5,0,0,6546,flow of top-28 on the views of bank-29; flat timing with whole boundary nets: func setup +51.1 ps SS and hold +7.6 ps FF; port budgets within but u_bank3 busy 651.0 ps against 650
 bank-30,2026-12-21,1f65825,vwb_bank,signoff,18490,83.7,0.0,4.6,0,0,3175.8,release 1.0: clean clone and make signoff; SIGNOFF PASS with --record; equal to bank-29
 top-30,2026-12-21,1f65825,kalix_vwb,signoff,43191,44.6,0.0,12.4,0,0,6546,release 1.0: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-30); equal to top-29; 6381 delay cells (1896 tree, 2509 route, 1976 ECO)
+bank-31,2026-12-21,78d9a54,vwb_bank,signoff,18490,83.7,0.0,4.6,0,0,3175.8,release 1.0 on a replaced machine: clean clone and make signoff; SIGNOFF PASS with --record and then with --release; equal to bank-30
+top-31,2026-12-21,78d9a54,kalix_vwb,signoff,43191,44.6,0.0,12.4,0,0,6546,release 1.0 on a replaced machine: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-31); equal to top-30; idle power 8.83% of full load
