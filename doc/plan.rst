@@ -460,6 +460,31 @@ An output's minimum is the earliest change that the top's capturing registers al
 The split fits without moving a register. Every copy is checked against these budgets in flat timing of the
 final layout (``make check-port-budgets``).
 
+Bank clock tree
+---------------
+
+The bank's tree is built for skew within 30 ps and leaf slew within 60 ps, and its registers at SS lie 7 ps
+before to 13 ps after their mean. Two groups of pins are clocked apart from that mean, as their setup and hold
+windows allow.
+
+- The SRAM's inputs have a hold time of 50 ps. Clocked with the leaf of its nearest registers (one level up its
+  branch, about 4 ps ahead of the mean), the write data missed hold by 17.9 ps at FF without delay cells, while
+  the address and controls kept 123.3 ps of setup at SS and the read data 578 ps (run bank-31, measured by
+  ``flow/bank/sram_window.tcl``). Every ps that the SRAM is clocked earlier moves one ps from the inputs' setup to
+  their hold, and adds to the read data's setup. The window is therefore 18 ps (FF) to 123 ps (SS) ahead of
+  that place, and the SRAM is hung two levels up its branch, 33 ps ahead of the mean at SS and 20 ps at FF. The
+  write data then meets hold by 25.2 ps at FF without delay cells, and the address keeps 89.4 ps of setup (run
+  bank-36).
+- The registers at input pins see data no earlier than the input minimum of 20 ps after the mean. Clocked with
+  the rest they need about 13 ps of delay at FF on the median input. Hanging them one level up their branches
+  clocked them 8 to 31 ps later instead, since the nets higher in the tree are long and loaded (runs bank-37 and
+  bank-38), so they stay on their leaves and each input's port buffer is a delay cell (``HB2xp67``, about 19 ps
+  at FF).
+
+Hold before the global route repairs real misses only. The placement's estimates differ from the extracted
+wires by more than the few ps of margin, and a margin there left the input registers 17 ps past hold on the
+median (run bank-39).
+
 Estimates to replace
 ====================
 

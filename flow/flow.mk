@@ -94,19 +94,28 @@ BANK_SCAN_EXCLUDE =
 BANK_CTS_MAX_SKEW = 30
 BANK_CTS_MAX_SLEW = 60
 BANK_SRAM_CLOCK_REACH = 40
-# One level up the leaf's branch: the SRAM's 50 ps input hold then needs fewer delay cells (run bank-24).
-BANK_SRAM_CLOCK_LEVELS = 1
+# Two levels up the leaf's branch, about 30 ps ahead of the registers at SS: the SRAM's 50 ps input hold then
+# needs no delay cells, and its address keeps 89 ps of setup (specification, section Bank clock tree).
+BANK_SRAM_CLOCK_LEVELS = 2
 BANK_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# An input's buffer also gives the delay that its register needs for the input minimum of 20 ps: about 19 ps
+# at FF, where a buffer and a delay cell took 32 ps of delay cells on the median input (run bank-36).
+BANK_INPUT_PORT_BUFFER = HB2xp67_ASAP7_75t_L
 # The clock has its tree, and test_mode is held in each mode.
 BANK_CONSTANT_PORTS = clk test_mode
 BANK_SETUP_MARGIN = 20
-BANK_HOLD_MARGIN = 5
+# Hold before the route mends real misses only: with a margin of 5 ps on the placement's estimates, the input
+# registers ended 17 ps past hold on the median (run bank-39).
+BANK_HOLD_MARGIN = -0.01
 # The repair on global routes keeps a few ps for the extracted wires and for flat timing, where hold inside a
 # bank reads a few ps worse than alone.
 BANK_ROUTE_HOLD_MARGIN = 6
 # The last hold repair reads the extracted wires and mends real misses only. At a margin of zero or more the
 # repair also pads every endpoint that meets hold narrowly, which took 490 delay cells (run bank-25).
 BANK_ECO_HOLD_MARGIN = -0.01
+# Power recovery before each hold repair: the percentage of paths with setup slack that the repair makes
+# smaller (0: none).
+BANK_POWER_RECOVERY = 100
 BANK_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTING
@@ -115,7 +124,11 @@ BANK_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 BANK_CLOCK_LAYER = M4
 BANK_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-BANK_DONT_USE = *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+# The bank takes the kit's smallest cells (the xp and x1p sizes), which the top leaves out: on its frozen outline
+# they bring the layout back inside its utilization band (runs bank-31 and bank-34, 55.1% to 53.7%). The delay
+# cells are barred until hold repair, so that no other step takes them as buffers.
+BANK_DONT_USE = *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* ICG* HB*
+BANK_SYNTH_DONT_USE = *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* HB*
 BANK_ENV_COMMON = DESIGN_NAME=$(BANK) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LIB_FILES='$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)' \
 	PLACE_SITE=$(PLACE_SITE) SDC_FILE=$(BANK_SDC) NETLIST=$(BANK_NETLIST) RESULTS_DIR=$(BANK_RESULTS) \
@@ -133,9 +146,9 @@ BANK_ENV_SCAN = SCAN_CHAINS=$(BANK_SCAN_CHAINS) SCAN_FIRST=0 SCAN_CHAIN_MAX=$(BA
 	SCAN_EXCLUDE='$(BANK_SCAN_EXCLUDE)'
 BANK_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST) $(MACRO_LIBS_FAST)' CTS_MAX_SKEW=$(BANK_CTS_MAX_SKEW) \
 	CTS_MAX_SLEW=$(BANK_CTS_MAX_SLEW) SRAM_CLOCK_REACH=$(BANK_SRAM_CLOCK_REACH) SRAM_CLOCK_LEVELS=$(BANK_SRAM_CLOCK_LEVELS) \
-	PORT_BUFFER=$(BANK_PORT_BUFFER) \
+	INPUT_PORT_BUFFER=$(BANK_INPUT_PORT_BUFFER) PORT_BUFFER=$(BANK_PORT_BUFFER) \
 	CONSTANT_PORTS='$(BANK_CONSTANT_PORTS)' SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
-	HOLD_CELLS='$(BANK_HOLD_CELLS)'
+	HOLD_CELLS='$(BANK_HOLD_CELLS)' POWER_RECOVERY=$(BANK_POWER_RECOVERY)
 BANK_ENV_ROUTE = $(BANK_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(BANK_ROUTE_HOLD_MARGIN) \
 	MIN_CLOCK_ROUTING_LAYER=$(BANK_CLOCK_LAYER) FILL_CELLS='$(BANK_FILL_CELLS)'
 BANK_ENV_ECO = $(BANK_ENV_ROUTE) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
@@ -159,8 +172,9 @@ bank-final: $(BANK_RESULTS)/9_final.odb
 
 # SYNTHESIS
 $(BANK_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT),$(BANK_RTL) $(SYNTH_SETTINGS) $(CELL_LIBS_SLOW))
+	$(call content_stamp,$(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT),$(BANK_RTL) $(SYNTH_SETTINGS) $(BANK_SYNTH_DONT_USE) $(CELL_LIBS_SLOW))
 
+$(BANK_NETLIST): export SYNTH_DONT_USE = $(BANK_SYNTH_DONT_USE)
 $(BANK_NETLIST): $(BANK_STAMPS)/synth.sha
 	@mkdir -p $(@D) $(BANK_LOGS)
 	@echo "Synthesis of $(BANK), log $(BANK_LOGS)/synth.log"

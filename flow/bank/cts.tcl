@@ -114,6 +114,7 @@ insert_buffer -buffer_cell [[$chosen getMaster] getName] -load_pins [list [$sram
 puts [format "Clock: SRAM clock from a copy of %s, whose registers are %.1f ps from the mean, hung %d levels up at %s" \
     [$chosen getName] $best_offset $::env(SRAM_CLOCK_LEVELS) [$source getName]]
 
+
 # SCAN ORDER BY CLOCK LEAF
 # The chains were stitched by place before the tree, so neighbours in a chain often hang on different
 # branches and their shift paths miss hold. Each chain keeps its flops and ports, and visits them leaf net by
@@ -201,14 +202,15 @@ puts "Scan: $moved places in the chains changed to follow the clock leaves"
 
 # PORT BUFFERS
 # Every port that switches meets buffers alone, so that the top sees one cell's pin at each port. Ports that
-# placement left on logic, and the scan outputs that the new order moved, get a buffer of their own.
+# placement left on logic, and the scan outputs that the new order moved, get a buffer of their own. An input's
+# buffer is a delay cell, since nearly every input register needs some delay for the input minimum.
 set port_buffers 0
 foreach port [bare_ports] {
     if {[$port getIoType] eq "OUTPUT"} {
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$port getName]] \
             -buffer_name port_buffer -net_name port_net
     } else {
-        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$port getNet] getName]] \
+        insert_buffer -buffer_cell $::env(INPUT_PORT_BUFFER) -net [get_nets [[$port getNet] getName]] \
             -buffer_name port_buffer -net_name port_net
     }
     incr port_buffers
@@ -229,6 +231,7 @@ report_clock_latency -digits 1
 unset_dont_use $::env(HOLD_CELLS)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+recover_power
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_connect

@@ -53,3 +53,12 @@ proc net_driver {net} {
     }
     return NULL
 }
+
+# POWER RECOVERY
+# Cells on paths with setup slack beyond the margin are made smaller, before hold is repaired, so that hold
+# is mended on the sizes that stay. POWER_RECOVERY is the percentage of such paths taken; 0 leaves them.
+proc recover_power {} {
+    if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) > 0} {
+        repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(SETUP_MARGIN)
+    }
+}

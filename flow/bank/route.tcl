@@ -15,6 +15,7 @@ puts [format "Route: at global route before repair, setup WNS %.1f ps (slow), ho
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+recover_power
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_route_congestion_repaired.rpt
