@@ -54,7 +54,7 @@ TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-shift top-gds top-report top-check top-pictures \
-	top-final-picture top-sources top-run signoff-top
+	top-final-picture top-sources top-run signoff-top census
 
 # SYNTHESIS
 # The banks are hardened: synthesis sees their slow Liberty view and LEF, and no SRAM. The bank's files are
@@ -91,7 +91,7 @@ $(eval $(call top_stage,2_scan,$(TOP_LAYOUT)/1_floorplan.odb,,scan_swap.tcl,))
 $(eval $(call top_stage,3_power,$(TOP_LAYOUT)/2_scan.odb,$(TOP_BANK_DEF),power.tcl,))
 $(eval $(call top_stage,4_pins,$(TOP_LAYOUT)/3_power.odb,,pins.tcl,))
 $(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb,$(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/test_tree.tcl $(TOP_SCRIPTS)/figures.tcl,place.tcl,))
-$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl,cts.tcl,$$(TOP_ENV_CTS)))
+$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SCRIPTS)/port_delay.tcl,cts.tcl,$$(TOP_ENV_CTS)))
 $(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb,$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE)))
 $(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb,$(TOP_SCRIPTS)/figures.tcl,eco.tcl,$$(TOP_ENV_ECO)))
 $(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(TOP_SCRIPTS)/figures.tcl,final.tcl,$$(TOP_ENV_FINAL)))
@@ -199,3 +199,17 @@ signoff-top:
 	$(MAKE) bank-views bank-gds $(BANK_SIGNOFF_REPORT)
 	$(MAKE) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def $(TOP_NETLIST) top-final-picture top-sources
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --record
+
+# DELAY-CELL CENSUS
+# Every delay cell of each level's final layout, with the class of path that it serves and that path's hold
+# window at each corner (flow/census.tcl), then summed by class (flow/census.py). Not part of the sign-off.
+CENSUS = build/census
+
+census: $(BANK_RESULTS)/9_final.odb $(TOP_LAYOUT)/9_final.odb
+	@mkdir -p $(CENSUS)
+	@$(BANK_ENV) $(BANK_ENV_CTS) CENSUS_LEVEL=bank CENSUS_SPEF=$(BANK_FINAL)/$(BANK).spef \
+		CENSUS_OUT=$(CENSUS)/$(BANK).tsv $(call run_layout,flow/census.tcl,$(CENSUS)/$(BANK).log)
+	@$(TOP_ENV) $(TOP_ENV_ROUTE) CENSUS_LEVEL=top CENSUS_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		CENSUS_OUT=$(CENSUS)/$(TOP).tsv $(call run_layout,flow/census.tcl,$(CENSUS)/$(TOP).log)
+	@python3 flow/census.py $(CENSUS)/$(BANK).tsv --title "$(BANK)" | tee $(CENSUS)/$(BANK).txt
+	@python3 flow/census.py $(CENSUS)/$(TOP).tsv --title "$(TOP)" | tee $(CENSUS)/$(TOP).txt

@@ -110,14 +110,22 @@ foreach corner {slow fast} {
 }
 
 # TIMING REPAIR
-# Setup at the slow corner and hold at both, in one session. Hold is mended with the delay cells, which the
-# placement's list of barred cells leaves out. Slew is repaired with a margin, and long wires are buffered
-# whatever their estimate, since no later stage repairs slew: a scan input estimated at 202 ps over 190 um
-# reached 406 ps on extracted wires, and with wires up to 150 um a BUFx3 over 155 um still gave 336 ps.
-unset_dont_use $::env(HOLD_CELLS)
+# Setup at the slow corner and hold at both, in one session. Hold is mended with the delay cells, which are
+# barred in every other step: the setup repair took 1,500 of them as buffers, and some drove long wires past
+# their slew limit with no stronger cell of their kind (runs top-31 and top-33). Slew is repaired with a margin,
+# and long wires are buffered whatever their estimate, since no later stage repairs slew: a scan input estimated
+# at 202 ps over 190 um reached 406 ps on extracted wires, and with wires up to 150 um a BUFx3 over 155 um still
+# gave 336 ps.
+source flow/top/port_delay.tcl
+puts "ports: [pad_inputs $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $INPUT_DELAY_CELLS $INPUT_DELAY_ROUNDS $INPUT_DELAY_SKIP] delay cells behind input pins"
+foreach corner {slow fast} {
+  hold_misses 6_cts_inputs $corner
+}
 repair_design -slew_margin $REPAIR_SLEW_MARGIN -max_wire_length $REPAIR_MAX_WIRE
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -2,7 +2,6 @@ set previous 6_cts
 source flow/top/load.tcl
 source flow/top/figures.tcl
 set reports $::env(TOP_REPORTS)
-unset_dont_use $::env(HOLD_CELLS)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$MAX_ROUTING_LAYER
 set_propagated_clock [all_clocks]
 
@@ -24,7 +23,9 @@ if {[info exists ::env(ROUTE_CLOCK_HOOK)] && $::env(ROUTE_CLOCK_HOOK) ne ""} {
 # asks for (38,675 buffers), and left setup 185 ps short.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 puts "ports: [buffer_bare_ports] ports met logic after the repair and got a buffer"
 detailed_placement

@@ -72,3 +72,18 @@ set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine c
 # CLOCK TREE
 # clk enters at the foot of the column. The tree is to be balanced to the banks' clock-pin latency from their
 # slow timing view, since a bank's own tree lies behind its clock pin.
+
+# DELAY CELLS AT THE INPUT PINS
+# Median delay in ps of each delay cell at each corner, as timed with extracted wires in run top-31 (flow/census.tcl
+# gave the cells; 39 to 41 of each). flow/top/port_delay.tcl adds to an input only cells that fit its miss.
+set INPUT_DELAY_CELLS {
+  HB1xp67_ASAP7_75t_L {slow 30 fast 15}
+  HB2xp67_ASAP7_75t_L {slow 37 fast 19}
+  HB3xp67_ASAP7_75t_L {slow 50 fast 29}
+  HB4xp67_ASAP7_75t_L {slow 65 fast 35}
+}
+# Inputs left out: clocks and test controls, which are held, the resets, whose hold is not checked, and
+# scan_en, whose tree is built apart.
+set INPUT_DELAY_SKIP {clk ring_clk test_mode scan_en rst_n ring_rst_n}
+set INPUT_DELAY_ROUNDS 4
+set INPUT_DELAY_SETUP_RESERVE 150         ;# ps of setup slack at placement that an input keeps beyond the margin
