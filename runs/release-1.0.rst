@@ -70,13 +70,16 @@ Hold slack SS / TT / FF                n.a. / n.a. / +8.7 ps        +32.5 / +18.
 Clock latency, skew, port skew         456 ps                       413 ps, 29.7 ps, 12.3 ps
 Clock slew at TT                       n.a.                         43.2 ps (limit 60)
 Slew on test_mode and scan_en at SS    321 ps (limit 306)           passes (flow: 200 and 127 ps)
-Power (workload, TT)                   n.a.                         129.5 mW, 96.5 of it the SRAMs' estimate
+Power (workload, TT)                   n.a.                         129.5 mW, 96.5 of it the banks' views
 IR drop                                1.07%                        1.12% (7.8 mV, limit 1.6)
 Placed cells, cell area                49,649                       43,191, 6,546 um2
 Delay cells                            8,084                        6,381 (1,896 tree, 2,509 route, 1,976 ECO)
 Mutants, control mutants               29 of 30, 16 of 20           29 of 30, 17 of 20
 Coverage                               99.9% / 99.5%                100% of lines and branches
 =====================================  ===========================  ===========================
+
+The top's power counts each bank at its view's 12.06 mW, 96.5 mW for the eight, and of that the SRAMs'
+estimate is 8 x 7.51 = 60.1 mW (corrected after the release; the table first gave the 96.5 mW as the SRAMs').
 
 The top's delay cells rose from 4,774 on the views of bank-16 (run top-26) to 6,381 here: the bank now counts
 on the top for the hold of its inputs beyond 20 ps, and the top's route stage adds the delay that the bank's
