@@ -18,7 +18,8 @@ Floorplan
 =========
 
 The block is 417.528 x 270.540 um (112,958 um2), drawn in R0 with its long edges north and south. The core
-fills the outline, so rows, taps and the supply rails run to the edges. It is placed in R0, so that each
+fills the outline, so rows, taps and the supply rails run to the west and east edges. The column has no row
+on the north and south edges, so its rows end 0.27 um inside them. It is placed in R0, so that each
 interface faces its neighbour. Any other orientation moves the pin sides and the bump sites below with it.
 
 Pins
@@ -75,9 +76,9 @@ Layers and keep-outs
   and the supply enters only at the bump sites.
 - Inside, each bank owns M1 to M6 over its own outline. The top routes on M2 to M7, crosses the banks on M7
   only, and ties its M7 straps to the banks' M6 supply straps.
-- Between x 193.968 and 223.560 um the column's M5 supply straps reach 23 nm past the north and south edges,
-  and its M1 and M2 rails 9 nm. The abstract's obstructions include them (y -0.023 to 270.563 um), so a
-  neighbour keeps its layer's spacing from these shapes there and may abut elsewhere.
+- Every shape of the block lies inside its outline, in the GDS and in the abstract, and the abstract's
+  obstructions end at the outline. The column's supply rails and their vias stay inside because the column
+  has no row on the north or south edge.
 
 Supply and bumps
 ----------------
@@ -615,9 +616,11 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff/``, and
 ``make signoff`` runs it once both levels are signed off. Each file is made again only when the content of
 its inputs changes, and a final check fails the target unless every level's LEF, netlists, Liberty and SDC
-name the same pins, the pins sit on the outline and on the layers above, and the abstract obstructs the
-level's own layers. In release 1.0 the check passed on both levels, with the bank's 1,342 pins on M3 and M5
-and the top's 1,780 pins on M4 to M7.
+name the same pins, the pins sit on the outline and on the layers above, the abstract obstructs the
+level's own layers, and no shape of the abstract or the GDS reaches past the outline. In release 1.0 the check
+passed on both levels, with the bank's 1,342 pins on M3 and M5 and the top's 1,780 pins on M4 to M7. The
+outline test came later, and release 1.0's top fails it: the column's edge rows and the grid on them reach up
+to 23 nm past the north and south edges, and the abstract's obstructions with them.
 
 .. list-table::
    :header-rows: 1

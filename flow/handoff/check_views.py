@@ -3,7 +3,13 @@ import re
 import sys
 from pathlib import Path
 
+try:
+    import klayout.db as klayout
+except ImportError:
+    klayout = None
+
 EDGE_TOLERANCE = 0.001  # um
+OUTLINE_TOLERANCE = 1e-6  # um, rounding of the LEF's decimals only
 
 
 def layer_range(text):
@@ -37,6 +43,67 @@ def read_lef(path, design):
     obstructions = re.search(r"^  OBS\n(.*?)^  END$", body, re.S | re.M)
     blocked = set(re.findall(r"LAYER (\S+) ;", obstructions.group(1))) if obstructions else set()
     return width, height, pins, blocked
+
+
+def span(box):
+    return f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})"
+
+
+# Pin and obstruction shapes past the outline, as (owner, layer, box) in um
+def lef_outside(path, design, width, height):
+    text = path.read_text()
+    body = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}$", text, re.S | re.M).group(1)
+    outside = []
+    owner = layer = None
+    for found in re.finditer(r"^\s*PIN (\S+)|^\s*(OBS)\b|\b(LAYER|RECT|POLYGON)\b([^;]*);", body, re.M):
+        pin, obstruction, keyword, values = found.groups()
+        if pin or obstruction:
+            owner = f"pin {pin}" if pin else "obstruction"
+        elif keyword == "LAYER":
+            layer = values.split()[0]
+        elif keyword:
+            numbers = [float(value) for value in re.sub(r"MASK \d+", "", values).split()]
+            xs, ys = numbers[0::2], numbers[1::2]
+            box = (min(xs), min(ys), max(xs), max(ys))
+            if box[0] < -OUTLINE_TOLERANCE or box[1] < -OUTLINE_TOLERANCE or \
+               box[2] > width + OUTLINE_TOLERANCE or box[3] > height + OUTLINE_TOLERANCE:
+                outside.append((owner, layer, box))
+    return outside
+
+
+# Shapes past the outline through the whole hierarchy, as {layer: boxes in um}
+def gds_outside(path, design, width, height):
+    layout = klayout.Layout()
+    layout.read(str(path))
+    if not layout.has_cell(design):
+        raise ValueError(f"{path}: no cell {design}")
+    cell = layout.cell(design)
+    outline = klayout.DBox(0, 0, width, height).to_itype(layout.dbu)
+    outside = {}
+    for index in layout.layer_indexes():
+        reach = cell.bbox_per_layer(index)
+        if reach.empty() or reach.inside(outline):
+            continue
+        strips = []
+        if reach.left < outline.left:
+            strips.append(klayout.Box(reach.left, reach.bottom, outline.left, reach.top))
+        if reach.right > outline.right:
+            strips.append(klayout.Box(outline.right, reach.bottom, reach.right, reach.top))
+        if reach.bottom < outline.bottom:
+            strips.append(klayout.Box(reach.left, reach.bottom, reach.right, outline.bottom))
+        if reach.top > outline.top:
+            strips.append(klayout.Box(reach.left, outline.top, reach.right, reach.top))
+        boxes = set()
+        for strip in strips:
+            shapes = cell.begin_shapes_rec_overlapping(index, strip)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans())
+                if not box.inside(outline):
+                    boxes.add((box.left, box.bottom, box.right, box.top))
+                shapes.next()
+        if boxes:
+            outside[str(layout.get_info(index))] = [tuple(value * layout.dbu for value in box) for box in sorted(boxes)]
+    return outside
 
 
 def read_liberty_pins(path, design):
@@ -119,6 +186,21 @@ def main():
     for layer in sorted(layer_range(arguments.owned_layers) - blocked):
         faults.append(f"LEF has no obstruction on {layer}")
 
+    # OUTLINE
+    reaching = {}
+    for owner, layer, box in lef_outside(folder / f"{design}.lef", design, width, height):
+        reaching.setdefault((owner, box), []).append(layer)
+    for (owner, box), layers in reaching.items():
+        faults.append(f"LEF {owner} on {','.join(layers)} reaches past the outline {width} x {height} um: {span(box)}")
+    if klayout is None:
+        faults.append("no klayout Python module to read the GDS with")
+    else:
+        for layer, boxes in sorted(gds_outside(folder / f"{design}.gds", design, width, height).items()):
+            reach = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
+                     max(box[3] for box in boxes))
+            faults.append(f"GDS layer {layer} has {len(boxes)} shapes past the outline {width} x {height} um, "
+                          f"together {span(reach)}")
+
     # NETLISTS
     ports, cells = read_verilog_ports(folder / f"{design}.v", design)
     physical_ports, physical_cells = read_verilog_ports(folder / f"{design}_physical.v", design)
@@ -154,7 +236,8 @@ def main():
         return 1
     print(f"handoff: {design} views agree: {len(signals)} pins on {','.join(sorted(pin_layers))} at the outline "
           f"{width} x {height} um, supply on {','.join(sorted(supply_layers))}, obstructions on "
-          f"{arguments.owned_layers}, {cells} cells and {physical_cells} with the physical ones")
+          f"{arguments.owned_layers}, LEF and GDS shapes inside the outline, {cells} cells and {physical_cells} with "
+          f"the physical ones")
     return 0
 
 

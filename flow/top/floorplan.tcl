@@ -118,6 +118,19 @@ foreach channel $channels {
   odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
 }
 
+# Rows on the die's north and south edges, the column's first and last, are removed. Their rails would lie on
+# the edge, half outside it, and the grid's vias on them pulled the M5 straps 23 nm past the outline.
+set die [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "floorplan: $edge_rows rows at the north and south edges removed"
+
 # TAPS
 tapcell -distance 25 -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME -halo_width_x $MACRO_ROWS_HALO_X -halo_width_y $MACRO_ROWS_HALO_Y
 
