@@ -102,9 +102,80 @@ for {set bit $first_bit} {$bit < $scan_bits} {incr bit} {
 }
 neighbour_skew $chains "stitched by place"
 
+# CLOCK TREE ORDER
+# A shift path between two leaves is timed with the derates on every buffer that the leaves do not share, about
+# 25 ps at FF under leaves 250 ps deep, so in release 1.0 the top's shift paths took 1,569 delay cells. Leaves
+# are therefore visited in the order of a walk down the tree, so that neighbouring leaves hang on one buffer, and
+# among the children of a buffer the latest clocked comes first, since a shift path that starts on a later clock
+# needs no delay.
+proc clock_parent {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set clock_pin [$inst findITerm CLK]
+  set input [expr {$clock_pin ne "NULL" ? [$clock_pin getNet] : [input_net $inst]}]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  return $input
+}
+
+set leaf_arrival {}
+dict for {pin time} [dict get [::clock_arrival::sinks clk] fast] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  dict lappend leaf_arrival [[$clock_pin getNet] getName] $time
+}
+set children {}
+set subtree_times {}
+dict for {leaf times} $leaf_arrival {
+  set net [$block findNet $leaf]
+  set visited {}
+  while {$net ne "" && [$net getName] ni $visited} {
+    lappend visited [$net getName]
+    dict lappend subtree_times [$net getName] {*}$times
+    set parent [clock_parent $net]
+    if {$parent ne ""} {
+      set key [$parent getName]
+      if {![dict exists $children $key] || [lsearch -exact [dict get $children $key] [$net getName]] < 0} {
+        dict lappend children $key [$net getName]
+      }
+    }
+    set net $parent
+  }
+}
+proc mean_time {name} {
+  set times [dict get $::subtree_times $name]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc tree_order {name} {
+  set order {}
+  if {[dict exists $::leaf_arrival $name]} {
+    lappend order $name
+  }
+  if {[dict exists $::children $name]} {
+    set ranked [lmap child [dict get $::children $name] { list $child [mean_time $child] }]
+    foreach pair [lsort -real -decreasing -index 1 $ranked] {
+      lappend order {*}[tree_order [lindex $pair 0]]
+    }
+  }
+  return $order
+}
+set roots [lmap name [dict keys $children] { expr {[clock_parent [$block findNet $name]] eq "" ? $name : [continue]} }]
+set leaf_rank {}
+set rank 0
+foreach root $roots {
+  foreach leaf [tree_order $root] {
+    dict set leaf_rank $leaf [incr rank]
+  }
+}
+
 # NEW ORDER
-# Each chain keeps its flops and ports and takes its leaf nets in the order in which it first reached them. A
-# synchronizer's first stage that would end a chain goes to its head instead.
+# Each chain keeps its flops and ports and takes its leaf nets in the order of the walk down the tree, leaves of
+# another clock last. A synchronizer's first stage that would end a chain goes to its head instead.
 set listing [open $::env(TOP_REPORTS)/6_cts_chains.txt w]
 set moved 0
 set ordered {}
@@ -113,7 +184,11 @@ foreach members $chains bit $bits {
   foreach inst $members {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set order [concat {*}[dict values $leaves]]
+  set ranked [lmap leaf [dict keys $leaves] { list $leaf [expr {[dict exists $leaf_rank $leaf] ? [dict get $leaf_rank $leaf] : 1e9}] }]
+  set order {}
+  foreach pair [lsort -integer -index 1 [lmap item $ranked { list [lindex $item 0] [expr {int([lindex $item 1])}] }]] {
+    lappend order {*}[dict get $leaves [lindex $pair 0]]
+  }
   foreach pattern $SCAN_NOT_LAST {
     if {[string match $pattern [[lindex $order end] getName]]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
