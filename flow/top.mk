@@ -50,7 +50,11 @@ TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_
 # The last hold repair reads the extracted wires, with a margin for the sign-off's own extraction.
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_ROUNDS = 3
-TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+# A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
+# buffer beside the driver.
+TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-shift top-gds top-report top-check top-pictures \

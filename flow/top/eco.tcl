@@ -55,8 +55,8 @@ proc slew_drivers {report} {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst ne "NULL" && $inst ni $drivers} {
-        lappend drivers $inst
+      if {$inst ne "NULL" && [list $inst [get_full_name $net]] ni $drivers} {
+        lappend drivers [list $inst [get_full_name $net]]
       }
     }
   }
@@ -123,10 +123,31 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
   # nets on them are routed again. repair_design is no help here: it goes by its own estimates, not the
   # extracted wires, and buffered 11,785 nets.
   set resized {}
-  foreach inst $slow_drivers {
+  set split 0
+  foreach driver $slow_drivers {
+    lassign $driver inst net_name
+    if {$inst in $resized} continue
     set master [stronger_master $inst]
     if {$master eq "NULL"} {
-      puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+      # A bank's port or a delay cell has no stronger size, so its net gets a buffer beside the driver.
+      set net [[ord::get_db_block] findNet $net_name]
+      set pin NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set pin $candidate
+        }
+      }
+      if {$pin eq "NULL"} {
+        puts "eco: no stronger cell and no driver pin for [$inst getName] on $net_name"
+        continue
+      }
+      set box [$pin getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -net [get_nets $net_name] -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name slew_split \
+        -net_name slew_split_net -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no stronger cell, $net_name gets a buffer beside it"
+      incr split
       continue
     }
     $inst swapMaster $master
@@ -150,7 +171,7 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
     }
   }
   global_route -end_incremental
-  puts "eco: [llength $resized] drivers made stronger for slew, $rerouted nets routed again after the repairs"
+  puts "eco: [llength $resized] drivers made stronger and $split nets split for slew, $rerouted nets routed again after the repairs"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
