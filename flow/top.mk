@@ -45,7 +45,12 @@ TOP_ENV_CTS = FAST_LIB_FILES='$(CELL_LIBS_FAST)' CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW
 	CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
 	PORT_BUFFER=$(TOP_PORT_BUFFER) CONSTANT_PORTS='$(TOP_CONSTANT_PORTS)'
+# The hold repairs after the tree pad only the ends that miss their margin (1 = -hold_missed_only). Left to
+# itself the repair also pads ends that meet it, to keep slack in hand: in run top-35 the route stage put 1,063
+# delay cells on 74 ends under the margin, and the ECO 1,547 on 6 ends.
+TOP_HOLD_MISSED_ONLY = 1
 TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	HOLD_MISSED_ONLY=$(TOP_HOLD_MISSED_ONLY) \
 	MIN_CLOCK_ROUTING_LAYER=$(TOP_CLOCK_LAYER) FILL_CELLS='$(TOP_FILL_CELLS)'
 # The last hold repair reads the extracted wires, with a margin for the sign-off's own extraction.
 TOP_ECO_HOLD_MARGIN = 10

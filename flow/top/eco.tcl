@@ -115,7 +115,7 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
     }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}[hold_missed_only]
 
   # SLEW ON EXTRACTED WIRES
   # A few long nets of every run came out over the slew limit once extracted, each time others, and no repair

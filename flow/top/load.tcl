@@ -48,3 +48,12 @@ proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
 }
+
+# Options of the hold repairs after the tree: with HOLD_MISSED_ONLY = 1 only the ends under the hold margin are
+# padded, and none that already meet it.
+proc hold_missed_only {} {
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) == 1} {
+    return {-hold_missed_only}
+  }
+  return {}
+}

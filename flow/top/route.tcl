@@ -24,7 +24,7 @@ if {[info exists ::env(ROUTE_CLOCK_HOOK)] && $::env(ROUTE_CLOCK_HOOK) ne ""} {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) {*}[hold_missed_only]
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 puts "ports: [buffer_bare_ports] ports met logic after the repair and got a buffer"
