@@ -33,7 +33,8 @@ fresh = test -f $@ $(foreach file,$(1),&& test $@ -nt $(file))
 .PHONY: checks check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power check-selftests check-selftest-scan \
 	check-selftest-xprop check-selftest-slvt check-selftest-utilization check-selftest-flat-timing \
-	check-selftest-flat-boundary check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock
+	check-selftest-flat-boundary check-selftest-port-budgets check-selftest-idle-power check-selftest-idle-clock \
+	check-selftest-idle-boundary
 
 checks: check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
@@ -359,6 +360,8 @@ check-selftest-port-budgets:
 # testbench's +test=workload on the netlists: a first run without dumps gives its windows (FIGURE window_start_ns
 # and idle_start_ns), and the second dumps POWER_CYCLES of the sustained window, after POWER_SKIP_CYCLES, and the
 # idle window. Only the nets of the top and of the banks are dumped; they become SAIF on the cells' pins.
+# The nets between the top and the banks are read whole from flat timing's slow boundary SPEF, made here when it
+# is missing. A driver whose wire does not reach all of its loads fails the power session.
 POWER = $(CHECKS)/power
 POWER_SKIP_CYCLES = 1000
 POWER_CYCLES = 1000
@@ -368,12 +371,21 @@ BENCH_SOURCES = rtl/vwb_pkg.sv $(POWER_NETLISTS) $(CELL_MODELS) $(SRAM_MODEL) tb
 	tb/vwb_tb_edge_check.sv tb/vwb_tb_matrix.sv tb/vwb_tb_core.sv tb/vwb_tb_l2.sv tb/vwb_tb_ring.sv \
 	tb/vwb_tb_scoreboard.sv tb/vwb_tb_trace.sv tb/kalix_vwb_tb.sv
 BENCH_POWER_ARGS = +test=workload +period_ns=1 +idle_cycles=$(POWER_CYCLES)
+POWER_BOUNDARY = $(FLAT)/boundary_slow.spef
+power_inputs = $(POWER_NETLISTS) $(call flat_spef,$(TOP),slow) $(call flat_spef,$(BANK),slow)
 
-check-idle-power: $(flat_inputs) $(CELL_MODELS) checks/idle_power.tcl
+# $(call power_session,BOUNDARY SPEF,FOLDER,ACTIVITIES)
+power_session = POWER_LIBS='$(CELL_LIBS_TYPICAL) $(MACRO_LIBS_TYPICAL)' POWER_TOP=$(TOP) POWER_BANKS='$(FLAT_BANKS)' \
+	POWER_TOP_NETLIST=$(call flat_netlist,$(TOP)) POWER_BANK_NETLIST=$(call flat_netlist,$(BANK)) \
+	POWER_TOP_SPEF=$(call flat_spef,$(TOP),slow) POWER_BANK_SPEF=$(call flat_spef,$(BANK),slow) \
+	POWER_BOUNDARY_SPEF=$(1) POWER_SDC=$(TOP_SDC) POWER_DIR=$(2) POWER_PROPAGATED=$(if $(filter 1,$(flat_preview)),0,1) \
+	POWER_ACTIVITIES='$(3)' timeout $(CHECK_TIMEOUT) sta -exit -threads $(CHECK_THREADS) checks/idle_power.tcl
+
+check-idle-power: $(flat_inputs) $(filter $(FLAT_BOUNDARY),$(POWER_BOUNDARY)) $(CELL_MODELS) checks/idle_power.tcl
 	$(need_simulator)
 	@if [ "$(flat_preview)" = none ]; then echo "power: FAIL no routed netlist and SPEF of $(flat_missing);" \
 		"PREVIEW=1 uses the latest DEF of such a level instead"; exit 1; fi
-	$(call need,$(POWER_NETLISTS) $(call flat_spef,$(TOP),slow) $(call flat_spef,$(BANK),slow))
+	$(call need,$(power_inputs) $(POWER_BOUNDARY))
 	@rm -rf $(POWER) && mkdir -p $(POWER)
 	@printf '%s\n' +incdir+tb $(BENCH_SOURCES) > $(POWER)/bench.f
 	@printf '%s\n' +incdir+tb $(BENCH_SOURCES) checks/power_tb.sv > $(POWER)/dump.f
@@ -392,15 +404,10 @@ check-idle-power: $(flat_inputs) $(CELL_MODELS) checks/idle_power.tcl
 		$(addprefix --netlist ,$(POWER_NETLISTS)) --saif workload=$(POWER)/workload.saif --saif idle=$(POWER)/idle.saif
 	@rm -f $(POWER)/activity.vcd
 	@echo "Power of both activities, log $(POWER)/power.log"
-	@POWER_LIBS='$(CELL_LIBS_TYPICAL) $(MACRO_LIBS_TYPICAL)' POWER_TOP=$(TOP) POWER_BANKS='$(FLAT_BANKS)' \
-		POWER_TOP_NETLIST=$(call flat_netlist,$(TOP)) POWER_BANK_NETLIST=$(call flat_netlist,$(BANK)) \
-		POWER_TOP_SPEF=$(call flat_spef,$(TOP),slow) POWER_BANK_SPEF=$(call flat_spef,$(BANK),slow) \
-		POWER_SDC=$(TOP_SDC) POWER_DIR=$(POWER) POWER_PROPAGATED=$(if $(filter 1,$(flat_preview)),0,1) \
-		POWER_ACTIVITIES='workload $(POWER)/workload.saif dut idle $(POWER)/idle.saif dut' \
-		timeout $(CHECK_TIMEOUT) sta -exit -threads $(CHECK_THREADS) checks/idle_power.tcl > $(POWER)/power.log 2>&1; \
-		status=$$?; grep -q "^power: done" $(POWER)/power.log || { echo "power: FAIL the power session (exit $$status)"; \
-		grep -E "^Error" $(POWER)/power.log | head -5; exit 1; }
-	@grep -E "^power: (top|bank)" $(POWER)/power.log
+	@$(call power_session,$(POWER_BOUNDARY),$(POWER),workload $(POWER)/workload.saif dut idle $(POWER)/idle.saif dut) \
+		> $(POWER)/power.log 2>&1; status=$$?; grep -q "^power: done" $(POWER)/power.log \
+		|| { echo "power: FAIL the power session (exit $$status)"; grep -E "^Error" $(POWER)/power.log | head -5; exit 1; }
+	@grep -E "^power: (top|bank|boundary|parasitics)" $(POWER)/power.log
 	@python3 checks/idle_power.py --folder $(POWER) --limit $(IDLE_POWER_LIMIT) \
 		--bank-netlist $(call flat_netlist,$(BANK)) --banks $(FLAT_BANKS) --label $(flat_label)
 
@@ -431,8 +438,24 @@ check-selftest-idle-clock:
 		echo "self-test FAIL: check-idle-power passed a bank clock that runs when idle"; exit 1; fi
 	@echo "self-test: check-idle-power fails as expected: $$(grep FAIL $(CHECKS)/selftest-clock/run.log)"
 
+# Self-test: the boundary nets without the last one, cut after its *END so that the file still reads.
+check-selftest-idle-boundary: $(flat_inputs) $(filter $(FLAT_BOUNDARY),$(POWER_BOUNDARY))
+	$(flat_known)
+	$(call need,$(power_inputs) $(POWER_BOUNDARY))
+	@rm -rf $(CHECKS)/selftest-idle-boundary && mkdir -p $(CHECKS)/selftest-idle-boundary
+	@head -n $$(($$(grep -n '^\*D_NET' $(POWER_BOUNDARY) | tail -1 | cut -d: -f1) - 1)) $(POWER_BOUNDARY) \
+		> $(CHECKS)/selftest-idle-boundary/boundary.spef
+	@if $(call power_session,$(CHECKS)/selftest-idle-boundary/boundary.spef,$(CHECKS)/selftest-idle-boundary,) \
+		> $(CHECKS)/selftest-idle-boundary/run.log 2>&1 \
+		&& grep -q "^power: done" $(CHECKS)/selftest-idle-boundary/run.log; then \
+		echo "self-test FAIL: the power session passed boundary nets without their last net"; exit 1; fi
+	@grep -q "drivers lack parasitics" $(CHECKS)/selftest-idle-boundary/run.log \
+		|| { echo "self-test FAIL: the power session failed for another reason"; \
+		grep -E "^Error" $(CHECKS)/selftest-idle-boundary/run.log | head -3; exit 1; }
+	@echo "self-test: the power session fails as expected: $$(grep -m1 '^Error' $(CHECKS)/selftest-idle-boundary/run.log)"
+
 check-selftests: check-selftest-scan check-selftest-xprop check-selftest-slvt check-selftest-utilization \
 	check-selftest-flat-timing check-selftest-flat-boundary check-selftest-port-budgets check-selftest-idle-power \
-	check-selftest-idle-clock
+	check-selftest-idle-clock check-selftest-idle-boundary
 
 .DEFAULT_GOAL := $(goal_before_checks)
