@@ -62,3 +62,21 @@ bank-30,2026-12-21,1f65825,vwb_bank,signoff,18490,83.7,0.0,4.6,0,0,3175.8,releas
 top-30,2026-12-21,1f65825,kalix_vwb,signoff,43191,44.6,0.0,12.4,0,0,6546,release 1.0: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-30); equal to top-29; 6381 delay cells (1896 tree, 2509 route, 1976 ECO)
 bank-31,2026-12-21,78d9a54,vwb_bank,signoff,18490,83.7,0.0,4.6,0,0,3175.8,release 1.0 on a replaced machine: clean clone and make signoff; SIGNOFF PASS with --record and then with --release; equal to bank-30
 top-31,2026-12-21,78d9a54,kalix_vwb,signoff,43191,44.6,0.0,12.4,0,0,6546,release 1.0 on a replaced machine: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-31); equal to top-30; idle power 8.83% of full load
+bank-32,2026-12-21,uncommitted,vwb_bank,final,18510,81.5,0.0,5.1,0,0,3173.6,release 1.0 flow with power recovery on slack before the hold repair; 2177 delay cells; 55.1%
+bank-33,2026-12-21,uncommitted,vwb_bank,final,18407,78.6,0.0,1.8,0,0,3166.5,SRAM clocked two levels up its branch (derived window); SRAM delay cells 208 to 23; 2200 delay cells; 55.0%
+bank-34,2026-12-21,uncommitted,vwb_bank,final,19505,80.9,0.0,8.8,0,0,3052.2,xp and x1p sizes allowed in synthesis and layout; synthesized 2738 um2 in place of 2906; 2852 delay cells; 53.7%
+bank-35,2026-12-21,uncommitted,vwb_bank,final,18339,84.9,0.0,4.3,0,0,3161.1,input minimum 30 ps; 2066 delay cells; 54.9%; dropped since the delay moves to the top eight times
+bank-36,2026-12-21,uncommitted,vwb_bank,final,19229,70.2,0.0,9.9,0,0,3031.7,bank-32 + bank-33 + bank-34 together; 2423 delay cells; 53.4%
+bank-37,2026-12-21,uncommitted,vwb_bank,cts,,,,,,,,input registers on a copy of their leaf buffer one level up: clocked 8 ps later at placement; stopped at the tree
+bank-38,2026-12-21,uncommitted,vwb_bank,cts,,,,,,,,input registers on the net above their leaf: clocked 31 ps later at placement; stopped at the tree
+bank-39,2026-12-21,uncommitted,vwb_bank,final,18687,61.2,0.0,4.4,0,0,2993.4,bank-36 with HB2xp67 as each input's port buffer; 2209 delay cells; 53.0%
+bank-40,2026-12-21,uncommitted,vwb_bank,final,18201,66.2,0.0,4.8,0,0,2962.6,bank-39 with the hold repair before the route on misses only (margin -0.01 ns); 1720 delay cells; 52.6%
+bank-41,2026-12-21,uncommitted,vwb_bank,final,17958,66.9,0.0,2.1,0,0,2948.4,bank-40 with route hold margin 3 ps; hold +3.4 SS and +2.1 FF too thin for flat timing; rejected
+bank-42,2026-12-21,be9a5f4,vwb_bank,final,18201,66.2,0.0,4.8,0,0,2962.6,committed flow of bank-40; whole sign-off without --record passes every check but record (figures differ from release 1.0 as intended): setup +67.6 ps and hold +4.6 ps
+top-32,2026-12-21,uncommitted,kalix_vwb,final,,-68.9,,,0,,,input delay at the pins and no edge rows on the views of release 1.0: 1993 clock buffers in 14 levels; setup -68.9 ps on bank scan_out to scan_out; rejected
+top-33,2026-12-21,uncommitted,kalix_vwb,final,45833,,,,0,,,first run on the views of bank-42 with delay cells usable as buffers: setup -114.6 ps at global route before repair; SLVT 10%; 12148 delay cells; 4 HB1 drivers over their slew limit without a stronger size
+top-34,2026-12-21,4bb6fc6,kalix_vwb,final,41136,39.0,0.0,12.5,0,0,6431.9,views of bank-42; delay cells barred outside the hold repairs; input delay at 502 pins; 5099 delay cells; 1251 clock buffers; SLVT 3.7%; 6 slew violations up to -30 ps on bank output nets
+top-35,2026-12-21,uncommitted,kalix_vwb,eco,39035,29.9,0.0,10.0,0,,6335.9,scan chains in the tree's walk order, power recovery after the route stage's setup repair (resized nothing), ECO split buffers; route hold repair 1063 delay cells on 74 ends; ECO 1547 on 6 ends and 3017 nets routed again; stopped in the ECO's third round of router faults (figures at global route)
+top-36,2026-12-21,uncommitted,kalix_vwb,final,40580,43.9,0.0,12.5,0,0,6426.7,top-35 without power recovery at 6 threads: ECO 1543 delay cells for 7 ends under 10 ps; 2 nets split; no slew miss
+top-37,2026-12-21,uncommitted,kalix_vwb,final,40067,43.9,0.0,10.6,0,0,6396.7,top-36 with ECO hold margin 8 ps: the ECO still put 1030 delay cells on ends that all met 8 ps
+top-38,2026-12-21,48ed71c,kalix_vwb,final,38071,43.4,0.0,10.1,0,0,6281.0,hold repairs after the tree pad only ends under their margin: route 75 and ECO 22 delay cells; 1572 delay cells in all (census); hold +14.1 SS; no slew miss
