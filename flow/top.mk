@@ -211,7 +211,8 @@ signoff-top:
 
 # DELAY-CELL CENSUS
 # Every delay cell of each level's final layout, with the class of path that it serves and that path's hold
-# window at each corner (flow/census.tcl), then summed by class (flow/census.py). Not part of the sign-off.
+# window at each corner (flow/census.tcl), then summed by class (flow/census.py), and each level's standard-cell
+# leakage at the typical corner (flow/leakage.tcl). Not part of the sign-off.
 CENSUS = build/census
 
 census: $(BANK_RESULTS)/9_final.odb $(TOP_LAYOUT)/9_final.odb
@@ -222,3 +223,11 @@ census: $(BANK_RESULTS)/9_final.odb $(TOP_LAYOUT)/9_final.odb
 		CENSUS_OUT=$(CENSUS)/$(TOP).tsv $(call run_layout,flow/census.tcl,$(CENSUS)/$(TOP).log)
 	@python3 flow/census.py $(CENSUS)/$(BANK).tsv --title "$(BANK)" | tee $(CENSUS)/$(BANK).txt
 	@python3 flow/census.py $(CENSUS)/$(TOP).tsv --title "$(TOP)" | tee $(CENSUS)/$(TOP).txt
+	@LEAKAGE_LIBS='$(CELL_LIBS_TYPICAL) $(MACRO_LIBS_TYPICAL)' LEAKAGE_NETLIST=$(BANK_FINAL)/$(BANK).v \
+		LEAKAGE_DESIGN=$(BANK) LEAKAGE_OUT=$(CENSUS)/$(BANK)_leakage.rpt sta -exit flow/leakage.tcl \
+		> $(CENSUS)/$(BANK)_leakage.log 2>&1; status=$$?; grep '^leakage:' $(CENSUS)/$(BANK)_leakage.log \
+		|| { tail -3 $(CENSUS)/$(BANK)_leakage.log; exit 1; }; exit $$status
+	@LEAKAGE_LIBS='$(CELL_LIBS_TYPICAL) $(BANK_VIEWS)/$(BANK)_typical.lib' LEAKAGE_NETLIST=$(TOP_FINAL)/$(TOP).v \
+		LEAKAGE_DESIGN=$(TOP) LEAKAGE_OUT=$(CENSUS)/$(TOP)_leakage.rpt sta -exit flow/leakage.tcl \
+		> $(CENSUS)/$(TOP)_leakage.log 2>&1; status=$$?; grep '^leakage:' $(CENSUS)/$(TOP)_leakage.log \
+		|| { tail -3 $(CENSUS)/$(TOP)_leakage.log; exit 1; }; exit $$status
