@@ -58,8 +58,16 @@ TOP_ECO_ROUNDS = 3
 # A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
 # buffer beside the driver.
 TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Bank inputs are held to the partition's input budget (constraints of the bank) at SS. The budget counts from
+# the mean clock arrival at the bank's flops, which flat timing put 189.6 ps after the late clock arrival at the
+# bank's clock pin in run top-38 (bank 3: 407.3 against 217.7 ps), and the margin covers the ECO's own changes
+# and the difference between the flow's and the sign-off's extraction.
+TOP_BANK_INPUT_BUDGET = 740
+TOP_BANK_CLOCK_MEAN = 190
+TOP_BUDGET_MARGIN = 15
 TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-	ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
+	ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) BANK_INPUT_BUDGET=$(TOP_BANK_INPUT_BUDGET) \
+	BANK_CLOCK_MEAN=$(TOP_BANK_CLOCK_MEAN) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN)
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-shift top-gds top-report top-check top-pictures \

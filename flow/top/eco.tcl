@@ -93,6 +93,56 @@ proc stronger_master {inst} {
   return $best
 }
 
+# BANK INPUT BUDGETS
+# The top's repairs time each bank input against the bank's view, which leaves many inputs more time than the
+# partition's input budget (specification, section Partition port budgets): in run top-38 bank 3's
+# st_data[267] kept 120 ps against its view and came 4.4 ps past the budget. Each bank input whose latest
+# arrival at SS is later than the late clock arrival at its copy's clock pin, plus the mean clock arrival at the
+# bank's flops behind that pin (BANK_CLOCK_MEAN), plus the budget (BANK_INPUT_BUDGET), less BUDGET_MARGIN, has
+# the buffers and inverters that drive it, back to the first other cell, made stronger.
+proc budget_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set late 0
+  set worst -1e9
+  foreach bank [get_cells -filter "ref_name == vwb_bank" *] {
+    set bank_name [get_full_name $bank]
+    set clock [get_property [get_pins $bank_name/clk] arrival_max_rise]
+    set limit [expr {$clock + $::env(BANK_CLOCK_MEAN) + $::env(BANK_INPUT_BUDGET) - $::env(BUDGET_MARGIN)}]
+    foreach pin [get_pins $bank_name/*] {
+      set port [string range [get_full_name $pin] [string length $bank_name/] end]
+      if {[get_property $pin direction] ne "input" || [regexp {^(clk|scan_en|test_mode|scan_in.*)$} $port]} {
+        continue
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set over [expr {$arrival - $clock - $::env(BANK_CLOCK_MEAN) - $::env(BANK_INPUT_BUDGET)}]
+      set worst [expr {max($worst, $over)}]
+      if {$arrival <= $limit} {
+        continue
+      }
+      incr late
+      set net [get_nets -of_objects $pin]
+      for {set level 0} {$level < 12} {incr level} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|INV)x} [get_property $cell ref_name]]} break
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ni $drivers} {
+          lappend drivers $inst
+        }
+        set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1} break
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} break
+      }
+    }
+  }
+  puts [format "eco: %d bank inputs later than the budget less %s ps, worst %.1f ps past the budget itself" \
+    $late $::env(BUDGET_MARGIN) $worst]
+  return $drivers
+}
+
 # HOLD ON EXTRACTED WIRES
 # Hold at the fast corner fell by up to 13 ps from the global route to the extracted wires, most on shift paths
 # between neighbours of a chain. The last hold repair reads the extraction; only its new cells move, and the
@@ -104,7 +154,9 @@ puts [format "eco: extracted hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS 
 report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
 set slow_drivers [slew_drivers $reports/8_eco_slew.rpt]
 puts "eco: [llength $slow_drivers] drivers of pins over a slew limit on extracted wires"
-if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
+set late_drivers [budget_drivers]
+puts "eco: [llength $late_drivers] buffers and inverters on bank inputs past their budget"
+if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers] || [llength $late_drivers]} {
   remove_fillers
   set before [net_pins $block]
   set placed {}
@@ -150,6 +202,14 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers]} {
       incr split
       continue
     }
+    $inst swapMaster $master
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend resized $inst
+  }
+  foreach inst $late_drivers {
+    if {$inst in $resized || [set master [stronger_master $inst]] eq "NULL"} continue
     $inst swapMaster $master
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
