@@ -10,7 +10,7 @@ from netlist import Drivers, NetlistError, read_cell_outputs, read_netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_")
-INVERTER = re.compile(r"^(INVx\d+|CKINVDCx\d+)_ASAP7_75t_")
+INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+)_ASAP7_75t_")
 CHAIN_MAX = 400
 
 # Walking one, walking zero, then 0x5a and 0xa5; each chain takes it rotated by its own amount, so that
