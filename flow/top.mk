@@ -61,7 +61,7 @@ TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 # Bank inputs are held to the partition's input budget (constraints of the bank) at SS. The budget counts from
 # the mean clock arrival at the bank's flops, which flat timing put 189.6 ps after the late clock arrival at the
 # bank's clock pin in run top-38 (bank 3: 407.3 against 217.7 ps), and the margin covers the ECO's own changes
-# and the difference between the flow's and the sign-off's extraction.
+# and its last routes.
 TOP_BANK_INPUT_BUDGET = 740
 TOP_BANK_CLOCK_MEAN = 190
 TOP_BUDGET_MARGIN = 15

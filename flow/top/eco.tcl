@@ -96,7 +96,8 @@ proc stronger_master {inst} {
 # BANK INPUT BUDGETS
 # The top's repairs time each bank input against the bank's view, which leaves many inputs more time than the
 # partition's input budget (specification, section Partition port budgets): in run top-38 bank 3's
-# st_data[267] kept 120 ps against its view and came 4.4 ps past the budget. Each bank input whose latest
+# st_data[267] kept 120 ps against its view and came 4.4 ps past the budget on this extraction (the sign-off's
+# read the same layout 45 ps earlier, run top-39). Each bank input whose latest
 # arrival at SS is later than the late clock arrival at its copy's clock pin, plus the mean clock arrival at the
 # bank's flops behind that pin (BANK_CLOCK_MEAN), plus the budget (BANK_INPUT_BUDGET), less BUDGET_MARGIN, has
 # the buffers and inverters that drive it, back to the first other cell, made stronger.
