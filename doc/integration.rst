@@ -8,11 +8,13 @@ partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 an
 give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
 buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Figures name the run they come from. Release 1.0 (commit 78d9a54, runs bank-31 and top-31) built both levels from a clean checkout
-with ``make signoff``, which runs the sign-off command on the bank and then on the top, writes the hand-off
-views and runs the project's own checks, and most figures below are its own. Those of the sign-off are read on
-its own extraction, those of the layout flow on the flow's. A few figures come from earlier runs of the run
-table and its records, which are named where they are used.
+Figures name the run they come from. Release 1.1 (commit 9fa8a7d, runs bank-43 and top-39) built both levels
+from a clean checkout with ``make signoff``, which runs the sign-off command on the bank and then on the top,
+writes the hand-off views and runs the project's own checks, and most figures below are its own. It keeps the
+function, the RTL, the interface, the pins and both outlines of release 1.0 (commit 78d9a54, runs bank-31 and
+top-31), and differs from it only in the layout. Figures of the sign-off are read on its own extraction, those
+of the layout flow on the flow's. A few figures come from earlier runs of the run table and its records, which
+are named where they are used.
 
 Floorplan
 =========
@@ -28,7 +30,7 @@ Pins
 Every signal pin is a single rectangle that touches the outline. Pins on the west and east edges are on M4
 (0.084 x 0.024 um) or M6 (0.069 x 0.032 um), pins on the north and south edges on M5 (0.024 x 0.084 um) or M7
 (0.032 x 0.069 um). The layout flow places the pins within each edge's stretch, so their positions are read
-again from every final layout. The spans below give the pin centres of release 1.0.
+again from every final layout. The spans below give the pin centres of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +51,17 @@ again from every final layout. The spans below give the pin centres of release 1
      - south
      - ``pr0_*``, ``pr1_*``, ``sc_*``, ``ec_*``, ``clk``, ``rst_n``
      - M5, M7
-     - x 194.90 to 222.59 (``clk`` at 207.996)
+     - x 194.90 to 222.59 (``clk`` at 209.148)
    * - L2
      - east
      - ``dr_valid``, ``dr_ready``, ``dr_addr``, ``dr_data``
      - M4, M6
-     - y 99.80 to 166.24
+     - y 99.80 to 134.61
    * - register ring
      - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - M5, M7
-     - x 201.28 to 204.73
+     - x 201.08 to 205.21
    * - test
      - north
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
@@ -116,7 +118,7 @@ The bank is 92.664 x 97.740 um, with all 1,342 pins on its port edge (north in R
 outline (from run bank-27 on), so a new synthesis of the bank leaves them in place and the top's spine stays
 drawn to them. Its supply pins are M6 straps across the bank every 5.4 um. Its SRAM (fakeram7_64x256,
 33.25 x 46.8 um) stands at (58.334, 1.104) um in R0, opposite the port edge, with a row-free halo of 3.24 um.
-The copies stand as follows (release 1.0):
+The copies stand as follows (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +134,7 @@ The copies stand as follows (release 1.0):
      - x 0, 100.224, 224.640, 324.864; y 172.800
      - MX
 
-The channels between the outer banks are 7.56 um wide and the column 31.752 um (release 1.0).
+The channels between the outer banks are 7.56 um wide and the column 31.752 um (release 1.1).
 
 Clocks
 ======
@@ -153,34 +155,34 @@ mean latency at the corner in question.
      - FF
      - run
    * - ``clk`` to the top's registers, mean
-     - 413.2
-     - 316.8
-     - 261.3
-     - release 1.0, sign-off
+     - 408.8
+     - 314.9
+     - 261.2
+     - release 1.1, sign-off
    * - ``ring_clk`` to the ring registers, mean
-     - 170.3
-     - 130.3
-     - 107.0
-     - release 1.0, sign-off
+     - 165.7
+     - 126.2
+     - 103.3
+     - release 1.1, sign-off
    * - bank clock pin to the bank's registers, mean
-     - 201.7
-     - 146.9
-     - 116.4
-     - release 1.0, sign-off
+     - 204.4
+     - 148.9
+     - 117.7
+     - release 1.1, sign-off
    * - ``clk`` to the banks' clock pins
-     - 184.3 to 204.0
+     - 188.2 to 203.9
      - not measured
-     - 116.1 to 132.0
-     - release 1.0, flow
+     - 118.6 to 132.8
+     - release 1.1, flow
 
-The sign-off reads a skew of 29.7 ps at the top and a port skew of 12.3 ps (limit 50 ps), and clock slew of
-at most 43.2 ps at TT (limit 60 ps). The bank's own tree has a skew of 26.3 ps, a port skew of 17.0 ps and a
-clock slew of at most 43.0 ps. In the flow's final report at SS the top's registers lie 13.0 ps before to
-19.3 ps after their mean, and the bank's registers 9.8 ps before to 16.8 ps after theirs, with the SRAM
-clocked 4.5 ps before it. Each bank's clock pin is reached 204 to 224 ps before the mean of the top's
-registers at SS (408.4 ps on the flow's extraction), about the bank's own latency, so that the bank's
-registers are clocked with the top's. All of these come from release 1.0. The arrival at each copy's clock
-pin was not measured separately.
+The sign-off reads a skew of 21.5 ps at the top and a port skew of 11.0 ps (limit 50 ps), and clock slew of
+at most 39.6 ps at TT (limit 60 ps). The bank's own tree has a skew of 19.3 ps, a port skew of 12.9 ps and a
+clock slew of at most 47.7 ps. In the flow's final report at SS the top's registers lie 11.0 ps before to
+9.4 ps after their mean, and the bank's registers 7.1 ps before to 13.1 ps after theirs. The bank's SRAM hangs
+two levels up its branch of the tree and is clocked 32.6 ps before that mean. Each bank's clock pin is reached
+198 to 214 ps before the mean of the top's registers at SS (401.7 ps on the flow's extraction), about the
+bank's own latency, so that the bank's registers are clocked with the top's. All of these come from
+release 1.1. The arrival at each copy's clock pin was not measured separately.
 
 Gating
 ------
@@ -191,7 +193,7 @@ Gating
   ``reset_done``.
 - Inside each bank, 41 gates from the RTL clock the 32 table entries, the 4 queue lines, the drain registers
   and the match data register.
-- Synthesis inferred 889 further gates (``ICGx1_ASAP7_75t_L``) on the top's own registers (release 1.0).
+- Synthesis inferred 889 further gates (``ICGx1_ASAP7_75t_L``) on the top's own registers (release 1.1).
 - The test enable of every gate is ``test_mode``, so every gate is open in the shift mode.
 - ``ring_clk`` has no gate. It clocks the ring domain's 199 registers.
 
@@ -302,7 +304,7 @@ the mean clock arrival at the bank's registers:
 
    * - budget
      - ps
-     - the top's worst copy
+     - the top's worst copy (top-28)
      - the bank's side
    * - input, max
      - 740
@@ -329,6 +331,14 @@ the mean clock arrival at the bank's registers:
 The scan ports keep the minimum budgets of the others. The same budgets hold for every copy, placed in R0 or
 mirrored. The top's worst copy is checked against them in flat timing of the final layout.
 
+In release 1.1 the project's budget check passes on the sign-off's extraction. The bank inputs arrive 27.6 to
+699.4 ps after the bank's mean clock and the outputs -24.9 to 589.8 ps, and the latest input is bank 3's
+``st_data[267]``. That input has little room, though. On the flow's own extraction of the same layout (run
+top-38, whose layout release 1.1 repeats) it arrives 744.4 ps after the bank's mean clock, 4.4 ps over the
+740 ps input budget, and the check fails there while flat timing passes. Commit 4fcd85a makes the top's ECO hold
+every bank input to its budget. In run top-40, a development build that is not release 1.1, it brought bank 3's
+worst input to 711.7 ps, and the check passed.
+
 Using the timing views
 ----------------------
 
@@ -353,7 +363,7 @@ Using the timing views
 Closure
 -------
 
-Both levels pass the sign-off command in release 1.0, the top timed on the bank's views. The last three rows
+Both levels pass the sign-off command in release 1.1, the top timed on the bank's views. The last three rows
 come from the project's own checks of the same layouts.
 
 .. list-table::
@@ -365,42 +375,47 @@ come from the project's own checks of the same layouts.
      - top
      - run
    * - setup slack, functional mode, SS
-     - +83.7 ps
-     - +44.6 ps
-     - release 1.0, sign-off
+     - +67.6 ps
+     - +41.6 ps
+     - release 1.1, sign-off
    * - hold slack, functional mode, FF
-     - +4.9 ps
-     - +12.4 ps
-     - release 1.0, sign-off
+     - +4.6 ps
+     - +7.8 ps
+     - release 1.1, sign-off
    * - die
      - 92.664 x 97.740 um
      - 417.528 x 270.540 um
-     - release 1.0, sign-off
+     - release 1.1, sign-off
    * - cells after layout, without taps and fill
-     - 18,490
-     - 43,191, banks apart
-     - release 1.0, sign-off
+     - 18,201
+     - 38,071, banks apart
+     - release 1.1, sign-off
    * - cells of the synthesized netlist, buffers and ties apart
-     - 15,043
-     - 20,795
-     - release 1.0, sign-off
+     - 15,395
+     - 20,842
+     - release 1.1, sign-off
    * - flat timing, functional mode
      - timed with the top
-     - setup +44.6 ps at SS, hold +7.0 ps at FF
-     - release 1.0, the project's flat timing
+     - setup +41.6 ps at SS, hold +4.6 ps at FF
+     - release 1.1, the project's flat timing
    * - SLVT share of the cells (limit 25% for the design)
-     - 0.27%
-     - 1.07%, design 0.45%
-     - release 1.0, the project's SLVT check
+     - 0.58%
+     - 3.10%, design 1.10%
+     - release 1.1, the project's SLVT check
    * - utilization of the core (cells, taps and SRAM)
-     - 55.1%, **over** the band of 50 to 54%
+     - 52.6%, inside the band of 50 to 54%
      - not judged
-     - release 1.0, the project's utilization check
+     - release 1.1, the project's utilization check
 
-The bank's worst hold is on its inputs (+4.6 ps at SS from ``pr_tag[30]``). In all, the block holds 141,139
-synthesized cells. The bank's utilization fails the project's check, because its clock tree, 658 port buffers
-and the hold repair add 9% to the synthesized area, where the band's upper edge allows 6%. It does not change
-the outline or the pins, and it stays an open item.
+The bank's worst hold at FF is on a scan path between two queue lines, into the scan input of
+``u_queue.g_line[3].data[421]``, and its worst input holds +7.7 ps at SS (``st_tag[30]``). In all, the block
+holds 144,002 synthesized cells.
+
+Release 1.0 left the bank at 55.1%, over its band. Release 1.1 brings it to 52.6% with fewer delay cells.
+Synthesis and layout now use the xp sizes, the SRAM is clocked two levels up its clock branch, each input's
+port buffer is a delay cell, and the hold repair before the route mends real misses only. At the top, the scan
+chains follow the walk of the clock tree and the hold repairs pad only the ends under their margin, so the
+top's hold at FF ends at +7.8 ps, where release 1.0 kept +12.4 ps.
 
 Ring crossing
 =============
@@ -425,7 +440,7 @@ while the acknowledge is high. Each bundle is read only under its synchronized h
 
 The bounds assume ``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz at most. The sign-off's crossing check
 declares the handshake as synchronized, the two bundles as qualified by it and the reset pins as reset
-crossings. It passes on release 1.0 with 164 crossings, all of them declared. An access finishes in time when
+crossings. It passes on release 1.1 with 164 crossings, all of them declared. An access finishes in time when
 frames for this node are at least 8 ring cycles apart (section Ring master).
 
 Test
@@ -437,7 +452,7 @@ Test
   ``14b`` to ``14b+13`` belong to bank b, bits 112 to 131 to the top, and bit 131 is the ring domain's chain.
   Chains on ``ring_clk`` shift with it and the others with ``clk``.
 - The four flops of the two reset synchronizers are in no chain.
-- The sign-off times the shift mode at +344.8 ps of setup at SS and +12.4 ps of hold at FF (release 1.0).
+- The sign-off times the shift mode at +413.8 ps of setup at SS and +7.8 ps of hold at FF (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -452,28 +467,33 @@ Test
      - clk
      - 385 to 386
      - even index in the bank
-     - release 1.0
+     - release 1.1
    * - 112 to 129
      - clk
      - 383
      - all
-     - release 1.0
+     - release 1.1
    * - 130
      - clk
      - 376
      - no
-     - release 1.0
+     - release 1.1
    * - 131
      - ring_clk
      - 197
      - yes
-     - release 1.0
+     - release 1.1
 
-That is 50,643 scan flops. The project's scan check shifts a pattern end to end through every chain, and in
-release 1.0 each of the 132 chains shifts it in exactly its length. The
-test control nets are buffered trees, and at SS ``test_mode`` reaches 199.6 ps of slew and ``scan_en``
-127.3 ps at their worst pins in the flow's final report. No pin of either level is over a slew limit in the
-sign-off, where the top's worst pin reads 302 ps at SS against 320 ps (release 1.0).
+That is 50,643 scan flops. The project's scan check shifts a pattern end to end through every chain. In
+release 1.0 each of the 132 chains shifted it in exactly its length. In release 1.1 the check failed at both
+levels before any shift, since its trace stopped at an inverter of an xp size (``INVxp33_ASAP7_75t_L``) that the
+bank's setup repair had put in a chain. The fault was in the check, not in the chains. With commit 40f5e52,
+whose trace counts these inverters, every chain of release 1.1's netlists shifts the pattern in exactly its
+length, the bank's 14 and the top's 132.
+
+The test control nets are buffered trees, and at SS ``test_mode`` reaches 232.2 ps of slew and ``scan_en``
+147.1 ps at their worst pins in the flow's final report. No pin of either level is over a slew limit in the
+sign-off, where the top's worst pin reads 298 ps at SS against 320 ps (release 1.1).
 
 Power
 =====
@@ -486,22 +506,24 @@ Power
      - value
      - run
    * - full load, whole block
-     - 129.5 mW
-     - release 1.0, sign-off
+     - 128.1 mW
+     - release 1.1, sign-off
    * - of which the eight banks
-     - 96.5 mW
-     - release 1.0, sign-off: 12.06 mW each, 7.51 mW of it the SRAM
+     - 94.8 mW
+     - release 1.1, sign-off, 11.85 mW each, 7.51 mW of it the SRAM
    * - of which the top's own cells
-     - 33.0 mW
-     - release 1.0, sign-off, 8.9 mW of it the clock
+     - 33.3 mW
+     - release 1.1, sign-off, 8.9 mW of it the clock
    * - idle, standard cells against full load
-     - 7.375 of 83.505 mW, 8.83%
-     - release 1.0, the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
+     - 7.350 of 82.481 mW, 8.91%
+     - release 1.1, the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
 
 Full load is the bench's sustained workload, with one line in and one drained, two probes and one check every
 cycle. Idle is the clock running with no requests after the buffer has drained, when the bank gates have
 closed. The rows come from two analyses, since the sign-off adds each bank's own result while the idle check
-takes both levels flat.
+takes both levels flat. The idle check reads each net between the levels whole, with the parasitics that flat
+timing joins at the bank pins. In release 1.0 it read each level's alone, and so missed one side of those
+nets (8.83% then).
 
 Static IR drop at TT against each level's share of the 2% budget (DR-12), the bank's with ideal supplies at
 its M6 pins, the top's with a feed at every bump:
@@ -519,12 +541,12 @@ its M6 pins, the top's with a feed at every bump:
      - 0.4%
      - 0.34% (2.37 mV), at the SRAM
      - 0.35% (2.45 mV), at the SRAM
-     - release 1.0
+     - release 1.1
    * - top
      - 1.6%
-     - 1.03% (7.21 mV), over bank 1
-     - 1.12% (7.85 mV), in the spine at its west end
-     - release 1.0
+     - 1.02% (7.11 mV), over bank 1
+     - 1.15% (8.06 mV), in the spine at its west end
+     - release 1.1
 
 Rules the design relies on
 ==========================
@@ -603,7 +625,7 @@ every corner. What rests on them is an estimate:
 
 - the bank's paths into and out of the SRAM, the probe's read among them, timed with the typical view under a
   derate of 10%;
-- the SRAM's power (7.51 mW of each bank's 12.06 mW at full load in release 1.0, and its leakage when idle)
+- the SRAM's power (7.51 mW of each bank's 11.85 mW at full load in release 1.1, and its leakage when idle)
   and so the static drop, whose worst point in the bank lies on the SRAM;
 - the SRAM's hold at its inputs, which the bank's hold repair met against the same view.
 
@@ -617,10 +639,10 @@ Hand-off views
 ``make signoff`` runs it once both levels are signed off. Each file is made again only when the content of
 its inputs changes, and a final check fails the target unless every level's LEF, netlists, Liberty and SDC
 name the same pins, the pins sit on the outline and on the layers above, the abstract obstructs the
-level's own layers, and no shape of the abstract or the GDS reaches past the outline. In release 1.0 the check
-passed on both levels, with the bank's 1,342 pins on M3 and M5 and the top's 1,780 pins on M4 to M7. The
-outline test came later, and release 1.0's top fails it: the column's edge rows and the grid on them reach up
-to 23 nm past the north and south edges, and the abstract's obstructions with them.
+level's own layers, and no shape of the abstract or the GDS reaches past the outline. In release 1.1 the check
+passed on both levels, with the bank's 1,342 pins on M3 and M5 and the top's 1,780 pins on M4 to M7, and every
+shape of each level's LEF and GDS inside its outline. Release 1.0's top had rows on the column's north and south
+edges, whose rails and grid reached up to 23 nm past the outline. Release 1.1 has no rows there.
 
 .. list-table::
    :header-rows: 1

@@ -151,7 +151,55 @@ taps, fill and banks, on the flow's extraction. Delay cells are the census's (``
 Before and after
 ----------------
 
-To be completed from the routed databases of this job.
+Release 1.0 (runs bank-31 and top-31) against release 1.1 (runs bank-43 and top-39), both built by one
+``make signoff`` in a clean clone. Cells, area, power and slack are the sign-off's. Delay cells and clock
+buffers are the census's; release 1.0's come from its own databases, release 1.1's from those of runs bank-42
+and top-38, whose every stage figure release 1.1 repeats. Standard-cell leakage at the typical corner comes
+from ``make census`` (``flow/leakage.tcl``); for release 1.0 its flow was run again from commit 78d9a54 (runs
+bank-44 and top-41, to the same cells and slack). The idle ratio is of the whole design.
+
+==================================  ==========  ==========  ==========  ==========
+figure                              bank 1.0    bank 1.1    top 1.0     top 1.1
+==================================  ==========  ==========  ==========  ==========
+placed cells                        18,490      18,201      43,191      38,071
+delay cells                         2,194       1,720       8,528       1,572
+clock buffers                       256         256         1,266       1,251
+cell area (um2)                     3,175.8     2,962.6     6,546       6,281
+utilization                         55.1%       52.6%
+standard-cell leakage, TT (uW)      24.2        21.0        70.5        80.0
+full-load power, TT (mW)            12.06       11.85       129.5       128.1
+idle power over full load           8.83%       8.91%
+setup slack at SS (ps)              +83.7       +67.6       +44.6       +41.6
+hold slack at SS / FF (ps)          +4.6 / +4.9 +7.7 / +4.6 +32.5/+12.4 +8.0 / +7.8
+==================================  ==========  ==========  ==========  ==========
+
+Over the design, eight banks and the top, the delay cells fell from 26,080 to 15,332 and the standard-cell
+leakage from 264 to 248 uW. The top's leakage rose by 9.5 uW: its SLVT cells rose from 460 to 1,180 once the
+setup repair could no longer take delay cells as buffers. Release 1.0's idle ratio was read without the
+boundary nets whole; release 1.1's reads them whole.
+
+Delay cells by class after the recovery (runs bank-42 and top-38, ps)::
+
+    vwb_bank            cells  um2   hold rebuf | FF launch capture hold slack added | SS launch capture hold slack added
+    input_register        863  60.2   235    0  |       -    130.3   6.5  15.0  29.8 |       -    225.9   9.4  27.4  59.6
+    output_port           493  29.5   493    0  |   117.1    127.8  25.0  19.4  12.0 |   207.5    223.8  25.0  71.3  23.5
+    other                 237  13.8     3  232  |   120.5    128.8   4.6  76.7  30.0 |   208.1    224.7   6.1 161.6  60.7
+    shift                  80   4.8    60    7  |   118.0    130.6   7.8  18.6  14.6 |   206.5    226.0  12.6  52.6  29.2
+    sram_write_data        44   2.6     0   44  |   116.7    104.7  50.0 183.6  34.8 |   202.3    185.5  50.0 397.9  68.2
+    sram_address_control    3   0.2     0    3  |   116.4    104.7  50.0  52.4  32.4 |   203.3    185.5  50.0 157.2  63.9
+    all delay cells      1720 111.0;  port buffers 15, 1.1 um2;  clock buffers 256, 40.7 um2
+
+    kalix_vwb           cells  um2   hold rebuf | FF launch capture hold slack added | SS launch capture hold slack added
+    top_input            1296  97.0   784    2  |       -    271.1   3.9  18.8  49.4 |       -    432.5   1.8  52.2  91.1
+    other                 155   9.2   155    0  |   251.4    272.1   4.2  19.6  13.0 |   400.8    434.1   3.6  53.3  25.2
+    shift                 120   7.1   120    0  |   251.4    271.7   4.5  20.4  13.6 |   399.7    434.0   7.6  50.2  27.2
+    register_fed_by_bank    1   0.1     1    0  |       -    270.7   5.7  26.7  11.7 |       -    434.7   7.7  91.2  22.5
+    all delay cells      1572 113.4;  port buffers 37, 2.7 um2;  clock buffers 1251, 425.4 um2
+
+The bank's input registers are now its largest class: the 628 of its 863 cells that no repair placed are the
+inputs' port buffers, each a delay cell in place of a ``BUFx2`` of the same size, and the SRAM's classes fell
+from 208 cells to 47, none of them padding for hold. At the top the ``st_data`` inputs keep most of the delay cells, one at each pin that
+misses hold and the rest where the four entries of a bit still differ.
 
 What was not done
 -----------------

@@ -80,3 +80,8 @@ top-35,2026-12-21,uncommitted,kalix_vwb,eco,39035,29.9,0.0,10.0,0,,6335.9,scan c
 top-36,2026-12-21,uncommitted,kalix_vwb,final,40580,43.9,0.0,12.5,0,0,6426.7,top-35 without power recovery at 6 threads: ECO 1543 delay cells for 7 ends under 10 ps; 2 nets split; no slew miss
 top-37,2026-12-21,uncommitted,kalix_vwb,final,40067,43.9,0.0,10.6,0,0,6396.7,top-36 with ECO hold margin 8 ps: the ECO still put 1030 delay cells on ends that all met 8 ps
 top-38,2026-12-21,48ed71c,kalix_vwb,final,38071,43.4,0.0,10.1,0,0,6281.0,hold repairs after the tree pad only ends under their margin: route 75 and ECO 22 delay cells; 1572 delay cells in all (census); hold +14.1 SS; no slew miss
+top-40,2026-12-21,4fcd85a,kalix_vwb,final,38071,43.4,0.0,10.1,0,0,6281.7,top-38 with the ECO holding bank inputs to their 740 ps budget: 7 buffers and inverters made stronger on 1 late input; flat timing on the flow's extraction: bank 3 worst input 711.7 ps (744.4 in top-38, 699.4 on the sign-off's extraction of top-39), check-port-budgets passes; func setup +46.0 SS and hold +4.7 FF; after release 1.1, not in its figures
+bank-43,2026-12-21,9fa8a7d,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,release 1.1: clean clone and make signoff; SIGNOFF PASS with --record; equal to bank-42; 52.6%
+top-39,2026-12-21,9fa8a7d,kalix_vwb,signoff,38071,41.6,0.0,7.8,0,0,6281.0,release 1.1: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-43); equal to top-38; every own check passes but the scan checks, whose trace knew no xp inverter (fixed in 40f5e52, then passing on the same netlists); bank inputs up to 699.4 ps against 740 on the sign-off's extraction
+bank-44,2026-12-21,78d9a54,vwb_bank,final,18490,81.6,0.0,4.6,0,0,3175.8,release 1.0 flow run again from its commit to the final layout for the before-and-after table; equal to bank-31 in the flow's figures; standard-cell leakage 24.2 uW at TT
+top-41,2026-12-21,78d9a54,kalix_vwb,final,43191,55.2,0.0,12.5,0,0,6546.2,release 1.0 flow run again from its commit on bank-44; equal to top-29/top-31 in the flow's figures; SLVT 460 cells; standard-cell leakage 70.5 uW at TT

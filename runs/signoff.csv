@@ -10,19 +10,19 @@ kalix_vwb,bench_probes_per_kcycle,2000
 kalix_vwb,bench_store_lines_per_kcycle,1000
 kalix_vwb,bench_window_end_ns,4461
 kalix_vwb,bench_window_start_ns,460
-kalix_vwb,cell_area_um2,6546.23
-kalix_vwb,core_area_um2,112958
+kalix_vwb,cell_area_um2,6281.02
+kalix_vwb,core_area_um2,112733
 kalix_vwb,die_area_um2,112958
 kalix_vwb,excepted_endpoints,128
 kalix_vwb,exceptions,20
-kalix_vwb,hold_slack_ns,0.012413
+kalix_vwb,hold_slack_ns,0.007801
 kalix_vwb,max_delays_ns,5
 kalix_vwb,period_ns,1
-kalix_vwb,power_mw,129.464
-kalix_vwb,setup_slack_ns,0.044564
-kalix_vwb,synth_cells,20816
+kalix_vwb,power_mw,128.086
+kalix_vwb,setup_slack_ns,0.041588
+kalix_vwb,synth_cells,20863
 kalix_vwb,timed_endpoints,43884
-kalix_vwb,wire_length_um,1.4361e+06
+kalix_vwb,wire_length_um,1.48024e+06
 vwb_bank,bench_checks_per_kcycle,1000
 vwb_bank,bench_cycles,5553
 vwb_bank,bench_drain_lines_per_kcycle,998
@@ -34,15 +34,15 @@ vwb_bank,bench_probes_per_kcycle,2000
 vwb_bank,bench_store_lines_per_kcycle,1000
 vwb_bank,bench_window_end_ns,4461
 vwb_bank,bench_window_start_ns,460
-vwb_bank,cell_area_um2,3175.79
+vwb_bank,cell_area_um2,2962.64
 vwb_bank,core_area_um2,8650.37
 vwb_bank,die_area_um2,9056.98
 vwb_bank,excepted_endpoints,0
 vwb_bank,exceptions,3
-vwb_bank,hold_slack_ns,0.004598
+vwb_bank,hold_slack_ns,0.004586
 vwb_bank,period_ns,1
-vwb_bank,power_mw,12.0632
-vwb_bank,setup_slack_ns,0.083741
-vwb_bank,synth_cells,15058
+vwb_bank,power_mw,11.8495
+vwb_bank,setup_slack_ns,0.067585
+vwb_bank,synth_cells,15410
 vwb_bank,timed_endpoints,28985
-vwb_bank,wire_length_um,194953
+vwb_bank,wire_length_um,194016
