@@ -101,19 +101,19 @@ bank-41  40, route hold margin 3 ps                  17,958  2,948.4   52.5%    
 
 At the top (runs top-32 to top-38, on the views of bank-42):
 
-=======  ===========================================  ======  ========  ======  ============  ============
-run      change                                       cells   cell um2  delay   setup SS ps   hold SS /
-                                                                        cells                 FF ps
-=======  ===========================================  ======  ========  ======  ============  ============
-top-31   release 1.0                                  43,191  6,546     8,528   +44.6         +32.5 / +12.4
-top-34   input delay at the pins, delay cells barred  41,136  6,431.9  5,099   +39.0         +34.5 / +12.5
-         outside the hold repairs, no edge rows
-top-36   34, chains in the tree's walk order, ECO     40,580  6,426.7  -       +43.9         +32.2 / +12.5
-         split buffers
-top-37   36, ECO hold margin 8 ps                     40,067  6,396.7  -       +43.9         +32.1 / +10.6
-top-38   36, hold repairs after the tree pad only     38,071  6,281.0  1,572   +43.4         +14.1 / +10.1
-         the ends under their margin
-=======  ===========================================  ======  ========  ======  ============  ============
+======  ===========================================  ======  ========  =====  ===========  =============
+run     change                                       cells   cell um2  delay  setup SS ps  hold SS / FF
+                                                                       cells               ps
+======  ===========================================  ======  ========  =====  ===========  =============
+top-31  release 1.0                                  43,191  6,546     8,528  +44.6        +32.5 / +12.4
+top-34  input delay at the pins, delay cells barred  41,136  6,431.9   5,099  +39.0        +34.5 / +12.5
+        outside the hold repairs, no edge rows
+top-36  34, chains in the tree's walk order, ECO     40,580  6,426.7   -      +43.9        +32.2 / +12.5
+        split buffers
+top-37  36, ECO hold margin 8 ps                     40,067  6,396.7   -      +43.9        +32.1 / +10.6
+top-38  36, hold repairs after the tree pad only     38,071  6,281.0   1,572  +43.4        +14.1 / +10.1
+        the ends under their margin
+======  ===========================================  ======  ========  =====  ===========  =============
 
 Cells and area of top-31 are the sign-off's placed cells; the others are the flow's count of cells without
 taps, fill and banks, on the flow's extraction. Delay cells are the census's (``make census``).
@@ -158,20 +158,20 @@ and top-38, whose every stage figure release 1.1 repeats. Standard-cell leakage 
 from ``make census`` (``flow/leakage.tcl``); for release 1.0 its flow was run again from commit 78d9a54 (runs
 bank-44 and top-41, to the same cells and slack). The idle ratio is of the whole design.
 
-==================================  ==========  ==========  ==========  ==========
-figure                              bank 1.0    bank 1.1    top 1.0     top 1.1
-==================================  ==========  ==========  ==========  ==========
-placed cells                        18,490      18,201      43,191      38,071
-delay cells                         2,194       1,720       8,528       1,572
-clock buffers                       256         256         1,266       1,251
-cell area (um2)                     3,175.8     2,962.6     6,546       6,281
-utilization                         55.1%       52.6%
-standard-cell leakage, TT (uW)      24.2        21.0        70.5        80.0
-full-load power, TT (mW)            12.06       11.85       129.5       128.1
-idle power over full load           8.83%       8.91%
-setup slack at SS (ps)              +83.7       +67.6       +44.6       +41.6
-hold slack at SS / FF (ps)          +4.6 / +4.9 +7.7 / +4.6 +32.5/+12.4 +8.0 / +7.8
-==================================  ==========  ==========  ==========  ==========
+==============================  ===========  ===========  =============  ===========
+figure                          bank 1.0     bank 1.1     top 1.0        top 1.1
+==============================  ===========  ===========  =============  ===========
+placed cells                    18,490       18,201       43,191         38,071
+delay cells                     2,194        1,720        8,528          1,572
+clock buffers                   256          256          1,266          1,251
+cell area (um2)                 3,175.8      2,962.6      6,546          6,281
+utilization                     55.1%        52.6%        -              -
+standard-cell leakage, TT (uW)  24.2         21.0         70.5           80.0
+full-load power, TT (mW)        12.06        11.85        129.5          128.1
+idle power over full load       8.83%        8.91%        (design)       (design)
+setup slack at SS (ps)          +83.7        +67.6        +44.6          +41.6
+hold slack at SS / FF (ps)      +4.6 / +4.9  +7.7 / +4.6  +32.5 / +12.4  +8.0 / +7.8
+==============================  ===========  ===========  =============  ===========
 
 Over the design, eight banks and the top, the delay cells fell from 26,080 to 15,332 and the standard-cell
 leakage from 264 to 248 uW. The top's leakage rose by 9.5 uW: its SLVT cells rose from 460 to 1,180 once the
