@@ -7,9 +7,10 @@ PNR = laypnr
 EQUIV = eqcheck
 SIMULATOR = poppy
 PICTURE = openroad
+export RCX = openroad
 THREADS ?= 8
 PNR_THREADS ?= $(THREADS)
-TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version; } 2>&1
+TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version; echo "$(RCX) $$($(RCX) -version)"; } 2>&1
 
 # SYNTHESIS
 # One script for both levels. The kit's settings reach it through the environment, so that a level may call
