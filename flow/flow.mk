@@ -27,6 +27,9 @@ MACRO_LIBS_SLOW = $(LIB_DIR)/fakeram7_64x256.lib
 MACRO_LIBS_FAST = $(MACRO_LIBS_SLOW)
 MACRO_LIBS_TYPICAL = $(MACRO_LIBS_SLOW)
 
+# Routed stages extract with OpenROAD's extractor (RCX of the tools), as the sign-off does.
+EXTRACT_SCRIPTS = flow/extract.tcl flow/rcx.tcl
+
 FORCE:
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -204,8 +207,8 @@ $(eval $(call bank_stage,5_stitch,$(BANK_RESULTS)/4_global_place.odb,scan_stitch
 $(eval $(call bank_stage,6_place,$(BANK_RESULTS)/5_stitch.odb,place.tcl,$$(BANK_ENV_PLACE)))
 $(eval $(call bank_stage,7_cts,$(BANK_RESULTS)/6_place.odb $(BANK_SCRIPTS)/report.tcl,cts.tcl,$$(BANK_ENV_SCAN) $$(BANK_ENV_CTS)))
 $(eval $(call bank_stage,8_route,$(BANK_RESULTS)/7_cts.odb $(BANK_SCRIPTS)/report.tcl,route.tcl,$$(BANK_ENV_ROUTE)))
-$(eval $(call bank_stage,9_eco,$(BANK_RESULTS)/8_route.odb $(BANK_SCRIPTS)/report.tcl,eco.tcl,$$(BANK_ENV_ECO)))
-$(eval $(call bank_stage,9_final,$(BANK_RESULTS)/9_eco.odb $(BANK_SCRIPTS)/report.tcl,final.tcl,$$(BANK_ENV_FINAL)))
+$(eval $(call bank_stage,9_eco,$(BANK_RESULTS)/8_route.odb $(BANK_SCRIPTS)/report.tcl $(EXTRACT_SCRIPTS),eco.tcl,$$(BANK_ENV_ECO)))
+$(eval $(call bank_stage,9_final,$(BANK_RESULTS)/9_eco.odb $(BANK_SCRIPTS)/report.tcl $(EXTRACT_SCRIPTS),final.tcl,$$(BANK_ENV_FINAL)))
 
 # A script of one's own on the saved stages, as make bank-run SCRIPT=file.tcl; RUN_ENV='$(BANK_ENV_CTS)'
 # gives it the settings of a later stage.

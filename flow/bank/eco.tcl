@@ -7,15 +7,15 @@ unset_dont_use $::env(HOLD_CELLS)
 
 # EXTRACTED TIMING
 # Hold of a few paths falls by up to 18 ps from the global route to the extracted wires, so the last repair
-# reads the extraction. It drops the router's patches, which the detailed route below puts back.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/9_eco_before.spef
+# reads the extraction.
+source [file dirname [info script]]/../extract.tcl
+set lefs [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+extract_def $::env(RESULTS_DIR)/8_route.def $reports/9_eco_before.spef $lefs
 proc read_extraction {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
 }
-read_extraction $reports/9_eco_before.spef
 read_budgets {read_extraction $reports/9_eco_before.spef}
 puts [format "ECO: extracted hold WNS %.1f ps (slow), %.1f ps (fast)" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
