@@ -267,6 +267,7 @@ $(eval $(call bank_view,slow,$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW),1))
 $(eval $(call bank_view,fast,$(CELL_LIBS_FAST) $(MACRO_LIBS_FAST),0))
 $(eval $(call bank_view,typical,$(CELL_LIBS_TYPICAL) $(MACRO_LIBS_TYPICAL),0))
 $(BANK_VIEWS)/$(BANK).lef: $(BANK_VIEWS)/$(BANK)_slow.lib
+$(foreach corner,slow fast typical,$(BANK_VIEWS)/$(BANK)_$(corner).mean): $(BANK_VIEWS)/$(BANK)_%.mean: $(BANK_VIEWS)/$(BANK)_%.lib ;
 
 bank-views: $(BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK)_slow.lib $(BANK_VIEWS)/$(BANK)_fast.lib \
 	$(BANK_VIEWS)/$(BANK)_typical.lib

@@ -27,8 +27,8 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' L
 # CLOCK TREE AND REPAIR
 # Skew stays inside the sign-off's window for registers at ports (30 ps around the mean at 1 GHz). The tree
 # aims at 45 ps at SS on estimated wires: aimed at 60, the routed tree reached 77 ps at SS and 67 at the
-# typical corner, over the sign-off's 60. Hold is repaired at both corners with a margin for the difference
-# between the banks' views and flat timing.
+# typical corner, over the sign-off's 60. Hold is repaired at both corners, at the banks' pins against their
+# port budgets.
 TOP_CTS_MAX_SKEW = 25
 TOP_CTS_MAX_SLEW = 45
 # The root buffer stands at the clock pin and drives the trunk to the spine, in place of the port.
@@ -52,26 +52,47 @@ TOP_HOLD_MISSED_ONLY = 1
 TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	HOLD_MISSED_ONLY=$(TOP_HOLD_MISSED_ONLY) \
 	MIN_CLOCK_ROUTING_LAYER=$(TOP_CLOCK_LAYER) FILL_CELLS='$(TOP_FILL_CELLS)'
-# The last hold repair reads the extracted wires, with a margin for the sign-off's own extraction.
-TOP_ECO_HOLD_MARGIN = 10
+# The last repairs read OpenROAD's extraction of the routed layout, the file that the sign-off reads, and on the
+# same files the flow's timer and the sign-off's agreed to 0.0 ps in hold and read setup 2.4 ps apart (run top-45).
+# So the ECO pads only real hold misses and keeps 3 ps of setup. The route stage's hold margin covers the fall
+# of hold at FF from the global route to the extraction, 6.2 and 8.5 ps in runs top-44 and top-45. A third pass
+# of the ECO reads what a second pass changed.
+TOP_ECO_HOLD_MARGIN = 0
+TOP_ECO_SETUP_MARGIN = 3
+TOP_ECO_PASSES = 3
 TOP_ECO_ROUNDS = 3
 # A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
 # buffer beside the driver.
 TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
-# Bank inputs are held to the partition's input budget (constraints of the bank) at SS. The budget counts from
-# the mean clock arrival at the bank's flops, which flat timing put 189.6 ps after the late clock arrival at the
-# bank's clock pin in run top-38 (bank 3: 407.3 against 217.7 ps), and the margin covers the ECO's own changes
-# and its last routes.
-TOP_BANK_INPUT_BUDGET = 740
-TOP_BANK_CLOCK_MEAN = 190
-TOP_BUDGET_MARGIN = 15
-TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-	ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) BANK_INPUT_BUDGET=$(TOP_BANK_INPUT_BUDGET) \
-	BANK_CLOCK_MEAN=$(TOP_BANK_CLOCK_MEAN) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN)
+TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	ECO_PASSES=$(TOP_ECO_PASSES) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
+TOP_ENV_BUDGET = BANK_TIMING=$(TOP_BUDGET_VIEWS)
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-shift top-gds top-report top-check top-pictures \
 	top-final-picture top-sources top-run signoff-top census
+
+# BANK BUDGET VIEWS
+# The stages that repair time each bank's pins against the partition's port budgets, counted from the bank's
+# mean clock arrival at its registers that the bank's own views give, and not against the views' own arcs: the
+# bank was closed for every context under these budgets, so the top must hold them whatever a view allows.
+# The sign-off and the final reports still time the banks by their views.
+TOP_BUDGET_VIEWS = $(TOP_BUILD)/budget
+TOP_BUDGET_LIBS = $(TOP_BUDGET_VIEWS)/$(BANK)_slow.lib $(TOP_BUDGET_VIEWS)/$(BANK)_fast.lib
+
+define budget_view
+$(TOP_STAMPS)/budget_$(1).sha: FORCE
+	$$(call content_stamp,$(BANK_VIEWS)/$(BANK)_$(1).lib $(BANK_VIEWS)/$(BANK)_$(1).mean $(TOP_SCRIPTS)/budget_view.py \
+		$(BANK_SDC) $(TOP_SDC),budget)
+
+$(TOP_BUDGET_VIEWS)/$(BANK)_$(1).lib: $(TOP_STAMPS)/budget_$(1).sha
+	@mkdir -p $$(@D)
+	@python3 $(TOP_SCRIPTS)/budget_view.py --view $(BANK_VIEWS)/$(BANK)_$(1).lib --mean $(BANK_VIEWS)/$(BANK)_$(1).mean \
+		--corner $(1) --bank-sdc $(BANK_SDC) --top-sdc $(TOP_SDC) -o $$@
+endef
+
+$(eval $(call budget_view,slow))
+$(eval $(call budget_view,fast))
 
 # SYNTHESIS
 # The banks are hardened: synthesis sees their slow Liberty view and LEF, and no SRAM. The bank's files are
@@ -107,11 +128,11 @@ $(eval $(call top_stage,1_floorplan,$(TOP_NETLIST),$(BANK_VIEWS)/$(BANK).lef $(B
 $(eval $(call top_stage,2_scan,$(TOP_LAYOUT)/1_floorplan.odb,,scan_swap.tcl,))
 $(eval $(call top_stage,3_power,$(TOP_LAYOUT)/2_scan.odb,$(TOP_BANK_DEF),power.tcl,))
 $(eval $(call top_stage,4_pins,$(TOP_LAYOUT)/3_power.odb,,pins.tcl,))
-$(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb,$(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/test_tree.tcl $(TOP_SCRIPTS)/figures.tcl,place.tcl,))
-$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb,$(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SCRIPTS)/port_delay.tcl,cts.tcl,$$(TOP_ENV_CTS)))
-$(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb,$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE)))
-$(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb,$(TOP_SCRIPTS)/figures.tcl,eco.tcl,$$(TOP_ENV_ECO)))
-$(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(TOP_SCRIPTS)/figures.tcl,final.tcl,$$(TOP_ENV_FINAL)))
+$(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/test_tree.tcl $(TOP_SCRIPTS)/figures.tcl,place.tcl,$$(TOP_ENV_BUDGET)))
+$(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SCRIPTS)/port_delay.tcl,cts.tcl,$$(TOP_ENV_CTS) $$(TOP_ENV_BUDGET)))
+$(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE) $$(TOP_ENV_BUDGET)))
+$(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl $(EXTRACT_SCRIPTS),eco.tcl,$$(TOP_ENV_ECO) $$(TOP_ENV_BUDGET)))
+$(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(BANK_VIEWS)/$(BANK)_slow.lib $(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(EXTRACT_SCRIPTS),final.tcl,$$(TOP_ENV_FINAL)))
 
 top-floorplan: $(TOP_LAYOUT)/4_pins.odb
 top-place: $(TOP_LAYOUT)/5_place.odb

@@ -7,13 +7,8 @@ unset_dont_use $::env(HOLD_CELLS)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$MAX_ROUTING_LAYER
 set_propagated_clock [all_clocks]
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(TOP_REPORTS)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TOP_REPORTS)/$name.spef
-  }
-}
+source flow/extract.tcl
+set lefs [list $tech_lef {*}$cell_lefs $bank_lef]
 
 # Pins of every signal net, to find the nets that a repair changed.
 proc net_pins {block} {
@@ -93,71 +88,45 @@ proc stronger_master {inst} {
   return $best
 }
 
-# BANK INPUT BUDGETS
-# The top's repairs time each bank input against the bank's view, which leaves many inputs more time than the
-# partition's input budget (specification, section Partition port budgets): in run top-38 bank 3's
-# st_data[267] kept 120 ps against its view and came 4.4 ps past the budget on this extraction (the sign-off's
-# read the same layout 45 ps earlier, run top-39). Each bank input whose latest
-# arrival at SS is later than the late clock arrival at its copy's clock pin, plus the mean clock arrival at the
-# bank's flops behind that pin (BANK_CLOCK_MEAN), plus the budget (BANK_INPUT_BUDGET), less BUDGET_MARGIN, has
-# the buffers and inverters that drive it, back to the first other cell, made stronger.
-proc budget_drivers {} {
-  set block [ord::get_db_block]
-  set drivers {}
-  set late 0
-  set worst -1e9
-  foreach bank [get_cells -filter "ref_name == vwb_bank" *] {
-    set bank_name [get_full_name $bank]
-    set clock [get_property [get_pins $bank_name/clk] arrival_max_rise]
-    set limit [expr {$clock + $::env(BANK_CLOCK_MEAN) + $::env(BANK_INPUT_BUDGET) - $::env(BUDGET_MARGIN)}]
-    foreach pin [get_pins $bank_name/*] {
-      set port [string range [get_full_name $pin] [string length $bank_name/] end]
-      if {[get_property $pin direction] ne "input" || [regexp {^(clk|scan_en|test_mode|scan_in.*)$} $port]} {
-        continue
-      }
-      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      set over [expr {$arrival - $clock - $::env(BANK_CLOCK_MEAN) - $::env(BANK_INPUT_BUDGET)}]
-      set worst [expr {max($worst, $over)}]
-      if {$arrival <= $limit} {
-        continue
-      }
-      incr late
-      set net [get_nets -of_objects $pin]
-      for {set level 0} {$level < 12} {incr level} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} break
-        set cell [get_cells -of_objects $driver]
-        if {![regexp {^(BUF|INV)x} [get_property $cell ref_name]]} break
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst ni $drivers} {
-          lappend drivers $inst
-        }
-        set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        if {[llength $input] != 1} break
-        set net [get_nets -quiet -of_objects $input]
-        if {$net eq ""} break
+# Signal nets named by the checker's report, supplies left out.
+proc faulty_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $list] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
+        lappend names $name
       }
     }
   }
-  puts [format "eco: %d bank inputs later than the budget less %s ps, worst %.1f ps past the budget itself" \
-    $late $::env(BUDGET_MARGIN) $worst]
-  return $drivers
+  return $names
 }
 
 # HOLD ON EXTRACTED WIRES
-# Hold at the fast corner fell by up to 13 ps from the global route to the extracted wires, most on shift paths
-# between neighbours of a chain. The last hold repair reads the extraction; only its new cells move, and the
-# nets whose pins changed are routed again.
-read_extraction 8_eco_before
-set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-puts [format "eco: extracted hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
-  [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
-report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
-set slow_drivers [slew_drivers $reports/8_eco_slew.rpt]
-puts "eco: [llength $slow_drivers] drivers of pins over a slew limit on extracted wires"
-set late_drivers [budget_drivers]
-puts "eco: [llength $late_drivers] buffers and inverters on bank inputs past their budget"
-if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers] || [llength $late_drivers]} {
+# Hold at the fast corner falls by 6 to 9 ps from the global route to the extracted wires, so the last repairs
+# read the extraction. Only their new cells move, and the nets whose pins changed are routed again. The repairs
+# load some nets further (delay cells on the banks' outputs put two of them over the slew limit), so a second
+# pass reads the extraction of the repaired layout and mends what it finds.
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  if {$pass == 1} {
+    extract_def $build/7_route.def $reports/8_eco_before.spef $lefs
+  } else {
+    save_stage 8_eco
+    extract_def $build/8_eco.def $reports/8_eco_pass$pass.spef $lefs
+  }
+  set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  puts [format "eco: pass $pass, extracted hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
+  report_check_types -max_slew -violators > $reports/8_eco_slew_$pass.rpt
+  set slow_drivers [slew_drivers $reports/8_eco_slew_$pass.rpt]
+  puts "eco: [llength $slow_drivers] drivers of pins over a slew limit on extracted wires"
+  set setup [worst_slack -max -corner slow]
+  if {$hold >= $::env(ECO_HOLD_MARGIN) && $setup >= $::env(ECO_SETUP_MARGIN) && [llength $slow_drivers] == 0} {
+    break
+  }
   remove_fillers
   set before [net_pins $block]
   set placed {}
@@ -168,6 +137,13 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers] || [llength $late
     }
   }
   global_route -start_incremental
+
+  # SETUP ON EXTRACTED WIRES
+  # Bank pins are timed against the port budgets here, so a bank input that the routes made late is mended
+  # like any other setup miss.
+  if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}[hold_missed_only]
 
   # SLEW ON EXTRACTED WIRES
@@ -209,14 +185,6 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers] || [llength $late
     }
     lappend resized $inst
   }
-  foreach inst $late_drivers {
-    if {$inst in $resized || [set master [stronger_master $inst]] eq "NULL"} continue
-    $inst swapMaster $master
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    lappend resized $inst
-  }
   detailed_placement
   foreach inst $placed {
     $inst setPlacementStatus PLACED
@@ -236,47 +204,30 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || [llength $slow_drivers] || [llength $late
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/8_eco_drc_hold.rpt \
+  detailed_route -output_drc $reports/8_eco_drc_hold_$pass.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
-}
 
-# Signal nets named by the checker's report, supplies left out.
-proc faulty_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $list] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
-        lappend names $name
+  # ROUTER VIOLATIONS
+  # Faults that a detailed route leaves are cleared in rounds: the wires of the nets at each fault are taken up and
+  # routed again around the finished wiring, until the checker finds none.
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    detailed_route -check_only -output_drc $reports/8_eco_check_${pass}_$round.rpt
+    set names [faulty_nets $reports/8_eco_check_${pass}_$round.rpt]
+    puts "eco: pass $pass, round $round, [llength $names] nets at router violations"
+    if {[llength $names] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
       }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/8_eco_drc_${pass}_$round.rpt \
+      -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
   }
-  return $names
-}
-
-# ROUTER VIOLATIONS
-# Faults that a detailed route leaves are cleared in rounds: the wires of the nets at each fault are taken up and
-# routed again around the finished wiring, until the checker finds none.
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  detailed_route -check_only -output_drc $reports/8_eco_check_$round.rpt
-  set names [faulty_nets $reports/8_eco_check_$round.rpt]
-  puts "eco: round $round, [llength $names] nets at router violations"
-  if {[llength $names] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/8_eco_drc_$round.rpt \
-    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 }
 
 detailed_route -check_only -output_drc $reports/8_eco_check.rpt
@@ -286,8 +237,7 @@ close $channel
 set antennas [check_antennas -report_file $reports/8_eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 
-# The database is written before its final extraction, which would drop the router's patches.
 save_stage 8_eco
-read_extraction 8_eco_after
+extract_def $build/8_eco.def $reports/8_eco_after.spef $lefs
 puts [format "eco: after the ECO, hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
   [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]

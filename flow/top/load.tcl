@@ -26,6 +26,14 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(TOP_SDC)
 set_dont_use $DONT_USE_CELLS
 
+# BANK BUDGETS
+# A budget view's times are the partition's budgets, which no derate widens.
+if {[info exists ::env(BANK_TIMING)]} {
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */vwb_bank]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */vwb_bank]
+  puts "budgets: bank pins timed against the port budgets in $::env(BANK_TIMING)"
+}
+
 # SCAN ENABLE
 # The layout leaves scan_en free, so that the shift paths are timed at the functional clock and get their
 # hold repaired; the sign-off's shift mode holds it at 1.

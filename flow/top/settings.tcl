@@ -9,8 +9,9 @@ set DONT_USE_CELLS {*_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQNx* SDFL* IC
 
 # BANK VIEWS
 set bank_lef $::env(BANK_VIEWS)/vwb_bank.lef
-set bank_lib $::env(BANK_VIEWS)/vwb_bank_slow.lib
-set bank_fast_lib $::env(BANK_VIEWS)/vwb_bank_fast.lib
+set bank_timing [expr {[info exists ::env(BANK_TIMING)] ? $::env(BANK_TIMING) : $::env(BANK_VIEWS)}]
+set bank_lib $bank_timing/vwb_bank_slow.lib
+set bank_fast_lib $bank_timing/vwb_bank_fast.lib
 set bank_def $::env(BANK_DEF)                ;# the placed bank, for its SRAM's place
 
 # FLOORPLAN
