@@ -460,6 +460,13 @@ An output's minimum is the earliest change that the top's capturing registers al
 The split fits without moving a register. Every copy is checked against these budgets in flat timing of the
 final layout (``make check-port-budgets``).
 
+The top's layout repairs to the budgets, not to the bank's views, which leave many pins more time. Its
+placement, tree, route and ECO time the bank's pins against a budget view: the bank's own view with each
+functional port arc replaced by its budget, counted from the bank's mean clock arrival at its registers, which
+the bank's view step writes for each corner. Outputs keep the view's rise with load beyond the bank's 5 fF, and
+the scan ports keep the view's arcs, since their budgets bind only while shifting. The final stage and the
+sign-off time the real views.
+
 Bank clock tree
 ---------------
 
@@ -484,6 +491,18 @@ windows allow.
 Hold before the global route repairs real misses only. The placement's estimates differ from the extracted
 wires by more than the few ps of margin, and a margin there left the input registers 17 ps past hold on the
 median (run bank-39).
+
+Top repair margins
+------------------
+
+The top's routed stages extract with OpenROAD's extractor from their DEF, as the sign-off does, and on one
+SPEF the flow's timer and the sign-off's read hold alike to 0.0 ps and setup 2.4 ps apart (run top-45). The
+margins follow from that:
+
+- Hold on global routes is repaired with 10 ps in hand, since hold at FF fell by 8.5 and 6.2 ps from the global
+  route to the extraction (runs top-44 and top-45).
+- The ECO reads the extraction and pads only real hold misses, and keeps 3 ps of setup for the 2.4 ps between
+  the timers. It reads the repaired layout once more for slew, since its own delay cells load some nets.
 
 Estimates to replace
 ====================

@@ -37,9 +37,14 @@ the layout times them at the functional clock only to repair their hold. With th
 view (run top-42), the scan outputs missed by 512 ps at 1 GHz, the repair buffered them and the global route
 overflowed.
 
-The outputs keep the view's rise with load. A first view with a flat output delay (run top-44) let the drivers
-look stronger than they are, and the final stage, timed with the real views, found six pins over the slew limit
-(worst 337 ps against 320 on ``u_bank4/dr_data[398]``) that the ECO had not seen.
+The outputs keep the view's rise with load, counted from the 5 fF load of the bank's constraints, so that a
+heavier load delays them as it does the real outputs. A first view with a flat output delay (runs top-45 and
+top-46) let the drivers look stronger than they are. The final stage, timed with the real views, and the
+sign-off's timing of top-45 found six pins over the slew limit (worst 337.0 ps against 320 on
+``rebuffer4065/A``, behind ``u_bank4/dr_data[398]``) that the ECO had not seen. With the rise kept (run top-47,
+the ECO and final stages of top-45 again) the ECO split the four nets and the final stage found none. A load
+lighter than 5 fF makes an output earlier than the budget in this view, which is the pessimistic side: one end
+missed hold by 11.8 ps at FF in top-47 and took one delay cell.
 
 The ECO's fixed-figure repair of late bank inputs is gone: a late input is a setup miss in the budget view and
 is mended like any other. The final stage and the sign-off still time the banks by their real views.

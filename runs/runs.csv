@@ -85,3 +85,10 @@ bank-43,2026-12-21,9fa8a7d,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,releas
 top-39,2026-12-21,9fa8a7d,kalix_vwb,signoff,38071,41.6,0.0,7.8,0,0,6281.0,release 1.1: clean clone and make signoff; SIGNOFF PASS with --record (levels reads bank-43); equal to top-38; every own check passes but the scan checks, whose trace knew no xp inverter (fixed in 40f5e52, then passing on the same netlists); bank inputs up to 699.4 ps against 740 on the sign-off's extraction
 bank-44,2026-12-21,78d9a54,vwb_bank,final,18490,81.6,0.0,4.6,0,0,3175.8,release 1.0 flow run again from its commit to the final layout for the before-and-after table; equal to bank-31 in the flow's figures; standard-cell leakage 24.2 uW at TT
 top-41,2026-12-21,78d9a54,kalix_vwb,final,43191,55.2,0.0,12.5,0,0,6546.2,release 1.0 flow run again from its commit on bank-44; equal to top-29/top-31 in the flow's figures; SLVT 460 cells; standard-cell leakage 70.5 uW at TT
+top-42,2026-12-21,uncommitted,kalix_vwb,route,38167,-181.1,-20039.2,4.6,,,5791.7,first run on the budget views with the scan ports at their 500 ps budgets: scan outputs 512 ps late at 1 GHz after the tree; the repair buffered them and the global route overflowed (GRT-0116); stopped
+top-43,2026-12-21,uncommitted,kalix_vwb,final,39498,21.3,0.0,10.1,0,0,6223.0,budget views with the scan ports on the view's arcs; the layout tool's extraction; 1960 clock buffers (the placement's tree); SLVT 5296 cells
+top-44,2026-12-21,uncommitted,kalix_vwb,final,39515,21.1,0.0,10.0,0,0,6223.8,ECO and final of top-43 again with OpenROAD's extraction; hold at FF fell 8.5 ps from the global route to the extraction (10.0 to 1.5)
+bank-45,2026-12-21,uncommitted,vwb_bank,final,18201,67.3,0.0,4.6,0,0,2962.6,ECO and final of the bank with OpenROAD's extraction: extracted hold 7.3 ps SS and 4.6 ps FF, no repair needed; views write the mean clock (195.6 ps SS, 113.7 ps FF)
+top-45,2026-12-21,uncommitted,kalix_vwb,final,38865,45.8,0.0,10.1,0,0,6521.2,whole top on bank-45 with budget views (flat output delays) and OpenROAD's extraction; hold at FF fell 6.2 ps from the global route to the extraction; sign-off timing alone on it: setup 43.4 SS and hold 23.9 SS and 10.1 FF (flow 45.8/23.9/10.1) but 6 pins over the slew limit (337.0 ps against 320); flat timing func +43.4/+4.6, check-port-budgets passes (thinnest 15.8 ps)
+top-46,2026-12-21,uncommitted,kalix_vwb,final,38779,45.8,0.0,3.8,0,0,6516.2,ECO and final of top-45 again with the ECO padding real hold misses only and a second pass: no hold repair; the same 6 slew pins at the final stage, which the budget view's flat output delay hid from the ECO
+top-47,2026-12-21,uncommitted,kalix_vwb,final,38783,45.8,0.0,3.8,0,0,6516.6,ECO and final of top-45 again with outputs keeping the view's rise with load: 4 nets split for slew and 1 delay cell (an end 11.8 ps short at FF); no limit violations at the final stage

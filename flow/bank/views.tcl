@@ -35,22 +35,27 @@ if {[info exists ::env(VIEW_SPEF)]} {
 
 # MEAN CLOCK ARRIVAL
 # The partition's port budgets count from the mean clock arrival at the scan flops, each taken halfway between
-# its early and late arrival as flat timing takes it. The top's budget view reads it from here.
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match SDF* [get_property [$pin instance] ref_name]]} {
-        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-        incr count
+# its early and late arrival as flat timing takes it. The top's budget view reads it from here. Only a built tree
+# has one, so an earlier stage's views have no mean and give no budget view.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match SDF* [get_property [$pin instance] ref_name]]} {
+            set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            incr count
+        }
     }
+    if {$count == 0} {
+        error "views: no scan flops to take the mean clock arrival from"
+    }
+    set channel [open $views/$::env(DESIGN_NAME)_$corner.mean w]
+    puts $channel [format "mean %s %.2f" $corner [expr {$sum / $count}]]
+    close $channel
+    puts [format "Views: mean clock arrival %.1f ps at %d flops" [expr {$sum / $count}] $count]
+} else {
+    file delete -force $views/$::env(DESIGN_NAME)_$corner.mean
 }
-if {$count == 0} {
-    error "views: no scan flops to take the mean clock arrival from"
-}
-set channel [open $views/$::env(DESIGN_NAME)_$corner.mean w]
-puts $channel [format "mean %s %.2f" $corner [expr {$sum / $count}]]
-close $channel
-puts [format "Views: mean clock arrival %.1f ps at %d flops" [expr {$sum / $count}] $count]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
     $views/$::env(DESIGN_NAME)_$corner.lib
