@@ -60,7 +60,7 @@ TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_
 TOP_ECO_HOLD_MARGIN = 0
 TOP_ECO_SETUP_MARGIN = 3
 TOP_ECO_PASSES = 3
-TOP_ECO_ROUNDS = 3
+TOP_ECO_ROUNDS = 5
 # A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
 # buffer beside the driver.
 TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
@@ -131,7 +131,7 @@ $(eval $(call top_stage,4_pins,$(TOP_LAYOUT)/3_power.odb,,pins.tcl,))
 $(eval $(call top_stage,5_place,$(TOP_LAYOUT)/4_pins.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/test_tree.tcl $(TOP_SCRIPTS)/figures.tcl,place.tcl,$$(TOP_ENV_BUDGET)))
 $(eval $(call top_stage,6_cts,$(TOP_LAYOUT)/5_place.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SCRIPTS)/port_delay.tcl,cts.tcl,$$(TOP_ENV_CTS) $$(TOP_ENV_BUDGET)))
 $(eval $(call top_stage,7_route,$(TOP_LAYOUT)/6_cts.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl,route.tcl,$$(TOP_ENV_ROUTE) $$(TOP_ENV_BUDGET)))
-$(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl $(EXTRACT_SCRIPTS),eco.tcl,$$(TOP_ENV_ECO) $$(TOP_ENV_BUDGET)))
+$(eval $(call top_stage,8_eco,$(TOP_LAYOUT)/7_route.odb $(TOP_BUDGET_LIBS),$(TOP_SCRIPTS)/figures.tcl $(TOP_SCRIPTS)/router_faults.tcl $(EXTRACT_SCRIPTS),eco.tcl,$$(TOP_ENV_ECO) $$(TOP_ENV_BUDGET)))
 $(eval $(call top_stage,9_final,$(TOP_LAYOUT)/8_eco.odb,$(BANK_VIEWS)/$(BANK)_slow.lib $(BANK_VIEWS)/$(BANK)_fast.lib $(TOP_SCRIPTS)/figures.tcl $(EXTRACT_SCRIPTS),final.tcl,$$(TOP_ENV_FINAL)))
 
 top-floorplan: $(TOP_LAYOUT)/4_pins.odb

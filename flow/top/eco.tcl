@@ -88,22 +88,7 @@ proc stronger_master {inst} {
   return $best
 }
 
-# Signal nets named by the checker's report, supplies left out.
-proc faulty_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $list] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  return $names
-}
+source flow/top/router_faults.tcl
 
 # HOLD ON EXTRACTED WIRES
 # Hold at the fast corner falls by 6 to 9 ps from the global route to the extracted wires, so the last repairs
@@ -207,27 +192,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   detailed_route -output_drc $reports/8_eco_drc_hold_$pass.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 
-  # ROUTER VIOLATIONS
-  # Faults that a detailed route leaves are cleared in rounds: the wires of the nets at each fault are taken up and
-  # routed again around the finished wiring, until the checker finds none.
-  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    detailed_route -check_only -output_drc $reports/8_eco_check_${pass}_$round.rpt
-    set names [faulty_nets $reports/8_eco_check_${pass}_$round.rpt]
-    puts "eco: pass $pass, round $round, [llength $names] nets at router violations"
-    if {[llength $names] == 0} {
-      break
-    }
-    global_route -start_incremental
-    foreach name $names {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/8_eco_drc_${pass}_$round.rpt \
-      -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
-  }
+  clear_router_faults $pass $::env(ECO_ROUNDS)
 }
 
 detailed_route -check_only -output_drc $reports/8_eco_check.rpt
