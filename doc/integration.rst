@@ -8,13 +8,15 @@ partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 an
 give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
 buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Figures name the run they come from. Release 1.1 (commit 9fa8a7d, runs bank-43 and top-39) built both levels
-from a clean checkout with ``make signoff``, which runs the sign-off command on the bank and then on the top,
-writes the hand-off views and runs the project's own checks, and most figures below are its own. It keeps the
-function, the RTL, the interface, the pins and both outlines of release 1.0 (commit 78d9a54, runs bank-31 and
-top-31), and differs from it only in the layout. Figures of the sign-off are read on its own extraction, those
-of the layout flow on the flow's. A few figures come from earlier runs of the run table and its records, which
-are named where they are used.
+Figures name the run they come from. Release 1.2 (commit 1d12da9, runs bank-47 and top-49) changed only how the
+top's layout is repaired and how both levels extract their wires. The bank's layout is that of release 1.1, and
+the top's figures of release 1.2 are in its run record. Release 1.1 (commit 9fa8a7d, runs bank-43 and top-39)
+built both levels from a clean checkout with ``make signoff``, which runs the sign-off command on the bank and
+then on the top, writes the hand-off views and runs the project's own checks, and most figures below are its own.
+It keeps the function, the RTL, the interface, the pins and both outlines of release 1.0 (commit 78d9a54, runs
+bank-31 and top-31), and differs from it only in the layout. Figures of the sign-off are read on its own
+extraction, those of the layout flow on the flow's. A few figures come from earlier runs of the run table and its
+records, which are named where they are used.
 
 Floorplan
 =========
@@ -293,8 +295,10 @@ carries 5 fF, the east outputs 10 fF.
 Partition budgets
 -----------------
 
-The bank is closed alone against budgets at its ports, and the top against the bank's timing views. The
-specification derives them from flat timing of all eight copies, with each net between the levels annotated
+The bank is closed alone against budgets at its ports. Since release 1.2 the top's layout repairs to the same
+budgets, through a budget view of the bank made from its timing view and its mean clock arrival (file
+``vwb_bank_CORNER.mean`` beside the views), while the sign-off still times the top against the bank's timing
+views. The specification derives the budgets from flat timing of all eight copies, with each net between the levels annotated
 whole (section Partition port budgets, runs top-28 and bank-27). Each budget is the time the top takes, from
 the mean clock arrival at the bank's registers:
 
@@ -331,13 +335,11 @@ the mean clock arrival at the bank's registers:
 The scan ports keep the minimum budgets of the others. The same budgets hold for every copy, placed in R0 or
 mirrored. The top's worst copy is checked against them in flat timing of the final layout.
 
-In release 1.1 the project's budget check passes on the sign-off's extraction. The bank inputs arrive 27.6 to
-699.4 ps after the bank's mean clock and the outputs -24.9 to 589.8 ps, and the latest input is bank 3's
-``st_data[267]``. That input has little room, though. On the flow's own extraction of the same layout (run
-top-38, whose layout release 1.1 repeats) it arrives 744.4 ps after the bank's mean clock, 4.4 ps over the
-740 ps input budget, and the check fails there while flat timing passes. Commit 4fcd85a makes the top's ECO hold
-every bank input to its budget. In run top-40, a development build that is not release 1.1, it brought bank 3's
-worst input to 711.7 ps, and the check passed.
+In release 1.2 (runs bank-47 and top-49) the project's budget check passes on the sign-off's extraction, which
+the flow's own extraction now equals. The bank inputs arrive 25.5 to 593.2 ps after the bank's mean clock and
+the outputs leave -10.7 to 557.0 ps. The thinnest ends are bank 0's ``st_data[473]`` (5.5 ps over the input
+minimum) and bank 1's ``dr_data[238]`` (14.3 ps over the output minimum). In release 1.1 they were bank 3's
+``st_data[267]`` at 699.4 ps and bank 5's ``reset_done`` at -24.9 ps.
 
 Using the timing views
 ----------------------

@@ -53,50 +53,67 @@ Margins at each end
 -------------------
 
 Per copy, from ``make check-port-budgets`` on flat timing of the final layout (worst pin of each copy, ps, and
-in brackets the margin to the budget). Release 1.1 is runs bank-43/top-39 on the sign-off's extraction. Run
-top-45 is the development build on bank-45 with the budget views and OpenROAD's extraction, which equals the
-sign-off's.
+in brackets the margin to the budget), all on the sign-off's extraction. Release 1.1 is runs bank-43/top-39,
+release 1.2 runs bank-47/top-49 (runs/release-1.2.rst).
 
-=======  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-Copy     input latest                      input earliest                    output latest                     output earliest
--------  --------------------------------  --------------------------------  --------------------------------  --------------------------------
-\        release 1.1      top-45           release 1.1      top-45           release 1.1      top-45           release 1.1      top-45
-=======  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-bank 0   596.8 (143.2)    534.5 (205.5)    27.6 (7.6)       36.0 (16.0)      560.7 (89.3)     471.8 (178.2)    26.3 (51.3)      10.4 (35.4)
-bank 1   450.0 (290.0)    419.6 (320.4)    46.5 (26.5)      66.5 (46.5)      438.7 (211.3)    436.0 (214.0)    -17.9 (7.1)      -3.4 (21.6)
-bank 2   618.5 (121.5)    567.3 (172.7)    49.4 (29.4)      91.0 (71.0)      470.1 (179.9)    482.9 (167.1)    -2.4 (22.6)      3.7 (28.7)
-bank 3   699.4 (40.6)     584.3 (155.7)    106.1 (86.1)     140.3 (120.3)    549.1 (100.9)    495.5 (154.5)    31.1 (56.1)      27.5 (52.5)
-bank 4   599.0 (141.0)    544.6 (195.4)    29.1 (9.1)       35.8 (15.8)      582.8 (67.2)     481.2 (168.8)    46.0 (71.0)      28.9 (53.9)
-bank 5   489.0 (251.0)    469.8 (270.2)    58.8 (38.8)      69.7 (49.7)      442.1 (207.9)    446.6 (203.4)    -24.9 (0.1)      -3.3 (21.7)
-bank 6   623.4 (116.6)    490.7 (249.3)    49.3 (29.3)      77.4 (57.4)      448.8 (201.2)    462.4 (187.6)    21.0 (46.0)      6.5 (31.5)
-bank 7   685.8 (54.2)     584.0 (156.0)    96.3 (76.3)      106.6 (86.6)     589.8 (60.2)     482.9 (167.1)    46.2 (71.2)      27.3 (52.3)
-=======  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+=======  =============  =============  ============  ============  =============  =============  ============  ============
+Copy     input latest                  input earliest              output latest                output earliest
+-------  ----------------------------  --------------------------  ----------------------------  --------------------------
+\        1.1            1.2            1.1           1.2           1.1            1.2            1.1           1.2
+=======  =============  =============  ============  ============  =============  =============  ============  ============
+bank 0   596.8 (143.2)  510.9 (229.1)  27.6 (7.6)    25.5 (5.5)    560.7 (89.3)   492.0 (158.0)  26.3 (51.3)   10.7 (35.7)
+bank 1   450.0 (290.0)  405.4 (334.6)  46.5 (26.5)   40.2 (20.2)   438.7 (211.3)  455.6 (194.4)  -17.9 (7.1)   -10.7 (14.3)
+bank 2   618.5 (121.5)  544.9 (195.1)  49.4 (29.4)   69.8 (49.8)   470.1 (179.9)  457.6 (192.4)  -2.4 (22.6)   -3.8 (21.2)
+bank 3   699.4 (40.6)   590.7 (149.3)  106.1 (86.1)  123.6 (103.6) 549.1 (100.9)  557.0 (93.0)   31.1 (56.1)   42.8 (67.8)
+bank 4   599.0 (141.0)  505.2 (234.8)  29.1 (9.1)    25.7 (5.7)    582.8 (67.2)   484.0 (166.0)  46.0 (71.0)   45.5 (70.5)
+bank 5   489.0 (251.0)  417.2 (322.8)  58.8 (38.8)   57.6 (37.6)   442.1 (207.9)  458.9 (191.1)  -24.9 (0.1)   -10.0 (15.0)
+bank 6   623.4 (116.6)  560.8 (179.2)  49.3 (29.3)   62.3 (42.3)   448.8 (201.2)  458.4 (191.6)  21.0 (46.0)   13.8 (38.8)
+bank 7   685.8 (54.2)   593.2 (146.8)  96.3 (76.3)   104.4 (84.4)  589.8 (60.2)   489.8 (160.2)  46.2 (71.2)   37.3 (62.3)
+=======  =============  =============  ============  ============  =============  =============  ============  ============
 
-Every end of every copy gained: the thinnest margins went from 0.1 ps (output earliest, bank 5) and 7.6 ps
-(input earliest, bank 0) to 15.8 ps (input earliest, bank 4) and 21.6 ps (output earliest, bank 1). The input
-latest ends keep well over 100 ps, more than the budget asks, because the setup check of the budget view counts
-the capturing clock at the bank's pin with the early derate of the top's tree, and because the flow reads the
-budget as a setup check with 15 ps of setup margin.
+The thinnest end of each kind, over all copies:
 
-Flat timing on top-45, both modes (ps):
+=================  ======================  ======================  ==================
+End                release 1.1             release 1.2             development top-45
+=================  ======================  ======================  ==================
+input latest       40.6 (bank 3)           146.8 (bank 7)          155.7 (bank 3)
+input earliest     7.6 (bank 0)            5.5 (bank 0)            15.8 (bank 4)
+output latest      60.2 (bank 7)           93.0 (bank 3)           154.5 (bank 3)
+output earliest    0.1 (bank 5)            14.3 (bank 1)           21.6 (bank 1)
+=================  ======================  ======================  ==================
 
-=====  ======  ===========  ==========
-Mode   Corner  setup WNS    hold WNS
-=====  ======  ===========  ==========
-func   SS      43.4         15.8
-func   FF      208.5        4.6
-shift  SS      438.6        29.1
-shift  FF      644.5        10.4
-=====  ======  ===========  ==========
+Three of the four ends gained in release 1.2. The input earliest end lost 2.1 ps at bank 0 (``st_data[473]``,
+25.5 ps after the mean clock at FF, against 27.6 in release 1.1). The budget view asks the top for 20 ps at that
+pin, and the ECO of release 1.2 pads only ends that miss it on the flow's reading, so this end stands near the
+budget plus what the budget view's clocks leave: in the view the capturing clock at the bank's pin is late
+derated, which makes its hold check some 5 ps stricter than the mean clock of flat timing. The development build
+top-45, whose ECO still padded to a 10 ps margin, left 15.8 ps there. The input latest ends keep well over
+100 ps, more than the budget asks, because the budget view's setup check counts the capturing clock with the
+early derate of the top's tree, and because the repairs keep 15 ps of setup in hand.
 
-The func hold at FF (4.6 ps) lies inside a bank, on a queue shift path, as in release 1.1. Across the boundary
-the worst hold is 12.9 ps (bank 1's ``dr_data[363]`` into the drain arbiter) and the worst setup 253.4 ps at SS.
+Flat timing, both modes (ps, setup / hold):
+
+=====  ======  ===================  ===================  ===================
+Mode   Corner  release 1.1          release 1.2          top-45
+=====  ======  ===================  ===================  ===================
+func   SS      +41.6 / +8.0         +45.7 / +15.8        +43.4 / +15.8
+func   FF      +210.7 / +4.6        +211.0 / +4.6        +208.5 / +4.6
+shift  SS      +417.8 / +17.3       +446.8 / +21.8       +438.6 / +29.1
+shift  FF      +653.6 / +6.6        +660.4 / +6.5        +644.5 / +10.4
+=====  ======  ===================  ===================  ===================
+
+The func hold at FF (4.6 ps) lies inside a bank, on a queue shift path, in all three. In release 1.2 the worst
+hold across the boundary is 19.3 ps at FF (bank 1's ``dr_tag[23]`` into the drain arbiter) and the worst setup
+across it 244.6 ps at SS (bank 3's ``ep_rollback_done`` into the epoch manager).
 
 Cost
 ----
 
-The budgets ask more of the top than the views did: the placement's timing repair and the tree's repair work to
-them. Run top-45 against top-39 (release 1.1): 38,865 cells against 38,071 at the final stage, 6,521 against
-6,281 um2 and 2,104 SLVT cells against 1,180. Its clock tree has 1,945 buffers against 1,251; the tree builder
-made it from the new placement, and with the real views on the same placement it made the same tree, so the
-tree follows the placement rather than the view. The release record gives the figures of release 1.2 itself.
+The budgets ask more of the top than the views did, and its repairs work to them from the placement on. In
+release 1.2 (top-49 against top-39 of release 1.1) the top has 38,260 placed cells against 38,071, 6,177 against
+6,281 um2 of cells, 1,721 delay cells against 1,572 (62 of them on bank inputs and 29 on registers that banks
+feed, by ``make census``), 1,481 SLVT cells against 1,180, and 82.3 against 80.0 uW of standard-cell leakage at
+the typical corner. Its clock tree has 1,878 buffers against 1,251, smaller ones, and draws 5.84 mW against
+8.91 mW in the sign-off's workload. The tree builder made it from the placement that the budget views gave:
+with the real views on that same placement (run top-43) it built the same tree, so the tree follows the
+placement rather than the view.

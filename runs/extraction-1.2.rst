@@ -100,8 +100,26 @@ ECO and final stages. On release 1.1's final DEF of the top the new SPEF equals 
 byte, apart from its date line (1 min 59 s).
 
 With both sides on one file the extraction residual is zero. What remains between the flow's final report and
-the sign-off is the difference between the two timers on the same files, which the run record of release 1.2
-measures on its own databases.
+the sign-off is the difference between the two timers on the same files. On the development build top-45 (on
+bank-45, the flow of release 1.2 but for its ECO) the sign-off's timing alone
+(``signoff run signoff/kalix_vwb.toml --only timing``) read:
+
+=====================================  ==========  ==========  ==========
+Figure (ps)                            Flow        Sign-off    Difference
+=====================================  ==========  ==========  ==========
+setup WNS, SS                          45.8        43.4        +2.4
+setup WNS, FF                          210.9       208.5       +2.4
+hold WNS, SS                           23.9        23.9        0.0
+hold WNS, FF                           10.1        10.1        0.0
+worst slew, SS (``rebuffer4065/A``)    337.0       337.3       -0.3
+=====================================  ==========  ==========  ==========
+
+Both worst setup paths run from ``pr0_addr[26]`` to ``u_probe_xbar.select_stage[7]``, cell for cell, and the port
+with its first buffer takes 150.3 ps in the flow and 150.2 ps in the sign-off. The 2.4 ps lie in the input delay's
+reference: the constraints count the input from the register nearest the mean clock, whose clock the flow's
+session put at 420.0 ps and the sign-off's at 422.4 ps. Flat timing reads the same files, so the budget figures of
+check-port-budgets are the sign-off's extraction whether the flow or the sign-off wrote the SPEF. The release
+record compares the two on release 1.2.
 
 Not checked: the worst setup and hold paths of the top alone with the bank's views are top port paths that read
 far negative on both files (setup -325.5 against -334.0 ps at SS, hold -226.2 against -235.3 ps at FF), most

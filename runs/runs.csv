@@ -92,3 +92,7 @@ bank-45,2026-12-21,uncommitted,vwb_bank,final,18201,67.3,0.0,4.6,0,0,2962.6,ECO 
 top-45,2026-12-21,uncommitted,kalix_vwb,final,38865,45.8,0.0,10.1,0,0,6521.2,whole top on bank-45 with budget views (flat output delays) and OpenROAD's extraction; hold at FF fell 6.2 ps from the global route to the extraction; sign-off timing alone on it: setup 43.4 SS and hold 23.9 SS and 10.1 FF (flow 45.8/23.9/10.1) but 6 pins over the slew limit (337.0 ps against 320); flat timing func +43.4/+4.6, check-port-budgets passes (thinnest 15.8 ps)
 top-46,2026-12-21,uncommitted,kalix_vwb,final,38779,45.8,0.0,3.8,0,0,6516.2,ECO and final of top-45 again with the ECO padding real hold misses only and a second pass: no hold repair; the same 6 slew pins at the final stage, which the budget view's flat output delay hid from the ECO
 top-47,2026-12-21,uncommitted,kalix_vwb,final,38783,45.8,0.0,3.8,0,0,6516.6,ECO and final of top-45 again with outputs keeping the view's rise with load: 4 nets split for slew and 1 delay cell (an end 11.8 ps short at FF); no limit violations at the final stage
+bank-46,2026-12-21,e137afc,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,first release 1.2 build (clean clone and make signoff): SIGNOFF PASS with --record and with --release; equal to bank-43 in every sign-off figure
+top-48,2026-12-21,e137afc,kalix_vwb,final,38260,34.0,0.0,1.1,0,1,6177.0,first release 1.2 build on bank-46: the ECO's third round left a short on M2 between the input and output of port buffer output1344 (pr0_data[101]); stopped in its sign-off; on its database one more round, or moving the buffer two sites, clears it
+bank-47,2026-12-21,1d12da9,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,release 1.2: clean clone and make signoff (exit 0); SIGNOFF PASS with --record and with --release; equal to bank-43 in every sign-off figure; views from OpenROAD's SPEF, mean clock 195.6 ps SS and 113.7 ps FF
+top-49,2026-12-21,1d12da9,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,release 1.2: clean clone and make signoff (exit 0) on bank-47; SIGNOFF PASS with --record; budget views in the repairing stages and OpenROAD's extraction; the ECO moved output1344 and cleared its router faults in five rounds; every own check passes: flat func +45.7/+15.8 SS and +4.6 FF hold, budgets thinnest 5.5 ps (input earliest), idle 8.21%, SLVT 1.27%

@@ -10,19 +10,19 @@ kalix_vwb,bench_probes_per_kcycle,2000
 kalix_vwb,bench_store_lines_per_kcycle,1000
 kalix_vwb,bench_window_end_ns,4461
 kalix_vwb,bench_window_start_ns,460
-kalix_vwb,cell_area_um2,6281.02
+kalix_vwb,cell_area_um2,6176.98
 kalix_vwb,core_area_um2,112733
 kalix_vwb,die_area_um2,112958
 kalix_vwb,excepted_endpoints,128
 kalix_vwb,exceptions,20
-kalix_vwb,hold_slack_ns,0.007801
+kalix_vwb,hold_slack_ns,0.005711
 kalix_vwb,max_delays_ns,5
 kalix_vwb,period_ns,1
-kalix_vwb,power_mw,128.086
-kalix_vwb,setup_slack_ns,0.041588
-kalix_vwb,synth_cells,20863
+kalix_vwb,power_mw,125.351
+kalix_vwb,setup_slack_ns,0.045681
+kalix_vwb,synth_cells,20800
 kalix_vwb,timed_endpoints,43884
-kalix_vwb,wire_length_um,1.48024e+06
+kalix_vwb,wire_length_um,1.44919e+06
 vwb_bank,bench_checks_per_kcycle,1000
 vwb_bank,bench_cycles,5553
 vwb_bank,bench_drain_lines_per_kcycle,998
