@@ -136,3 +136,10 @@ What was not run
   working tree of the same commit.
 - The shift mode is timed by the sign-off and by flat timing, and shifted by the scan checks; no test pattern
   was generated beyond the checks' own.
+
+Notes moved from the README
+---------------------------
+
+For the before-and-after table of release 1.1 (runs/recovery-1.1.rst), this commit's flow was run again to both
+final layouts (``make bank-final bank-views top-final``, runs bank-44 and top-41), which gave the placed cells,
+cell area and slack of bank-31 and top-31 again.

@@ -162,3 +162,26 @@ What was not run
   steps do not change.
 - The top's ECO that holds bank inputs to their budget (commit 4fcd85a, run top-40) came after this release
   and is not in its figures.
+
+Notes moved from the README
+---------------------------
+
+The README's section on release 1.1, where this record did not already say the same.
+
+What changed since release 1.0 (runs/recovery-1.1.rst, which counts the delay cells of release 1.0 by the
+paths they serve and follows each fix):
+
+- Bank: synthesis and layout may use the xp and x1p sizes, the SRAM is clocked two levels up its clock branch
+  from the window derived in the specification (section Bank clock tree), each input's port buffer is a delay
+  cell, power recovery runs before the hold repair, and the hold repair before the route mends real misses
+  only. Utilization 55.1% to 52.6%, delay cells 2,194 to 1,720.
+- Top: one delay cell behind each input pin that misses hold, where all its registers share it; delay cells
+  barred outside the hold repairs; chains in the order of a walk down the clock tree; hold repairs after the
+  tree that pad only the ends under their margin; a buffer beside a driver without a stronger size whose net
+  breaks its slew limit once extracted; no rows on the column's north and south edges, so that every shape of
+  the LEF and the GDS lies inside the outline. Delay cells 8,528 to 1,572.
+- check-idle-power reads the nets between the levels whole, as flat timing does.
+
+Both release runs' record checks found every figure within 2% of runs/signoff.csv. Every target was met on the
+release's databases, but its one ``make signoff`` ended with exit status 2 in the scan checks' trace, so the
+design was not signed off by it.

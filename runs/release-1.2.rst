@@ -212,3 +212,49 @@ What was not run
   beside the top's sign-off, with the layouts given as made.
 - The ECO's move of a cell under a fault that comes back ran once in this build (``output1344``) and once on
   the first build's database, in a session of its own.
+
+Notes moved from the README
+---------------------------
+
+The README's section on release 1.2 and its before-and-after table, where this record did not already say the
+same.
+
+What changed since release 1.1:
+
+- The top's placement, tree, route and ECO repair to the partition port budgets, through a budget view of the
+  bank that the flow makes from the bank's own view and its mean clock arrival, which the bank's view step writes
+  (runs/budgets-1.2.rst). The ECO's repair of late bank inputs from a typed-in mean clock of 190 ps is gone.
+  Three of the four thinnest ends gained margin (output earliest 0.1 ps in bank 5 became 14.3 ps in bank 1),
+  and the input earliest end narrowed from 7.6 to 5.5 ps (bank 0), since the ECO now pads only real misses.
+- The routed stages of both levels extract with OpenROAD's extractor from their DEF, as the sign-off does. The
+  layout tool's own extractor had read 7.6% more capacitance, and bank 3's ``st_data[267]`` 46 ps late
+  (runs/extraction-1.2.rst). On the same files the flow and the sign-off now agree to 0.1 ps between registers.
+- The top's ECO pads only real hold misses and keeps 3 ps of setup (margins from that measurement), reads the
+  repaired layout once more for slew, and clears router faults until none are left, moving a cell under a fault
+  that comes back.
+
+Release 1.1 against release 1.2 (runs bank-43/top-39 against bank-47/top-49; delay cells, clock buffers and
+leakage from ``make census`` on the same databases; budget margins are each end's thinnest copy):
+
+=======================================  ====================  ====================  =================  =================
+figure                                   bank 1.1              bank 1.2              top 1.1            top 1.2
+=======================================  ====================  ====================  =================  =================
+setup slack SS / FF (sign-off)           +67.6 / +145.4 ps     +67.6 / +145.4 ps     +41.6 / +210.7 ps  +45.7 / +211.0 ps
+hold slack SS / FF (sign-off)            +7.7 / +4.6 ps        +7.7 / +4.6 ps        +8.0 / +7.8 ps     +18.5 / +5.7 ps
+budget margin, input latest / earliest                                               40.6 / 7.6 ps      146.8 / 5.5 ps
+budget margin, output latest / earliest                                              60.2 / 0.1 ps      93.0 / 14.3 ps
+placed cells                             18,201                18,201                38,071             38,260
+delay cells                              1,720                 1,720                 1,572              1,721
+clock buffers                            256                   256                   1,251              1,878
+SLVT cells                               106 (0.58%)           106 (0.58%)           1,180 (3.10%)      1,481 (3.87%)
+standard-cell leakage (TT)               21.0 uW               21.0 uW               80.0 uW            82.3 uW
+full-load power (TT)                     11.85 mW              11.85 mW              128.1 mW           125.4 mW
+idle power over full load                8.91% (whole design)  8.21% (whole design)
+static IR drop                           0.35%                 0.35%                 1.15%              1.06%
+utilization                              52.6%                 52.6%
+=======================================  ====================  ====================  =================  =================
+
+Flat timing of the whole design read func setup +41.6 ps and hold +8.0 ps at SS and hold +4.6 ps at FF in release
+1.1, against +45.7, +15.8 and +4.6 ps in release 1.2, and in the shift mode setup +417.8 ps at SS and hold +6.6 ps
+at FF, against +446.8 and +6.5 ps. The budget margins are the thinnest copy of each end; every end but the input
+earliest gained (runs/budgets-1.2.rst says why that one lost 2.1 ps).
