@@ -40,6 +40,8 @@ export CTS_TOOL_ARGS = -max_skew $$::env(CTS_MAX_SKEW) -max_slew $$::env(CTS_MAX
 export ROUTE_CLOCK_HOOK = tools/hooks/route_clock.tcl
 # The top's estimates of wires follow the kit's extraction rules, by the router's own command.
 export ESTIMATE_HOOK = tools/hooks/estimates.tcl
+# A functional ECO changes the routed netlist and places and routes the change by the router's own commands.
+export ECO_HOOK = tools/hooks/eco.tcl
 # A layout script in a session of its own: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 # Pictures come from OpenROAD, which reads the DEF: $(call run_picture,SCRIPT,LOG)
