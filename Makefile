@@ -10,6 +10,7 @@ include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
+include eco/eco1.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci

@@ -1,0 +1,80 @@
+include = "signoff/vwb_bank.limits.toml"
+design = "designs/vwb_bank_eco1.json"
+
+# ECO 1 on release 1.2's routed bank (interface specification, section ECO 1). The RTL and bench are the
+# patched copies that make eco1-src writes; synth is the patched RTL synthesized again, the target of the ECO.
+[files]
+synth = "build/eco1/vwb_bank/synth/vwb_bank.v"
+def = "build/eco1/vwb_bank/final/vwb_bank.def"
+gds = "build/eco1/vwb_bank/final/vwb_bank.gds"
+
+# The start is release 1.2's routed bank as make rebuilds it. Its ports, pins, pin order and outline stay, so
+# every copy and the top's floorplan stay valid, and no start cell moves.
+[frozen]
+start = "build/vwb_bank/final/vwb_bank.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER*", "rebuffer295"]
+reason = "fill cells give way to the ECO's cells within 4 um of them and are placed again; rebuffer295, an inverter of the old arbitration, serves nothing in the patched netlist and is removed by the netlist change"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60                       # the netlist change and its repair, fill not counted
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vwb_bank.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vwb_bank.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# PORT BUDGETS
+# Derived in the specification, section Partition port budgets, from flat timing of the near and far copies.
+# The scan ports switch only in shift at 100 MHz; the functional mode times them for hold repair alone.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+output_ns = [-0.025, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.74]
+output_ns = [-0.025, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 0.5]
+output_ns = [-0.025, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 0.74]
+output_ns = [-0.025, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
