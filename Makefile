@@ -28,7 +28,7 @@ help:
 # CI
 # Function checks of both levels, the bank flow through global placement with its checks and the
 # equivalence of that netlist, the early sign-off of each level and the floorplan check.
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan eco1-ci-function
 
 ci-function:
 	$(SIGNOFF) lock
@@ -51,12 +51,20 @@ ci-floorplan: $(BANK_RESULTS)/6_place.odb
 		--prefix BANK_ $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
 # SIGN-OFF (outside CI)
-# Both levels from a clean checkout to GDS and the sign-off command, the bank first, since the top's
-# levels check reads the bank's run; then the hand-off views and the project's own checks.
+# Release 1.3: release 1.2's databases rebuilt from a clean checkout, ECO 1 of the bank on them, the sign-off
+# command on both ECO configurations, the bank first, since the top's levels check reads the bank's run; then
+# the hand-off views and the project's own checks of the ECO'd design (eco/eco1.mk).
 OWN_CHECKS = check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
 
-signoff: signoff-bank signoff-top
+signoff: eco1-start
+	$(MAKE) eco1-signoff-bank
+	$(MAKE) eco1-signoff-top
+	$(MAKE) eco1-handoff
+	$(MAKE) eco1-own-checks
+
+# Release 1.2's sign-off of both levels, as it was released.
+signoff-1.2: signoff-bank signoff-top
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 

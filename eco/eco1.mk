@@ -145,3 +145,41 @@ $(ECO1_TOP_FINAL)/$(TOP).gds: $(ECO1_STAMPS)/top_gds.sha
 		-rd out_file=$@ > $(ECO1_LOGS)/top_gds.log 2>&1; status=$$?; grep "GDS:" $(ECO1_LOGS)/top_gds.log; exit $$status
 
 eco1-top: $(ECO1_TOP_FINAL)/$(TOP).gds
+
+# SIGN-OFF OF THE ECO
+# Release 1.2's databases as make rebuilds them, the ECO on them, the sign-off command on both ECO
+# configurations (the bank first, since the top's levels check reads its run), the hand-off views of the ECO'd
+# design and the project's own checks on the ECO'd databases. The release 1.2 configurations stay runnable on the
+# rebuilt start: signoff run signoff/vwb_bank.toml, then signoff/kalix_vwb.toml.
+ECO1_SIGNOFF = $(ECO1_BUILD)/signoff
+ECO1_HANDOFF = $(ECO1_BUILD)/handoff
+ECO1_CHECK_VARS = CHECKS=$(ECO1_BUILD)/checks SIGNOFF_OUT=$(ECO1_SIGNOFF) \
+	CHECK_BANK_DEF=$(ECO1_FINAL)/$(BANK).def BANK_VIEWS=$(ECO1_VIEWS)
+ECO1_HANDOFF_VARS = HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_DB_$(BANK)=$(ECO1_RESULTS)/9_final.odb \
+	HANDOFF_SPEF_$(BANK)=$(ECO1_FINAL)/$(BANK).spef HANDOFF_GDS_$(BANK)=$(ECO1_FINAL)/$(BANK).gds \
+	HANDOFF_GDS_$(TOP)=$(ECO1_TOP_FINAL)/$(TOP).gds
+
+.PHONY: eco1-start eco1-signoff-bank eco1-signoff-top eco1-handoff eco1-own-checks eco1-ci-function
+
+eco1-start:
+	$(MAKE) bank-views bank-gds $(BANK_FINAL)/$(BANK).spef
+	$(MAKE) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def $(TOP_NETLIST) top-sources
+
+eco1-signoff-bank: eco1-src
+	$(MAKE) eco1-bank
+	$(SIGNOFF) run signoff/$(BANK)_eco1.toml -j $(BANK_SIGNOFF_JOBS) --record --out $(ECO1_SIGNOFF)/$(BANK)
+
+eco1-signoff-top: eco1-src
+	$(MAKE) eco1-top
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(ECO1_SIGNOFF)/$(TOP)
+
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_HANDOFF_VARS)
+
+eco1-own-checks:
+	$(MAKE) -k own-checks $(ECO1_CHECK_VARS)
+
+# The function checks of both ECO configurations on the patched copy, in CI.
+eco1-ci-function: eco1-src
+	$(SIGNOFF) run signoff/$(BANK)_eco1.toml --only lock,design,bench,mutants --out $(CI_OUT)/$(BANK)_eco1.function
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)_eco1.function

@@ -33,7 +33,7 @@ name = "vwb_bank"
 lef = "build/eco1/vwb_bank/views/vwb_bank.lef"
 gds = "build/eco1/vwb_bank/final/vwb_bank.gds"
 lib = { slow = "build/eco1/vwb_bank/views/vwb_bank_slow.lib", fast = "build/eco1/vwb_bank/views/vwb_bank_fast.lib", typical = "build/eco1/vwb_bank/views/vwb_bank_typical.lib" }
-report = "build/signoff/vwb_bank_eco1/report.json"
+report = "build/eco1/signoff/vwb_bank/report.json"
 
 [[crossing]]
 scheme = "reset"
