@@ -8,8 +8,9 @@ to DR-19. The protocol models then found the cases of DR-20 to DR-26. Every seri
 here are stated in the interface specification.
 
 ``make model`` runs the messages model and the bank pipeline model with every rule in place, and both must pass.
-``make model-cases`` runs the messages model once with each rule's switch (``FIX_...``) turned off, and each run
-must end in a counterexample. A row that names a switch is covered by both runs unless it says otherwise.
+``make model-cases`` runs the messages model once with each rule's switch (``FIX_...``) turned off, and the bank
+pipeline model once with ``FIX_DRAIN_PRIORITY`` off, and each run must end in a counterexample. A row that names
+a switch is covered by both runs unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,11 @@ must end in a counterexample. A row that names a switch is covered by both runs 
      - With rollbacks, a committed line waited for its drain reads without bound, because each rollback frees
        entries for new stores and line writes outrank drain reads at the SRAM port.
      - minor
-     - None. Only an endless stream of conflicts into one bank keeps the line waiting, and it drains once the
-       conflicts stop. Letting drains overtake writes would let WAIT last instead. Without rollbacks a drain waits
-       at most ``(RETRY_RUN + 1) x (2 VERSIONS - 1)`` cycles, 315 at 32 versions.
-     - bank pipeline model, starvation run without rollbacks (``make model``)
+     - ECO 1, from release 1.3 (releases up to 1.2 keep the order). The fill register counts the cycles in
+       which its line waits for the port, and from ``DRAIN_PATIENCE`` = 8 on the line's drain reads go ahead of
+       line writes, behind probe reads only. A line then waits at most ``DRAIN_PATIENCE + 2 x RETRY_RUN`` = 16
+       cycles for its reads (12 for one read), a queued write at most 14, and WAIT at most 120 cycles after the
+       store's allocation. With L2 ready a line reaches the drain port at most 37 cycles after the later of its
+       commit and the previous line of its bank.
+     - bank pipeline model, run with rollbacks and the waits counted (``make model``), ``FIX_DRAIN_PRIORITY``
+       (``make model-cases``), ``+test=drain_bound``

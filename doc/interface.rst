@@ -491,7 +491,8 @@ request is sent or transferred.
    * - probes, writes and drains at a bank's SRAM
      - Probe reads come first, then line writes (two cycles a line), then drain reads (two cycles a line). A
        probe answered MISS or WAIT needs no read. Latency of probes never changes. WAIT ends once the half is
-       written, which the run limit guarantees within a bounded time.
+       written, which the run limit guarantees within a bounded time. This is the order of releases up to 1.2.
+       Release 1.3 bounds the drain reads too (section ECO 1: drain reads ahead of line writes).
    * - window full
      - A store beyond O+2 waits in the skid buffer until commits make room, and no store is accepted behind
        it. It counts as younger than every core operation meanwhile.
@@ -844,12 +845,279 @@ Let edge k be the edge that loads a request into the bank's input register.
 The bank drains its oldest committed version that is not yet draining, once both halves are written, into one of
 two drain registers with two SRAM reads. Its single SRAM port serves probe reads first, then line writes (words
 2i and 2i+1 of slot i), then drain reads. A line's word 2i is written first and word 2i+1 in a later cycle, so
-bytes 0 to 31 of a version can be forwarded at least one cycle before bytes 32 to 63.
+bytes 0 to 31 of a version can be forwarded at least one cycle before bytes 32 to 63. Releases up to 1.2 use this
+order, and release 1.3 lets a drain read that has waited go ahead of line writes (section ECO 1: drain reads ahead
+of line writes).
 
 ``busy`` is high while the bank has queue or SRAM work pending, committed versions not yet read for drain, a
 drain read in progress, credit or free pulses owed, a rollback in progress, or a probe or check in its pipeline.
 Versions waiting for a commit, drain registers waiting for a take and taken lines waiting for ``dr_done`` do not
 count, because each of these ends with a transfer that opens the gate.
+
+ECO 1: drain reads ahead of line writes
+=======================================
+
+Releases up to 1.2 serve a bank's SRAM port in the order of section Bank timing. Under a stream of conflicts into
+one bank this order lets a committed line wait for its drain reads without bound, because every rollback frees
+entries for new stores and their writes go ahead of the drain (DR-26 of the design review). Release 1.3 lets a
+line that has waited long enough go ahead of the writes. Everything else in this document holds for both.
+
+The rule
+--------
+
+The bank keeps a wait count for the line in its fill register:
+
+- The count is cleared at the edge at which a line enters the fill register (``drain_start``), and by a
+  core-domain reset of the bank.
+- It rises by one at every edge that ends a cycle in which the fill register requests an SRAM read and is not
+  granted the port. It stops at ``DRAIN_PATIENCE`` = 8.
+- While the count is ``DRAIN_PATIENCE`` (``drain_urgent``), the fill register's read request goes ahead of line
+  writes. Probe reads still come first.
+
+In release 1.3 the port therefore serves, in this order:
+
+1. a probe read
+2. a drain read of a line whose count is ``DRAIN_PATIENCE``
+3. a line write
+4. any other drain read
+
+The port still serves a request in every cycle in which there is one, and probes are untouched. In the arbiter,
+``write_request && !(drain_request && drain_urgent)`` takes the place of ``write_request``, for the SRAM address
+select as well as for the grants, and ``drain_urgent`` is decoded from the count's flops. The count belongs to the
+line and is not cleared between its two reads, so a line that became urgent on its first read is urgent on its
+second.
+
+Drain wait in the bank
+----------------------
+
+A line waits in every cycle in which its fill register requests a read and is not granted. The count rises at
+each of these until it reaches ``DRAIN_PATIENCE``, so a line waits at most 8 cycles before it is urgent, whatever
+the writes and probes do. Once it is urgent only a probe read takes the port from it. The top sends a bank probes
+in at most ``RETRY_RUN`` = 4 consecutive cycles, and a probe's read comes two cycles after the probe reaches the
+bank, so probe reads fill at most four consecutive cycles and an urgent read waits at most ``RETRY_RUN`` cycles.
+Three cases at the edges of this count need a look:
+
+- In the cycle after the first read is granted, the fill register requests the second half. A new run of probes
+  can start in that cycle, so the second read can wait its own ``RETRY_RUN`` cycles.
+- In the cycle after the second read is granted, the fill register captures the data and requests nothing. The
+  count stands still, and the next line starts from 0.
+- A complete line in the fill register behind an offered line that has not been taken requests nothing, so it is
+  not counted. The next committed line meanwhile waits for the take, which the pin figure below covers.
+
+Checks, commits and rollbacks do not use the port, and a rollback only removes queued writes, so the bounds hold
+for every stream of stores, probes, checks, commits and rollbacks that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 16 24
+
+   * - wait in the bank
+     - release 1.2
+     - release 1.3
+     - derivation
+   * - one drain read, consecutive cycles
+     - no bound with rollbacks, 315 without
+     - 12
+     - ``DRAIN_PATIENCE + RETRY_RUN``
+   * - both drain reads of a line, cycles
+     - no bound with rollbacks
+     - 16
+     - ``DRAIN_PATIENCE + 2 x RETRY_RUN``
+
+Both bounds are reached when eight queued writes, four probe reads, the first drain read, four probe reads and
+the second drain read follow each other.
+
+Drain wait at the pins
+----------------------
+
+A testbench sees a line's drain only at the pins. The figure ``drain_wait`` of a line counts the cycles from the
+later of two events to the cycle in which the line is transferred on the drain port:
+
+- the acceptance of the commit of the line's epoch on ``ec_valid`` and ``ec_ready`` (cycle a)
+- the drain-port transfer of the previous line of the same bank in table order (cycle p)
+
+The figure applies while L2 holds ``dr_ready`` high, no other bank offers a line, no core reset comes, and the
+commit is processed rather than dropped. The line's halves must be written when the commit reaches the bank,
+which holds for a store accepted at least 172 cycles before the commit while no bank is crowded (section Line
+writes and WAIT). Stores, probes, checks, other commits and rollbacks may run freely.
+
+Every register on the way is counted below for the line alone, with the commit accepted in cycle a. The reads
+are granted at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - edge
+     - register
+     - place
+   * - a+1 to a+7
+     - commit pipeline, ``CHECK_LATENCY`` = 7 cycles
+     - epoch manager
+   * - a+8
+     - commit processed, ``ep_commit_valid``
+     - epoch manager
+   * - a+9
+     - bank input register
+     - bank
+   * - a+10
+     - version committed, so ``drain_start`` is high in cycle a+10
+     - bank table
+   * - a+11
+     - fill register takes the line and requests the low half
+     - bank drain registers
+   * - a+12
+     - low half read, the high half requested
+     - SRAM
+   * - a+13
+     - high half read, low half captured
+     - SRAM, fill register
+   * - a+14
+     - high half captured, the line handed over in cycle a+14
+     - fill register
+   * - a+15
+     - offered register, the bank's ``dr_valid``
+     - bank drain registers
+   * - a+16
+     - offer register beside the bank
+     - spine
+   * - a+17
+     - offer register at the arbiter, take decided in cycle a+17
+     - drain arbiter
+   * - a+18
+     - take register at the arbiter
+     - drain arbiter
+   * - a+19
+     - take register beside the bank, the bank's ``dr_ready``
+     - spine
+   * - a+20
+     - capture register of the bank's half of the spine
+     - column or east end
+   * - a+21
+     - egress output register and ``dr_valid``, transfer in cycle a+21
+     - east pins
+
+A quiet line is therefore transferred 21 cycles after its commit. The bench shows the same. In the trace of
+``+test=probes`` (case DR-10, a commit to an idle bank with L2 ready) the commit is accepted in cycle 5979 and the
+line is transferred in cycle 6000.
+
+Waits add to this in three places:
+
+- The drain reads add at most the 16 cycles of the bank bound, so the line is transferred by cycle a+37.
+- If the previous line is taken later, the line waits for the fill register or the offered register. The previous
+  line's take reaches the bank in cycle p-2 and its hand-over to the offered register was at least five cycles
+  before that. The line enters the fill register at the later of that hand-over and cycle a+10, and it is
+  transferred by the later of cycle a+37 and cycle p+20.
+- The top takes the bank again at the earliest six cycles after the previous take, so a line that was ready and
+  waiting is transferred in cycle p+6.
+
+Writes and probes do not reach the take path, the egress holds five lines and drains one per cycle with
+``dr_ready`` high, and no other bank competes for a take. The figure is therefore at most 37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - ``drain_wait``, quiet line
+     - 21
+     - 21
+   * - ``drain_wait``, bound
+     - no bound with rollbacks
+     - 37
+
+The testbench's ``+test=drain_bound`` prints ``FIGURE drain_wait N`` with N the largest figure it measured and
+fails unless N is at most 37.
+
+Line writes and WAIT
+--------------------
+
+A queued write now waits for urgent drain reads too. While the write waits, probe reads hold the port for at most
+``RETRY_RUN`` consecutive cycles, and in a cycle without a probe read the port goes to the write unless the fill
+register is urgent. An urgent line takes the port for two reads. After its second read the next line enters the
+fill register at the earliest two cycles later with its count at 0, and it needs eight waits to become urgent,
+while the write gets the port at the latest in the fifth cycle after the second read. The longest wait of a write
+is therefore four probe reads, the first drain read, four probe reads, the second drain read and four probe
+reads, ``3 x RETRY_RUN + 2`` cycles.
+
+WAIT for a version lasts until its half is written. When a store is allocated at edge k+1, at most
+``QUEUE_LINES - 1`` = 3 lines are ahead of it in the bank's queue, because the top holds a queue credit for every
+line that is queued or on its way. Its second half is the eighth write at most. The queue requests the port in
+every cycle in which it holds a line, so each write is granted within W + 1 cycles of the grant before it, where
+W is the write bound, and the eighth by cycle k + 8(W + 1). The written bit follows the write by one edge, and a
+probe's select follows its input register by one edge, so every probe that enters the bank's input register at
+edge k + 8(W + 1) + 1 or later finds the half written. The first half is written one write earlier.
+
+At the pins we define ``forward_wait`` of a store as the number of cycles from its acceptance (cycle s) to the
+sending of the last probe answered WAIT because the store's second half was not written. Such a probe is of the
+store's line and second half, of a later epoch than the store, and no other version of the line lies between
+them. The figure applies while the store is kept, the ports are open, and no bank is crowded. A bank is crowded
+when it holds ``VERSIONS`` - 6 or more versions, counting those whose entries have not yet been returned, and
+below that no store waits for an entry credit. Probes may run at the retry-run limit.
+
+- At its acceptance at most four lines of the store's bank hold queue credits, and at most one more waits ahead
+  of it in the skid buffer. The store's second half is the twelfth write at most.
+- A store sent to its bank in cycle i is allocated at edge i+4. The four credited lines were sent in different
+  cycles up to cycle s, so the oldest of them is queued by cycle s+1.
+- A credit comes back four cycles after a line's last write, and the line it lets in is allocated four cycles
+  later. The queue can run dry in that time only if the six writes of the lines still ahead took at most seven
+  cycles, far below their bound, so the worst case has no gap.
+- If the store ahead in the skid buffer goes to another bank, it leaves once that bank's oldest line is written,
+  by cycle s + 2(W + 1) + 4, and the store then has at most ten writes to go in a queue that started by cycle
+  s+1. This ends earlier than the case above.
+- The twelfth write is therefore granted by cycle s + 12(W + 1). A probe sent in cycle m enters the bank's input
+  register at edge m+2, so every probe sent from cycle s + 12(W + 1) - 1 on finds the half written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bound
+     - release 1.2
+     - release 1.3
+     - derivation
+   * - W, cycles a queued write waits for the port
+     - 4
+     - 14
+     - ``3 x RETRY_RUN + 2``
+   * - cycles after allocation in which a probe can get WAIT
+     - 40
+     - 120
+     - 8(W + 1)
+   * - ``forward_wait``
+     - 58
+     - 178
+     - 12(W + 1) - 2
+
+``+test=drain_bound`` also prints ``FIGURE forward_wait N`` with N the largest figure it measured, and fails
+unless N is at most 178. The 172 cycles in the drain figure's condition above follow from the same count, since
+the written bit of the twelfth write is set by edge s + 182 and the commit reaches the bank at edge a+10.
+
+What stays the same
+-------------------
+
+- The port serves one request in every cycle in which there is one, as before, so it does as many reads and
+  writes per cycle and only their order changes. Under the sustained workload a bank sees two line writes, two
+  drain reads and two probe reads in eight cycles, and the port stays busy about three cycles in four. One line in
+  and one out per cycle, two probes and one check per cycle are therefore kept. A write held back by urgent reads
+  is covered by the bank's four queue lines, which hold 32 cycles of its share of the store stream.
+- Probe reads keep the first place, and the probe pipeline does not depend on the port's other requests. Every
+  probe still passes the same seven registers, so its latency stays ``PROBE_LATENCY`` = 7 cycles with a spread of
+  0. Only the time for which a probe can get WAIT grows, as given above.
+- The take rate of once in six cycles per bank, the egress and the credits are unchanged.
+
+The bench's ``+test=workload`` on the patched RTL gives the figures of release 1.2: 1000 stores, 998 drains, 2000
+probes and 1000 checks per 1000 cycles, a probe latency of 7 cycles and a spread of 0. The quiet line of
+``+test=probes`` above is transferred in the same cycle as with release 1.2's RTL.
+
+Reset
+-----
+
+A core-domain reset of the bank clears the count with the rest of the bank, also when the count stands at
+``DRAIN_PATIENCE``. The fill register is empty after the reset, so the first line to drain starts from 0 and sees
+the released order until it has waited ``DRAIN_PATIENCE`` cycles.
 
 Clock gating
 ============

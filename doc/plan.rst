@@ -64,8 +64,10 @@ the top rebuilds bits 2:0 from the tag and the bank.
 - The data of entry i lies in SRAM words 2i (bytes 0 to 31) and 2i+1 (bytes 32 to 63).
 - A store queue of four lines holds data until its two SRAM writes. The top sends a store only with a queue
   credit and an entry credit, and the entry is allocated when the store arrives.
-- The single SRAM port serves probe reads, then line writes, then drain reads. A probe answered MISS or WAIT
-  leaves its cycle to writes and drains, and a bank takes probes in at most four consecutive cycles.
+- The single SRAM port serves probe reads, then line writes, then drain reads. From release 1.3 a drain read
+  that has waited eight cycles goes ahead of line writes (interface specification, section ECO 1). A probe
+  answered MISS or WAIT leaves its cycle to writes and drains, and a bank takes probes in at most four
+  consecutive cycles.
 - Two drain registers let the next line be read while the top has not yet taken the last. A draining version
   stays valid until L2 has accepted its line.
 

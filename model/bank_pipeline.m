@@ -1,8 +1,10 @@
 -- Leaves out: checks (their compare is the probe's), the top beyond its credit counters and the fifth-probe
 -- limit, data values (a slot generation stands for the data), a queue deeper than one line, a second line
 -- (LINES = 2 runs past five minutes), probes of the first half (PROBE_HALVES = 2, also past five minutes), and
--- rollbacks of O (only O+1 is rolled back, which frees a suffix behind kept versions). It runs twice: once for
--- the answers with rollbacks, and once with STARVATION true for the port bounds without them.
+-- rollbacks of O (only O+1 is rolled back, which frees a suffix behind kept versions), and the capture and
+-- hand-over cycles between two drained lines (the next line may read at once, which only adds to the port's
+-- load). It runs three times: for the answers with rollbacks, with STARVATION true for the port bounds without
+-- rollbacks, and with ROLLBACK_WAITS true for the bounds of the drain priority with them.
 
 const
   VERSIONS: 2;
@@ -11,9 +13,14 @@ const
   LINES: 1;
   PROBE_HALVES: 1;                   -- probes read the second half only, the one written last
   STARVATION: false;                 -- count port waits, with no rollbacks (rollbacks can free entries for more writes)
+  ROLLBACK_WAITS: false;             -- count port waits with rollbacks, against the bounds of the drain priority
+  FIX_DRAIN_PRIORITY: true;          -- a line's drain reads go ahead of line writes once it has waited
+  DRAIN_PATIENCE: 8;
   RETRY_RUN: 4;                      -- consecutive probe cycles a bank may take
-  WRITE_BOUND: RETRY_RUN;            -- cycles a queued write may wait for the port
+  WRITE_BOUND: FIX_DRAIN_PRIORITY ? 3 * RETRY_RUN + 2 : RETRY_RUN;   -- cycles a queued write may wait for the port
   DRAIN_BOUND: (RETRY_RUN + 1) * (2 * VERSIONS - 1);   -- cycles a drainable version may wait for the port
+  READ_BOUND: DRAIN_PATIENCE + RETRY_RUN;              -- cycles one drain read may wait, with rollbacks
+  LINE_BOUND: DRAIN_PATIENCE + 2 * RETRY_RUN;          -- cycles both drain reads of a line may wait, with rollbacks
 
 type
   slot_t: 0..VERSIONS - 1;
@@ -56,6 +63,7 @@ var
   queue_word: half_t;
   drain_word: half_t;                -- next word of the READING version
   show_gap: boolean;                 -- dr_valid low in the cycle after a take
+  drain_waited: 0..DRAIN_PATIENCE;   -- waits of the line being read, held at DRAIN_PATIENCE
 
   input_probe: probe_t;              -- bank input register
   hit_probe: probe_t;                -- hit vector register
@@ -79,6 +87,8 @@ var
 
   write_wait: 0..WRITE_BOUND + 1;
   drain_wait: 0..DRAIN_BOUND + 1;
+  read_wait: 0..READ_BOUND + 1;
+  line_wait: 0..LINE_BOUND + 1;
 
 -- SEQUENCE ARITHMETIC
 
@@ -256,6 +266,11 @@ begin
   table[slot].written[1] := false;
   table[slot].drain := IDLE;
   table[slot].generation := 1 - table[slot].generation;
+  -- Unwritten words hold the old generation and a free slot's words are undefined, so no state remembers what a
+  -- slot held before. This halves the states of the runs with rollbacks.
+  for h: half_t do
+    sram[slot][h] := 1 - table[slot].generation;
+  endfor;
   count := count + 1;
   queue_valid := true;
   queue_slot := slot;
@@ -270,6 +285,7 @@ begin
   undefine table[head].committed;
   undefine table[head].written;
   undefine table[head].drain;
+  undefine sram[head];
   head := (head + 1) % VERSIONS;
   count := count - 1;
   free_owed := free_owed + 1;
@@ -296,6 +312,7 @@ begin
         undefine table[slot].committed;
         undefine table[slot].written;
         undefine table[slot].drain;
+        undefine sram[slot];
         count := count - 1;
         free_owed := free_owed + 1;
       else
@@ -343,28 +360,52 @@ ruleset store_in: 0..LINES; store_step: 0..1; probe_in: 0..LINES; probe_k: 0..3;
   var port_probe: boolean;
       port_write: boolean;
       port_drain: 0..VERSIONS;
+      candidate: 0..VERSIONS;
+      urgent: boolean;
+      drain_waits: boolean;
+      line_done: boolean;
       shown: 0..VERSIONS;
       store_squashed: boolean;
       commit_now: boolean;
   begin
-    -- SRAM PORT: probe read > line write > drain read
+    -- SRAM PORT: probe read > drain read of a line that has waited DRAIN_PATIENCE cycles > line write > drain read
+    candidate := drain_candidate();
+    urgent := FIX_DRAIN_PRIORITY & candidate < VERSIONS & drain_waited = DRAIN_PATIENCE;
     port_probe := probe_needs_read();
-    port_write := !port_probe & queue_valid;
+    port_write := !port_probe & queue_valid & !urgent;
     port_drain := VERSIONS;
     if !port_probe & !port_write then
-      port_drain := drain_candidate();
+      port_drain := candidate;
+    endif;
+    drain_waits := candidate < VERSIONS & port_drain = VERSIONS;
+    line_done := port_drain < VERSIONS & drain_word = 1;
+
+    -- The count starts at 0 for every line, as at drain_start. It stays 0 with the rule off to keep the states down.
+    if FIX_DRAIN_PRIORITY & drain_waits & drain_waited < DRAIN_PATIENCE then
+      drain_waited := drain_waited + 1;
+    elsif line_done then
+      drain_waited := 0;
     endif;
 
-    -- starvation
-    if STARVATION & queue_valid & !port_write then
+    -- port waits
+    if (STARVATION | ROLLBACK_WAITS) & queue_valid & !port_write then
       write_wait := write_wait + 1;
     else
       write_wait := 0;
     endif;
-    if STARVATION & drain_candidate() < VERSIONS & port_drain = VERSIONS then
+    if STARVATION & drain_waits then
       drain_wait := drain_wait + 1;
     else
       drain_wait := 0;
+    endif;
+    if ROLLBACK_WAITS & drain_waits then
+      read_wait := read_wait + 1;
+      line_wait := line_wait + 1;
+    else
+      read_wait := 0;
+      if line_done then
+        line_wait := 0;
+      endif;
     endif;
 
     -- select edge: the SRAM latches the address and reads
@@ -401,7 +442,7 @@ ruleset store_in: 0..LINES; store_step: 0..1; probe_in: 0..LINES; probe_k: 0..3;
     if input_probe.valid then
       for i: slot_t do
         hit_probe.hit[i] := table[i].valid & table[i].line = input_probe.line & older_than(table[i], input_probe.seq);
-        hit_probe.generation[i] := table[i].generation;
+        hit_probe.generation[i] := hit_probe.hit[i] ? table[i].generation : 0;
       endfor;
     endif;
 
@@ -507,9 +548,7 @@ begin
     undefine table[i];
     table[i].valid := false;
     table[i].generation := 0;
-    for h: half_t do
-      sram[i][h] := 0;
-    endfor;
+    undefine sram[i];
   endfor;
   head := 0;
   count := 0;
@@ -536,8 +575,11 @@ begin
   store_seq := 7;
   probe_run := 0;
   taken := 0;
+  drain_waited := 0;
   write_wait := 0;
   drain_wait := 0;
+  read_wait := 0;
+  line_wait := 0;
 end;
 
 invariant "queued write waits at most WRITE_BOUND cycles"
@@ -545,6 +587,12 @@ invariant "queued write waits at most WRITE_BOUND cycles"
 
 invariant "drainable version waits at most DRAIN_BOUND cycles for the port"
   drain_wait <= DRAIN_BOUND;
+
+invariant "drain read waits at most READ_BOUND cycles for the port"
+  read_wait <= READ_BOUND;
+
+invariant "line waits at most LINE_BOUND cycles for its two drain reads"
+  line_wait <= LINE_BOUND;
 
 invariant "credits match the queue and table"
   queue_credit + credit_owed + (queue_valid ? 1 : 0) + (input_store_valid ? 1 : 0) = QUEUE

@@ -33,6 +33,7 @@ model-messages:
 model-pipeline:
 	$(call model_run,bank_pipeline,model/bank_pipeline.m,,0)
 	$(call model_run,bank_pipeline_starvation,model/bank_pipeline.m,s/^  STARVATION: false;/  STARVATION: true;/,0)
+	$(call model_run,bank_pipeline_rollback_waits,model/bank_pipeline.m,s/^  ROLLBACK_WAITS: false;/  ROLLBACK_WAITS: true;/,0)
 
 model-reference:
 	python3 model/test_vwb_ref.py
@@ -40,7 +41,7 @@ model-reference:
 # Each rule of the specification switched off in turn must give a counterexample.
 MODEL_RULES := WAIT COMMIT_NO_WAIT INGRESS EARLY_COMMIT DISCARD HELD_COMMIT AHEAD CORE_STORE
 
-model-cases: $(addprefix model-case-,$(MODEL_RULES) REPLAY_AFTER_CHECKS)
+model-cases: $(addprefix model-case-,$(MODEL_RULES) REPLAY_AFTER_CHECKS DRAIN_PRIORITY)
 
 model-case-%:
 	$(call model_run,messages_no_$*,model/messages.m,s/^  FIX_$*: true;/  FIX_$*: false;/,1)
@@ -48,6 +49,10 @@ model-case-%:
 # rp_valid can only meet a second conflict with two checks in flight
 model-case-REPLAY_AFTER_CHECKS:
 	$(call model_run,messages_no_REPLAY_AFTER_CHECKS,model/messages.m,s/^  FIX_REPLAY_AFTER_CHECKS: true;/  FIX_REPLAY_AFTER_CHECKS: false;/;s/^  CHECKS: 1; /  CHECKS: 2; /,1)
+
+# The bank pipeline model's rule, with rollbacks and the waits counted
+model-case-DRAIN_PRIORITY:
+	$(call model_run,bank_pipeline_no_DRAIN_PRIORITY,model/bank_pipeline.m,s/^  FIX_DRAIN_PRIORITY: true;/  FIX_DRAIN_PRIORITY: false;/;s/^  ROLLBACK_WAITS: false;/  ROLLBACK_WAITS: true;/,1)
 
 # BENCH TRACES AGAINST THE REFERENCE MODEL (outside CI)
 

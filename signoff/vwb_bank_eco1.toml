@@ -13,8 +13,8 @@ gds = "build/eco1/vwb_bank/final/vwb_bank.gds"
 [frozen]
 start = "build/vwb_bank/final/vwb_bank.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*", "rebuffer295"]
-reason = "fill cells give way to the ECO's cells within 4 um of them and are placed again; rebuffer295, an inverter of the old arbitration, serves nothing in the patched netlist and is removed by the netlist change"
+except = ["rebuffer295"]
+reason = "an inverter of the released arbitration that serves nothing in the patched netlist, so the netlist change removes it"
 
 [[goal]]
 figure = "cells_moved"
