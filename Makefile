@@ -26,9 +26,11 @@ help:
 	@echo "make signoff       both levels and the sign-off command (outside CI)"
 
 # CI
-# Function checks of both levels, the bank flow through global placement with its checks and the
-# equivalence of that netlist, the early sign-off of each level and the floorplan check.
-ci: ci-function ci-flow ci-early ci-floorplan eco1-ci-function
+# Function checks of both levels, released and with ECO 1 side by side, the bank flow through global placement
+# with its checks and the equivalence of that netlist, the early sign-off of each level and the floorplan check.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function eco1-ci-function
+	$(MAKE) ci-flow ci-early ci-floorplan
 
 ci-function:
 	$(SIGNOFF) lock

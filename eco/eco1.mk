@@ -10,7 +10,7 @@ ECO1_BANK_BUILD = $(ECO1_BUILD)/vwb_bank
 ECO1_BANK_RTL = $(addprefix $(ECO1_SRC)/,$(filter rtl/%,$(BANK_RTL)))
 ECO1_STAMPS = $(ECO1_BUILD)/stamps
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-layout eco1-bank eco1-top
+.PHONY: eco1-src eco1-bench eco1-synth eco1-layout eco1-bank eco1-top eco1-picture
 
 # PATCHED SOURCES
 $(ECO1_STAMPS)/src.sha: FORCE
@@ -183,3 +183,13 @@ eco1-own-checks:
 eco1-ci-function: eco1-src
 	$(SIGNOFF) run signoff/$(BANK)_eco1.toml --only lock,design,bench,mutants --out $(CI_OUT)/$(BANK)_eco1.function
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)_eco1.function
+
+# PICTURE OF THE ECO'D BANK
+ECO1_DOC_PICTURE = doc/images/$(BANK)_eco1.png
+
+$(ECO1_DOC_PICTURE): $(ECO1_FINAL)/$(BANK).def $(BANK_SCRIPTS)/picture.tcl
+	@mkdir -p $(@D) $(ECO1_LOGS)
+	@$(ECO1_BANK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.155 \
+		$(call run_picture,$(BANK_SCRIPTS)/picture.tcl,$(ECO1_LOGS)/picture_doc.log)
+
+eco1-picture: $(ECO1_DOC_PICTURE)

@@ -46,3 +46,26 @@ vwb_bank,setup_slack_ns,0.067585
 vwb_bank,synth_cells,15410
 vwb_bank,timed_endpoints,28985
 vwb_bank,wire_length_um,194016
+vwb_bank_eco1,bench_checks_per_kcycle,1000
+vwb_bank_eco1,bench_cycles,5553
+vwb_bank_eco1,bench_drain_lines_per_kcycle,998
+vwb_bank_eco1,bench_idle_end_ns,5552
+vwb_bank_eco1,bench_idle_start_ns,5051
+vwb_bank_eco1,bench_probe_latency_cycles,7
+vwb_bank_eco1,bench_probe_latency_spread_cycles,0
+vwb_bank_eco1,bench_probes_per_kcycle,2000
+vwb_bank_eco1,bench_store_lines_per_kcycle,1000
+vwb_bank_eco1,bench_window_end_ns,4461
+vwb_bank_eco1,bench_window_start_ns,460
+vwb_bank_eco1,cell_area_um2,2965.85
+vwb_bank_eco1,core_area_um2,8650.37
+vwb_bank_eco1,die_area_um2,9056.98
+vwb_bank_eco1,excepted_endpoints,0
+vwb_bank_eco1,exceptions,3
+vwb_bank_eco1,hold_slack_ns,0.004289
+vwb_bank_eco1,period_ns,1
+vwb_bank_eco1,power_mw,11.8575
+vwb_bank_eco1,setup_slack_ns,0.067352
+vwb_bank_eco1,synth_cells,15454
+vwb_bank_eco1,timed_endpoints,29005
+vwb_bank_eco1,wire_length_um,194255
