@@ -144,7 +144,13 @@ $(ECO1_TOP_FINAL)/$(TOP).gds: $(ECO1_STAMPS)/top_gds.sha
 		-rd gds_files='$(TOP_CELL_GDS)' -rd block_gds='$(abspath $(ECO1_FINAL)/$(BANK).gds)' -rd block=$(BANK) \
 		-rd out_file=$@ > $(ECO1_LOGS)/top_gds.log 2>&1; status=$$?; grep "GDS:" $(ECO1_LOGS)/top_gds.log; exit $$status
 
-eco1-top: $(ECO1_TOP_FINAL)/$(TOP).gds
+# The top's own database is release 1.2's, so its DEF is copied beside the new GDS: the sign-off compares it
+# with the start and reads the pair.
+$(ECO1_TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco1-top: $(ECO1_TOP_FINAL)/$(TOP).gds $(ECO1_TOP_FINAL)/$(TOP).def
 
 # SIGN-OFF OF THE ECO
 # Release 1.2's databases as make rebuilds them, the ECO on them, the sign-off command on both ECO

@@ -7,14 +7,13 @@ patience = 4
 # the RTL and bench are the patched copies that make eco1-src writes.
 [files]
 synth = "build/kalix_vwb/synth/kalix_vwb.v"
-def = "build/kalix_vwb/final/kalix_vwb.def"
+def = "build/eco1/kalix_vwb/final/kalix_vwb.def"
 gds = "build/eco1/kalix_vwb/final/kalix_vwb.gds"
 
 [frozen]
-start = "build/kalix_vwb/final/kalix_vwb.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "the ECO changes only the inside of the bank; the new bank views call for no timing repair at the top"
+start = "build/kalix_vwb/final/kalix_vwb.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the ECO changes only the inside of the bank, and the new bank views call for no timing repair at the top"
 
 [[mode]]
 name = "func"
