@@ -3,9 +3,9 @@ Design review
 =====================
 
 We checked the plan before design work by working concrete cases through it, and a second reading added DR-14
-to DR-19. The protocol models then found the cases of DR-20 to DR-26. Every serious row names the bench run
-(``+test=NAME`` of the top-level testbench), the protocol model or the flow run that covers it. The rules named
-here are stated in the interface specification.
+to DR-19. The protocol models then found the cases of DR-20 to DR-26, and a review of ECO 1 added DR-27 to
+DR-29. Every serious row names the bench run (``+test=NAME`` of the top-level testbench), the protocol model or
+the flow run that covers it. The rules named here are stated in the interface specification.
 
 ``make model`` runs the messages model and the bank pipeline model with every rule in place, and both must pass.
 ``make model-cases`` runs the messages model once with each rule's switch (``FIX_...``) turned off, and the bank
@@ -194,7 +194,43 @@ a switch is covered by both runs unless it says otherwise.
        which its line waits for the port, and from ``DRAIN_PATIENCE`` = 8 on the line's drain reads go ahead of
        line writes, behind probe reads only. A line then waits at most ``DRAIN_PATIENCE + 2 x RETRY_RUN`` = 16
        cycles for its reads (12 for one read), a queued write at most 14, and WAIT at most 120 cycles after the
-       store's allocation. With L2 ready a line reaches the drain port at most 37 cycles after the later of its
-       commit and the previous line of its bank.
+       store's allocation. With L2 ready and no other bank offering, a line whose halves are written reaches the
+       drain port at most 37 cycles after the later of its commit and the previous line of its bank, and at most
+       43 with every bank offering.
      - bank pipeline model, run with rollbacks and the waits counted (``make model``), ``FIX_DRAIN_PRIORITY``
        (``make model-cases``), ``+test=drain_bound``
+   * - DR-27
+     - The DR-26 row gives the drain figure of 37 without the conditions under which the interface
+       specification states it (section ECO 1, Drain wait at the pins). With the other seven banks offering,
+       round robin puts up to six takes of other banks ahead of the line. In a run of the drain arbiter alone a
+       line reached the east pins at most 12 cycles after its bank offered it, against 6 with no other bank
+       offering. A line whose reads wait 16 cycles can then reach the port 43 cycles after its commit.
+     - minor
+     - The DR-26 row keeps the conditions of the specification (no other bank offering, halves written when
+       the commit reaches the bank). The specification adds the figure with every bank offering, 37 plus six
+       takes (43), so that a testbench with drains in several banks has a bound to check.
+     - the specification's derivation and the review's run of the drain arbiter alone; no bench test drains
+       several banks under the conflict stream (open, README)
+   * - DR-28
+     - ``forward_wait`` (178) and the 172 cycles in the condition of the drain figure count from the store's
+       acceptance, but a store accepted beyond the window waits in the skid buffer until commits bring it within
+       O+2, which has no bound. On the patched RTL a store of O+3 was accepted in cycle 94 and epoch O was
+       committed more than 300 cycles later. Probes of its line tagged after the youngest, sent in cycles 444
+       to 447, were answered WAIT, so ``forward_wait`` was 353. The testbench agreed with every answer.
+     - minor
+     - Both figures count from the later of the store's acceptance and the edge at which the commit that brings
+       the store within O+2 is processed, or they leave out stores accepted beyond the window. The bounds are
+       then derived again from that edge, and the integration notes (section L2) take the new wording. The
+       specification now counts from that edge.
+     - ``+test=drain_bound``, whose figure counts from the acceptance and so is never below the specified one
+   * - DR-29
+     - A count that stops at 9 instead of 8 (bit 0 of the constant inverted, a survivor of the mutation check of
+       the ECO's bank sign-off) leaves a line urgent for one cycle only. A probe read in that cycle moves the
+       count to 9, and the line again waits behind writes without bound. Every release test passes on that RTL,
+       although lines become urgent in all of them but the ring test (92 urgent cycles in the sustained
+       workload), because no release test bounds a drain's wait.
+     - minor
+     - ``+test=drain_bound`` keeps probe reads at the retry-run limit against waiting lines and checks the drain
+       figure of every line. With this mutant it fails in its first round (``drain_wait`` 108 against 37), and it
+       passes on the patched RTL (36).
+     - ``+test=drain_bound``

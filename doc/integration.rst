@@ -609,12 +609,13 @@ L2
 - With ``dr_ready`` high and no other bank draining, a committed line reaches the drain port at most 37 cycles
   after the later of the acceptance of its epoch's commit and the drain-port transfer of the previous line of its
   bank, whatever the stores, probes, checks and rollbacks (release 1.3, DR-26, interface specification, section
-  ECO 1: drain reads ahead of line writes). The line's store must have been accepted at least 172 cycles before
-  the commit. Releases up to 1.2 have no such bound: under an endless stream of conflicts into one bank a
+  ECO 1: drain reads ahead of line writes). The line's store must have been accepted, and be within the window,
+  at least 172 cycles before the commit. With every bank offering the bound is 43 cycles. Releases up to 1.2 have no such bound: under an endless stream of conflicts into one bank a
   committed line of that bank can wait for its drain without bound, and without rollbacks its drain reads wait at
   most 315 cycles.
 - From release 1.3 a probe can be answered WAIT for up to 178 cycles after the store it waits on was accepted,
-  against 58 before (interface specification, section ECO 1, Line writes and WAIT).
+  or for a store accepted beyond the window after the commit that brings it within the window, against 58 before
+  (interface specification, section ECO 1, Line writes and WAIT).
 
 Ring master
 -----------

@@ -938,8 +938,8 @@ later of two events to the cycle in which the line is transferred on the drain p
 
 The figure applies while L2 holds ``dr_ready`` high, no other bank offers a line, no core reset comes, and the
 commit is processed rather than dropped. The line's halves must be written when the commit reaches the bank,
-which holds for a store accepted at least 172 cycles before the commit while no bank is crowded (section Line
-writes and WAIT). Stores, probes, checks, other commits and rollbacks may run freely.
+which holds for a store whose cycle s (section Line writes and WAIT) lies at least 172 cycles before the commit
+while no bank is crowded. Stores, probes, checks, other commits and rollbacks may run freely.
 
 Every register on the way is counted below for the line alone, with the commit accepted in cycle a. The reads
 are granted at once.
@@ -1014,6 +1014,10 @@ Waits add to this in three places:
 Writes and probes do not reach the take path, the egress holds five lines and drains one per cycle with
 ``dr_ready`` high, and no other bank competes for a take. The figure is therefore at most 37.
 
+With other banks offering, the arbiter's round robin can take each of up to six other banks ahead of the line, one
+take a cycle, so the line reaches the pins up to six cycles later: at most 43 cycles with every bank offering
+(DR-27).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -1050,8 +1054,11 @@ W is the write bound, and the eighth by cycle k + 8(W + 1). The written bit foll
 probe's select follows its input register by one edge, so every probe that enters the bank's input register at
 edge k + 8(W + 1) + 1 or later finds the half written. The first half is written one write earlier.
 
-At the pins we define ``forward_wait`` of a store as the number of cycles from its acceptance (cycle s) to the
-sending of the last probe answered WAIT because the store's second half was not written. Such a probe is of the
+At the pins we define ``forward_wait`` of a store as the number of cycles from cycle s to the sending of the last
+probe answered WAIT because the store's second half was not written. Cycle s is the store's acceptance, or for a
+store accepted beyond the window the cycle in which the commit that brings it within O+2 is processed, because
+such a store waits in the ingress for that commit without bound (DR-28). From cycle s on, the store stands where
+an accepted store stands. Such a probe is of the
 store's line and second half, of a later epoch than the store, and no other version of the line lies between
 them. The figure applies while the store is kept, the ports are open, and no bank is crowded. A bank is crowded
 when it holds ``VERSIONS`` - 6 or more versions, counting those whose entries have not yet been returned, and
