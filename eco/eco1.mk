@@ -13,13 +13,16 @@ ECO1_STAMPS = $(ECO1_BUILD)/stamps
 .PHONY: eco1-src eco1-bench eco1-synth eco1-layout eco1-bank eco1-top eco1-picture
 
 # PATCHED SOURCES
+# The testbench names its include files from the project's root, where the released ones lie, so the copy names
+# them bare and finds them on its own include path.
 $(ECO1_STAMPS)/src.sha: FORCE
-	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh tb/*.mk tb/models/*) $(ECO1_PATCHES),src)
+	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh tb/*.mk tb/models/*) $(ECO1_PATCHES) eco/eco1.mk,src)
 
 $(ECO1_SRC)/.done: $(ECO1_STAMPS)/src.sha
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb $(ECO1_SRC)/
 	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	@sed -i 's#`include "tb/#`include "#' $(ECO1_SRC)/tb/kalix_vwb_tb.sv
 	@touch $@
 
 eco1-src: $(ECO1_SRC)/.done

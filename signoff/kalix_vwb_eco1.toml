@@ -23,6 +23,17 @@ sdc = ["constraints/kalix_vwb_func.sdc"]
 name = "shift"
 sdc = ["constraints/kalix_vwb_shift.sdc"]
 
+# ECO 1'S OWN GOALS
+# The drain and WAIT bounds of the interface specification, section ECO 1, measured by +test=drain_bound.
+[[goal]]
+figure = "bench_drain_wait"
+max = 37
+
+[[goal]]
+figure = "bench_forward_wait"
+max = 178
+# The release's throughput and latency goals come with the locked limits.
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

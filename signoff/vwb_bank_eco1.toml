@@ -16,6 +16,41 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["rebuffer295"]
 reason = "an inverter of the released arbitration that serves nothing in the patched netlist, so the netlist change removes it"
 
+# ECO 1'S OWN GOALS
+# The drain and WAIT bounds of the interface specification, section ECO 1, measured by +test=drain_bound.
+[[goal]]
+figure = "bench_drain_wait"
+max = 37
+
+[[goal]]
+figure = "bench_forward_wait"
+max = 178
+
+# The release's throughput and latency goals, unchanged by the ECO.
+[[goal]]
+figure = "bench_store_lines_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_drain_lines_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_probes_per_kcycle"
+min = 1980
+
+[[goal]]
+figure = "bench_checks_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_probe_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_probe_latency_spread_cycles"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
