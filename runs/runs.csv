@@ -96,3 +96,6 @@ bank-46,2026-12-21,e137afc,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,first 
 top-48,2026-12-21,e137afc,kalix_vwb,final,38260,34.0,0.0,1.1,0,1,6177.0,first release 1.2 build on bank-46: the ECO's third round left a short on M2 between the input and output of port buffer output1344 (pr0_data[101]); stopped in its sign-off; on its database one more round, or moving the buffer two sites, clears it
 bank-47,2026-12-21,1d12da9,vwb_bank,signoff,18201,67.6,0.0,4.6,0,0,2962.6,release 1.2: clean clone and make signoff (exit 0); SIGNOFF PASS with --record and with --release; equal to bank-43 in every sign-off figure; views from OpenROAD's SPEF, mean clock 195.6 ps SS and 113.7 ps FF
 top-49,2026-12-21,1d12da9,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,release 1.2: clean clone and make signoff (exit 0) on bank-47; SIGNOFF PASS with --record; budget views in the repairing stages and OpenROAD's extraction; the ECO moved output1344 and cleared its router faults in five rounds; every own check passes: flat func +45.7/+15.8 SS and +4.6 FF hold, budgets thinnest 5.5 ps (input earliest), idle 8.21%, SLVT 1.27%
+bank-48,2026-12-22,9546153,vwb_bank,eco,18227,67.2,0.0,4.6,0,0,2965.8,ECO 1 dev: functional ECO on the rebuilt release 1.2 bank (flow figures); 25 cells from the netlist change and 2 slew buffers added; 1 removed; no start cell moved or resized; 40 nets with changed pins; 0 router violations
+bank-49,2026-12-22,8b1be1b,vwb_bank,signoff,18227,67.4,0.0,4.3,0,0,2965.8,ECO 1 dev: vwb_bank_eco1 SIGNOFF PASS with --record (bench without +test=drain_bound yet); hold at FF 4.6 -> 4.3 ps on input st_data[104]: the sign-off's reference register moved from u_drain.dr_data[216] (108.0 ps) to u_drain.fill_tag[20] (107.2 ps)
+top-50,2026-12-22,8b1be1b,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,ECO 1 dev: kalix_vwb_eco1 on release 1.2's top with the ECO'd bank; every check passed but frozen (a start equal to the final DEF is refused; the configuration now compares ports, netlist and clock tree with release 1.2's netlist); every own check passed on the ECO'd databases: flat unchanged, budgets thinnest 5.5 ps, idle 8.20%, SLVT 1.29%, scan 389-flop chain
