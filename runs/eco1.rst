@@ -119,22 +119,90 @@ specification. The review added three rows to the review table:
 The new test
 ------------
 
-``+test=drain_bound`` (eco/eco1/tb.patch, 5,233 cycles, 0.44 s of CPU) keeps bank 5 under a conflict stream for 40
-rounds (30 rollbacks of O+2, 15 of O+1, 4 of O), with probes four in a row and one cycle free and stores as fast
-as credits allow, commits an epoch once a probe has seen its lines written, then fills the bank with 16
-committed lines, and ends with a core reset 16 cycles after a commit, while that line's second read is pending
-with its count at 8, and a store, a check, a commit and two probes in the first cycle after it. It measures
-``drain_wait`` for all 218 lines drained and ``forward_wait`` for 49 stores. On the released RTL it fails::
+``+test=drain_bound`` (eco/eco1/tb.patch, 10,198 cycles, 0.63 s of CPU) visits the eight banks in turn, from bank
+0 to bank 7, and runs two phases in each:
 
-    ERROR cycle 254: drain_wait of line 18000000a (serial 1) is 108 cycles, bound 37 (commit in cycle 145, previous line in cycle -1)
-    ERROR cycle 509: drain_wait of line 180000074 (serial 14) is 224 cycles, bound 37 (commit in cycle 284, previous line in cycle 283)
-    ERROR cycle 654: drain_wait of line 1800000c9 (serial 25) is 89 cycles, bound 37 (commit in cycle 564, previous line in cycle 563)
-    FIGURE drain_wait 254
+- a conflict stream for 7 rounds, with probes four in a row and one cycle free and stores as fast as credits
+  allow, where an epoch is committed once a probe has seen its lines written
+- 16 committed lines that fill the bank, followed by six stores after the commit
+
+Every line of a bank is drained before the next bank starts, so no other bank offers a line and the bound of 37
+applies. The test ends in bank 5 with 7 more rounds and a core reset 16 cycles after a commit, while that line's
+second read is pending with its count at 8, and a store, a check, a commit and two probes in the first cycle
+after it. The streams make 65 rollbacks (34 of O+2, 25 of O+1, 6 of O). The test measures ``drain_wait`` for all
+443 lines drained and ``forward_wait`` for 51 stores.
+
+A line measured above 29 cycles (the quiet 21 and ``DRAIN_PATIENCE``) lost the port in more than 8 cycles, so its
+count reached 8. The test fails unless every bank shows such a line, and prints its counts for each bank. The
+counts below are from the patched RTL, and bank 5 also holds the lines of the reset phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - bank
+     - lines measured
+     - above 21 cycles
+     - above 29 cycles
+     - longest, patched / released
+   * - 0
+     - 51
+     - 7
+     - 6
+     - 36 / 224
+   * - 1
+     - 51
+     - 7
+     - 5
+     - 36 / 238
+   * - 2
+     - 51
+     - 9
+     - 6
+     - 36 / 224
+   * - 3
+     - 51
+     - 8
+     - 7
+     - 36 / 238
+   * - 4
+     - 51
+     - 7
+     - 5
+     - 36 / 224
+   * - 5
+     - 86
+     - 17
+     - 13
+     - 36 / 254
+   * - 6
+     - 51
+     - 7
+     - 6
+     - 36 / 224
+   * - 7
+     - 51
+     - 8
+     - 6
+     - 36 / 298
+
+The sign-off's mutation check places a mutant in one bank instance. It drew the count's constant, which the test
+catches, and ``u_bank2.u_drain.read_urgent`` stuck at 0, which survived while the stream stayed in bank 5, because
+bank 2 never held a committed line under conflicts. The stream and the fill now visit every bank. This also
+catches stuck at 1 and the removed clear in a bank other than 5, which only the fill of bank 5 caught before.
+
+On the released RTL the test fails in every bank::
+
+    ERROR cycle 254: drain_wait of line 18000000f (serial 1) is 108 cycles, bound 37 (commit in cycle 145, previous line in cycle -1)
+    ERROR cycle 509: drain_wait of line 180000071 (serial 14) is 224 cycles, bound 37 (commit in cycle 284, previous line in cycle 283)
+    ERROR cycle 654: drain_wait of line 1800000cc (serial 25) is 89 cycles, bound 37 (commit in cycle 564, previous line in cycle 563)
+    FIGURE drain_wait 298
     FIGURE forward_wait 29
-    BENCH FAIL 49 errors in test drain_bound
+    BENCH FAIL 61 errors in test drain_bound
 
-On the patched RTL it passes with ``drain_wait`` 36 and ``forward_wait`` 83, and the eleven earlier runs pass
-unchanged (12 runs, 8.2 s of CPU). Mutants of the new logic, each built and run by hand:
+On the patched RTL it passes with ``drain_wait`` 36 and ``forward_wait`` 93, and the eleven earlier runs pass
+unchanged (12 runs, 8.3 s of CPU). Mutants of the new logic, each built and run by hand, in every bank
+unless a bank is named:
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +213,28 @@ unchanged (12 runs, 8.2 s of CPU). Mutants of the new logic, each built and run 
      - failing figure
    * - the count stops at 9 (constant bit 0 inverted)
      - caught
-     - ``drain_wait`` 108
+     - ``drain_wait`` 298
    * - ``read_urgent`` stuck at 0 (the released order)
      - caught
-     - ``drain_wait`` 254
+     - ``drain_wait`` 298
    * - ``read_urgent`` stuck at 1
      - caught
-     - ``forward_wait`` 181, first drain after reset 25 cycles
+     - ``forward_wait`` 181, first drain after reset 25 cycles, no line above 29 cycles in any bank
    * - clear at ``drain_start`` removed
      - caught
-     - ``forward_wait`` 181
+     - ``forward_wait`` 181, no line of bank 7 above 29 cycles
    * - ``DRAIN_PATIENCE`` = 16
      - caught
      - ``drain_wait`` 45
+   * - ``read_urgent`` stuck at 0 in bank 2
+     - caught
+     - ``drain_wait`` 224
+   * - ``read_urgent`` stuck at 1 in bank 2
+     - caught
+     - ``forward_wait`` 181, no line of bank 2 above 29 cycles
+   * - clear at ``drain_start`` removed in bank 2
+     - caught
+     - ``forward_wait`` 181
    * - increment without ``!read_grant``
      - survives
      - one drain one cycle earlier, within every bound
@@ -165,9 +242,10 @@ unchanged (12 runs, 8.2 s of CPU). Mutants of the new logic, each built and run 
      - survives
      - none: ``drain_start`` clears it before any read
 
+The mutants in bank 2 alone were made in a scratch copy of the patched RTL, keyed on the instance path, because
+the eight banks share one module. With the test of bank 5 alone, stuck at 0 in bank 2 passed (``drain_wait`` 36).
 The two survivors are listed as weaknesses: the first changes only the cycle of a drain inside every specified
-bound, which the bench does not fix to the cycle, and the second is equivalent at the pins. The sign-off's own
-mutation check drew the count's constant (caught now) and ``read_urgent`` stuck at 0 at the top (caught now).
+bound, which the bench does not fix to the cycle, and the second is equivalent at the pins.
 
 Before and after
 ----------------
@@ -217,8 +295,8 @@ are in runs/release-1.3.rst.
      - 18,201, 2,962.6 um2
      - 18,227, 2,965.8 um2
    * - ``drain_wait`` / ``forward_wait`` (``+test=drain_bound``)
-     - 254 / 29 (fails)
-     - 36 / 83
+     - 298 / 29 (fails)
+     - 36 / 93
 
 The bank's hold at FF narrowed from +4.6 to +4.3 ps on an input path (``st_data[104]`` to ``st_data_q[104]``),
 not on the shift path that limited release 1.2 (still +4.6). The sign-off times the bank's inputs from a reference

@@ -36,15 +36,16 @@
    // VISIBILITY OF A VERSION TO AN OPERATION
 --- a/tb/vwb_tb_tests.svh
 +++ b/tb/vwb_tb_tests.svh
-@@ -2010,3 +2010,684 @@
+@@ -2010,3 +2010,711 @@
        expect_true(u_l2.drained_serial(serials[i]), $sformatf("arrival squash bank %0d: line %0d not drained", bank, i));
    endtask
  
 +
 +  // DRAIN BOUND
-+  // Every store of the test goes to bound_bank. A round sends kept stores of one epoch, then victims of the next
-+  // until a check conflicts with one of them. The replayed epoch is kept in the next round, and an epoch is
-+  // committed once its lines are seen written and no committed line of the bank is left.
++  // The stores of each phase go to bound_bank, and a phase ends with every line drained. A round sends kept
++  // stores of one epoch, then victims of the next until a check conflicts with one of them. The replayed epoch
++  // is kept in the next round, and an epoch is committed once its lines are seen written and no committed line
++  // of the bank is left.
 +  typedef struct {
 +    line_t       line;
 +    logic [2:0]  seq;
@@ -64,13 +65,17 @@
 +  int             bound_late[int];         // cycle from which a version's second half is probed once
 +  int             bound_accepted = 0;
 +  int             bound_drains_seen = 0;
-+  int             bound_last_transfer = -1;
++  int             bound_last_transfer[BANKS] = '{default: -1};
 +  int             crowded_from[$];
 +  int             crowded_to[$];
 +
 +  // figures
 +  int             drain_wait_max = 0;
 +  int             drain_wait_lines = 0;
++  int             bank_lines[BANKS] = '{default: 0};
++  int             bank_slow_lines[BANKS] = '{default: 0};     // drain_wait above QUIET_DRAIN
++  int             bank_urgent_lines[BANKS] = '{default: 0};   // above QUIET_DRAIN + PATIENCE_WAITS
++  int             bank_drain_max[BANKS] = '{default: 0};
 +  int             forward_wait_max = 0;
 +  int             forward_wait_stores = 0;
 +  int             rollback_distances[3] = '{0, 0, 0};
@@ -193,7 +198,7 @@
 +      automatic line_t line = u_l2.log_q[bound_drains_seen].line;
 +      automatic int at = u_l2.log_q[bound_drains_seen].cycle;
 +      automatic int unsigned serial = u_l2.log_q[bound_drains_seen].serial;
-+      automatic int previous = bound_last_transfer;
++      automatic int previous = bound_last_transfer[bound_bank];
 +      automatic int id = -1;
 +      automatic int commit_at;
 +      automatic int start;
@@ -202,7 +207,7 @@
 +        fail($sformatf("drain bound: L2 took line %h of bank %0d", line, line_bank(line)));
 +        continue;
 +      end
-+      bound_last_transfer = at;
++      bound_last_transfer[bound_bank] = at;
 +      if (u_scoreboard.line_ids.exists(line))
 +        foreach (u_scoreboard.line_ids[line][i])
 +          if (u_scoreboard.versions[u_scoreboard.line_ids[line][i]].serial == serial)
@@ -223,6 +228,13 @@
 +        continue;
 +      end
 +      drain_wait_lines++;
++      bank_lines[bound_bank]++;
++      if (at - start > QUIET_DRAIN)
++        bank_slow_lines[bound_bank]++;
++      if (at - start > QUIET_DRAIN + PATIENCE_WAITS)
++        bank_urgent_lines[bound_bank]++;
++      if (at - start > bank_drain_max[bound_bank])
++        bank_drain_max[bound_bank] = at - start;
 +      if (at - start > drain_wait_max)
 +        drain_wait_max = at - start;
 +      if (at - start > DRAIN_WAIT_BOUND)
@@ -603,7 +615,7 @@
 +        probes_on = 0;
 +        kept_left = 0;
 +        bound_late.delete();
-+        bound_last_transfer = -1;
++        bound_last_transfer = '{default: -1};
 +
 +        // the first cycle after the reset: a store, a check, a commit of the empty epoch 0 and two probes
 +        first_line = bound_fresh_line();
@@ -690,29 +702,38 @@
 +    bound_stop();
 +  endtask
 +
-+  // DR-26: conflicts into one bank while its committed lines wait, probes at the retry-run limit and stores as
-+  // fast as the credits take them, with L2 always ready.
++  // DR-26: conflicts into one bank at a time while its committed lines wait, probes at the retry-run limit and
++  // stores as fast as the credits take them, with L2 always ready. Every bank has a wait count of its own, so the
++  // stream and the backlog visit each bank in turn.
 +  task automatic test_drain_bound();
-+    $display("CASE DR-26 conflict stream into bank %0d", bound_bank);
 +    u_l2.mode = u_l2.L2_READY;
 +    drain_all();
 +    bound_drains_seen = u_l2.log_q.size();
 +    bound_accepted = u_matrix.accepted;
 +    u_matrix.replay_delay = 0;
 +    bound_phase = cycle + 1;
-+    bound_start();
-+    bound_stream(40);
-+    bound_stop();
++    for (int bank = 0; bank < BANKS; bank++) begin
++      bound_bank = bank;
++      $display("CASE DR-26 conflict stream into bank %0d", bound_bank);
++      bound_start();
++      bound_stream(7);
++      bound_stop();
 +
-+    $display("CASE DR-26 committed lines fill bank %0d and stores follow", bound_bank);
-+    bound_backlog(16, 6);
-+    bound_stop();
++      $display("CASE DR-26 committed lines fill bank %0d and stores follow", bound_bank);
++      bound_backlog(16, 6);
++      bound_stop();
++    end
 +
++    bound_bank = 5;
 +    $display("CASE DR-26 core reset while a line's reads outrank line writes");
 +    bound_reset();
 +
 +    $display("SUMMARY drain bound lines %0d stores %0d rollbacks of O %0d of O+1 %0d of O+2 %0d", drain_wait_lines,
 +             forward_wait_stores, rollback_distances[0], rollback_distances[1], rollback_distances[2]);
++    for (int bank = 0; bank < BANKS; bank++)
++      $display("SUMMARY drain bound bank %0d lines %0d above %0d cycles %0d above %0d cycles %0d longest %0d", bank,
++               bank_lines[bank], QUIET_DRAIN, bank_slow_lines[bank], QUIET_DRAIN + PATIENCE_WAITS,
++               bank_urgent_lines[bank], bank_drain_max[bank]);
 +    $display("FIGURE drain_wait %0d", drain_wait_max);
 +    $display("FIGURE forward_wait %0d", forward_wait_max);
 +    expect_true(drain_wait_lines >= 150 && forward_wait_stores >= 30,
@@ -720,4 +741,10 @@
 +    expect_true(rollback_distances[0] > 0 && rollback_distances[1] > 0 && rollback_distances[2] > 0,
 +                $sformatf("drain bound: rollbacks of O, O+1 and O+2: %0d, %0d and %0d", rollback_distances[0],
 +                          rollback_distances[1], rollback_distances[2]));
++
++    // A line measured above QUIET_DRAIN + PATIENCE_WAITS cycles lost the port in more than DRAIN_PATIENCE cycles,
++    // so its count reached DRAIN_PATIENCE. Every bank must show one.
++    for (int bank = 0; bank < BANKS; bank++)
++      expect_true(bank_urgent_lines[bank] > 0, $sformatf("drain bound: no line of bank %0d waited above %0d cycles",
++                                                         bank, QUIET_DRAIN + PATIENCE_WAITS));
 +  endtask
