@@ -23,6 +23,32 @@ kalix_vwb,setup_slack_ns,0.045681
 kalix_vwb,synth_cells,20800
 kalix_vwb,timed_endpoints,43884
 kalix_vwb,wire_length_um,1.44919e+06
+kalix_vwb_eco1,bench_checks_per_kcycle,1000
+kalix_vwb_eco1,bench_cycles,5553
+kalix_vwb_eco1,bench_drain_lines_per_kcycle,998
+kalix_vwb_eco1,bench_drain_wait,36
+kalix_vwb_eco1,bench_forward_wait,93
+kalix_vwb_eco1,bench_idle_end_ns,5552
+kalix_vwb_eco1,bench_idle_start_ns,5051
+kalix_vwb_eco1,bench_probe_latency_cycles,7
+kalix_vwb_eco1,bench_probe_latency_spread_cycles,0
+kalix_vwb_eco1,bench_probes_per_kcycle,2000
+kalix_vwb_eco1,bench_store_lines_per_kcycle,1000
+kalix_vwb_eco1,bench_window_end_ns,4461
+kalix_vwb_eco1,bench_window_start_ns,460
+kalix_vwb_eco1,cell_area_um2,6176.98
+kalix_vwb_eco1,core_area_um2,112733
+kalix_vwb_eco1,die_area_um2,112958
+kalix_vwb_eco1,excepted_endpoints,128
+kalix_vwb_eco1,exceptions,20
+kalix_vwb_eco1,hold_slack_ns,0.005711
+kalix_vwb_eco1,max_delays_ns,5
+kalix_vwb_eco1,period_ns,1
+kalix_vwb_eco1,power_mw,125.422
+kalix_vwb_eco1,setup_slack_ns,0.045681
+kalix_vwb_eco1,synth_cells,20800
+kalix_vwb_eco1,timed_endpoints,43884
+kalix_vwb_eco1,wire_length_um,1.44919e+06
 vwb_bank,bench_checks_per_kcycle,1000
 vwb_bank,bench_cycles,5553
 vwb_bank,bench_drain_lines_per_kcycle,998
@@ -49,6 +75,8 @@ vwb_bank,wire_length_um,194016
 vwb_bank_eco1,bench_checks_per_kcycle,1000
 vwb_bank_eco1,bench_cycles,5553
 vwb_bank_eco1,bench_drain_lines_per_kcycle,998
+vwb_bank_eco1,bench_drain_wait,36
+vwb_bank_eco1,bench_forward_wait,93
 vwb_bank_eco1,bench_idle_end_ns,5552
 vwb_bank_eco1,bench_idle_start_ns,5051
 vwb_bank_eco1,bench_probe_latency_cycles,7
