@@ -250,9 +250,10 @@ bound, which the bench does not fix to the cycle, and the second is equivalent a
 Before and after
 ----------------
 
-Dev runs of the ECO on release 1.2's rebuilt databases: bank-48 (layout) and bank-49 (sign-off) with commit
-8b1be1b, before the new test was added, and top-50; release 1.2 is bank-47 and top-49. Release 1.3's own figures
-are in runs/release-1.3.rst.
+Release 1.2 is bank-47 and top-49; ECO 1 is release 1.3's build (bank-50 and top-51, commit 0c8f873), whose
+every figure equals the dev runs bank-48, bank-49 and top-50 to the last digit; ``drain_wait`` and
+``forward_wait`` are those of the test that walks all banks (commit a362539). Worst paths and thin figures are in
+runs/release-1.3.rst.
 
 .. list-table::
    :header-rows: 1

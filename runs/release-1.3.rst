@@ -12,9 +12,42 @@ ECO'd design and every project check on the ECO'd databases. Then ``signoff run 
 ran on both ECO configurations on the same databases. The bank of this build is run bank-50 and the top run
 top-51 in the run table.
 
-At the time of writing the bank and the top had passed the sign-off command with ``--record``, the hand-off
-check had passed and the bank had passed again with ``--release`` (30 checks, 22.8 min, run alongside the top's
-record run); the project's own checks and the top's ``--release`` run were still running.
+``make signoff`` ended with exit status 0 after 3 h 30 min: the sign-off command passed at the bank and then at
+the top with ``--record``, the hand-off check passed, and every check of the project passed on the ECO'd
+databases. Release 1.3 is signed off by this run. The bank passed again with ``--release`` (30 checks, 22.8 min,
+run alongside the top's record run); the top's ``--release`` run started once its record run had passed, alongside
+the project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - project check (``make eco1-own-checks``)
+     - release 1.3
+   * - check-scan-bank, check-scan-top
+     - 14 chains of 385 to 389 flops in the bank, 132 of 197 to 389 in the design, each shifts a pattern in
+       exactly its length
+   * - check-xprop-bank, check-xprop-top
+     - no unknown output after reset (300 and 400 idle cycles)
+   * - check-flat-timing
+     - func setup +45.7 ps SS, hold +15.8 ps SS and +4.6 ps FF; shift setup +446.8 ps SS, hold +6.5 ps FF
+   * - check-port-budgets
+     - every copy within: inputs 25.5 to 593.2 ps, outputs -10.7 to 557.0 ps
+   * - check-idle-power
+     - 8.20% of full load (6.507 of 79.357 mW standard-cell power); every bank clock still when idle
+   * - check-slvt
+     - 1.29% (bank 0.61%, top 3.87%)
+   * - check-utilization
+     - bank 52.7%, channels 7.56 um, die 1.543:1
+
+Thin figures (within 5 ps) and whether this release widened or narrowed them:
+
+- Bank hold at FF, +4.3 ps on inputs (narrowed from +4.6, cause below; the shift path that limited release 1.2
+  stays +4.6 ps).
+- Flat func hold at FF, +4.6 ps (unchanged).
+- The input-earliest budget end, 25.5 ps against 20 ps at bank 0, 5.5 ps (unchanged).
+- No other figure is within 5 ps; the top's hold at FF is +5.7 ps (unchanged) and flat shift hold at FF +6.5 ps
+  (unchanged).
 
 Rebuilt start
 -------------

@@ -99,3 +99,5 @@ top-49,2026-12-21,1d12da9,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,releas
 bank-48,2026-12-22,9546153,vwb_bank,eco,18227,67.2,0.0,4.6,0,0,2965.8,ECO 1 dev: functional ECO on the rebuilt release 1.2 bank (flow figures); 25 cells from the netlist change and 2 slew buffers added; 1 removed; no start cell moved or resized; 40 nets with changed pins; 0 router violations
 bank-49,2026-12-22,8b1be1b,vwb_bank,signoff,18227,67.4,0.0,4.3,0,0,2965.8,ECO 1 dev: vwb_bank_eco1 SIGNOFF PASS with --record (bench without +test=drain_bound yet); hold at FF 4.6 -> 4.3 ps on input st_data[104]: the sign-off's reference register moved from u_drain.dr_data[216] (108.0 ps) to u_drain.fill_tag[20] (107.2 ps)
 top-50,2026-12-22,8b1be1b,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,ECO 1 dev: kalix_vwb_eco1 on release 1.2's top with the ECO'd bank; every check passed but frozen (a start equal to the final DEF is refused; the configuration now compares ports, netlist and clock tree with release 1.2's netlist); every own check passed on the ECO'd databases: flat unchanged, budgets thinnest 5.5 ps, idle 8.20%, SLVT 1.29%, scan 389-flop chain
+bank-50,2026-12-22,0c8f873,vwb_bank,signoff,18227,67.4,0.0,4.3,0,0,2965.8,release 1.3: clean clone and make signoff; the rebuilt start equals release 1.2's bank DEF; ECO 1 as bank-48 (27 added, 1 removed, none moved or resized); vwb_bank_eco1 SIGNOFF PASS with --record (29 checks) and with --release (30 checks, record within 2%); drain_wait 36, forward_wait 83 (bank-5 test)
+top-51,2026-12-22,0c8f873,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,release 1.3 on bank-50: release 1.2's top rebuilt (ECO five rounds, output1344 moved again) with the ECO'd bank's GDS and views; kalix_vwb_eco1 SIGNOFF PASS with --record (30 checks, levels reading bank-50); mutant u_bank2.u_drain.read_urgent stuck at 0 survived the bank-5 test (caught from a362539)

@@ -37,16 +37,16 @@ ECO'd databases. SRAM figures rest on the abstract, typical-only fakeram7_64x256
 | frozen outline: die 112,960 um2, bank 9,057 um2 | die 417.528 x 270.540 um = 112,958 um2 (1.54:1); bank 92.664 x 97.740 um = 9,057 um2 | sign-off, goals |
 | size | bank 15,454 synthesized and 18,227 placed cells, top 20,800 and 38,260; 144,291 in all at `VERSIONS` = 32 (plan corrected from 192,000) | sign-off, size |
 | ECO 1 on the signed-off bank | 27 cells added, 1 removed, no start cell moved or resized; pins, pin order and outline kept | sign-off, frozen and goals |
-| mutants | bank and top as release 1.2 plus the new logic (runs/eco1.rst) | sign-off, mutants |
+| mutants | bank 28 of 30 and 20 of 20 in control; top 29 of 30 and 17 of 20 (commit a362539; the release build's top 16 of 20, see Status) | sign-off, mutants |
 | coverage | 100% of lines and branches at both levels, the new logic included; two ring-slave branches excluded with their reason | sign-off, coverage |
 
 ## Status
 
-Release 1.3 (ECO 1 on release 1.2's databases) is being built by its one `make signoff` of commit 0c8f873: both
-ECO configurations passed the sign-off command with `--record` (`vwb_bank_eco1` SIGNOFF PASS 29 checks,
-`kalix_vwb_eco1` SIGNOFF PASS 30, its levels check reading the bank's run), the hand-off check passed, and the bank
-passed again with `--release` (30 checks, the record within 2%). The project's own checks and the top's
-`--release` run were still running when this was written; release 1.3 is not signed off until that run exits 0.
+Release 1.3 (ECO 1 on release 1.2's databases) is **signed off**: its one `make signoff` of a clean clone of
+commit 0c8f873 exited 0 (3 h 30 min): both ECO configurations SIGNOFF PASS with `--record` (`vwb_bank_eco1` 29
+checks, `kalix_vwb_eco1` 30, its levels check reading the bank's run), the hand-off check passed, and every
+project check passed on the ECO'd databases. The bank passed again with `--release` (30 checks, the record within
+2%); the top's `--release` run was still running when this was written (runs/release-1.3.rst).
 
 Release 1.2 stays signed off as released (runs/release-1.2.rst). Open items: none in signoff/pending.
 
@@ -55,7 +55,11 @@ Deviations and known weaknesses:
 - The top's frozen table compares its ports, netlist and clock tree with release 1.2's top netlist, not its
   placement and wiring: the sign-off refuses a start DEF equal to the final one ("frozen.start is the final
   layout itself"), and the ECO leaves the top's database as it is, so its DEF is release 1.2's file, copied.
-- No bench test drains several banks under the conflict stream, so the drain figure with every bank offering
+- The release build's mutation check at the top drew `u_bank2.u_drain.read_urgent` stuck at 0, which survived
+  because that commit's `+test=drain_bound` drove bank 5 only (16 of 20 control mutants, the bar 14). Commit
+  a362539 walks the test over all eight banks and catches it; its bench figures are renewed in runs/signoff.csv.
+  Release 1.3's databases are unchanged by it.
+- No bench test drains several banks at once under the conflict stream, so the drain figure with every bank offering
   (43 cycles, DR-27) rests on the specification's derivation alone.
 - Two mutants of the new logic survive by hand: the count's increment without `!read_grant` moves one drain a
   cycle earlier inside every bound, which the bench does not fix to the cycle, and the count's reset, which
