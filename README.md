@@ -68,11 +68,12 @@ Deviations and known weaknesses:
   register for the bank's inputs moved to one 0.8 ps earlier with the four new flops; no path changed.
 - The RTL patch was written from the specification before the review, which found no fault in it; the review's
   corrections went into the specification (DR-27, DR-28).
-- Carried from release 1.2: two control mutants that change only power (top 96 and 103) and four equivalent
-  survivors (bank 17 and 26, top 5 and 93); hold thin at FF (top +5.7 ps, bank shift path +4.6 ps) since the ECO
+- Carried from release 1.2: two control mutants that change only power (top 96 and 103, numbered 96 and 104
+  in the ECO configuration) and four equivalent survivors (bank 17 and 26, 27 in the ECO configuration, top 5 and 93); hold thin at FF (top +5.7 ps, bank shift path +4.6 ps) since the ECO
   pads only real misses; the thinnest budget end, an input's earliest arrival 5.5 ps over its 20 ps at bank 0; the
   budget view's setup check at bank inputs stricter than the budgets (over 100 ps left); the top's tree of 1,878
-  buffers; the top ECO's move of a cell under a recurring fault, exercised in release builds only; some time
+  buffers; the top ECO's move of a cell under a recurring fault, which fired again on `output1344` in release 1.3's build
+  and has run only in release builds; some time
   limits of the bench are its own (a write within 400 cycles, a replay within 64).
 
 ## Building and testing
