@@ -14,9 +14,13 @@ top-51 in the run table.
 
 ``make signoff`` ended with exit status 0 after 3 h 30 min: the sign-off command passed at the bank and then at
 the top with ``--record``, the hand-off check passed, and every check of the project passed on the ECO'd
-databases. Release 1.3 is signed off by this run. The bank passed again with ``--release`` (30 checks, 22.8 min,
-run alongside the top's record run); the top's ``--release`` run started once its record run had passed, alongside
-the project's checks.
+databases. Release 1.3 is signed off by this run. Both levels passed again with ``--release`` on the same databases: the bank
+(30 checks, 22.8 min, run alongside the top's record run) and the top (31 checks, 63.6 min, started once its
+record run had passed and run alongside the hand-off views and the project's checks); the record check found every
+figure within 2% of the recorded ones (28 of 28 at the top)::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS kalix_vwb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

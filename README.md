@@ -45,8 +45,8 @@ ECO'd databases. SRAM figures rest on the abstract, typical-only fakeram7_64x256
 Release 1.3 (ECO 1 on release 1.2's databases) is **signed off**: its one `make signoff` of a clean clone of
 commit 0c8f873 exited 0 (3 h 30 min): both ECO configurations SIGNOFF PASS with `--record` (`vwb_bank_eco1` 29
 checks, `kalix_vwb_eco1` 30, its levels check reading the bank's run), the hand-off check passed, and every
-project check passed on the ECO'd databases. The bank passed again with `--release` (30 checks, the record within
-2%); the top's `--release` run was still running when this was written (runs/release-1.3.rst).
+project check passed on the ECO'd databases. Both levels passed again with `--release` on the same databases (bank 30
+checks, top 31; the record check found every figure within 2% of runs/signoff.csv: 28 of 28 at the top).
 
 Release 1.2 stays signed off as released (runs/release-1.2.rst). Open items: none in signoff/pending.
 
