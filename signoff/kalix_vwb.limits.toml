@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 32000                  # twice the planned 16,000 of the top's own cells
 
 [limits]
-ir_drop_pct = 1.6              # the top's share of the 2% static drop
+ir_drop_pct = 1.5              # the top's share of the 2% static drop (bank 0.5%)
 
 [routing]
 top_layer = "M7"
@@ -14,7 +14,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909              # 1.1 GHz speed grade
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

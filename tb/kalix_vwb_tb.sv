@@ -358,6 +358,7 @@ module kalix_vwb_tb;
       "resets":   test_resets();
       "ring":     test_ring();
       "random":   test_random();
+      "drain_bound": test_drain_bound();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

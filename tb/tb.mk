@@ -12,7 +12,7 @@ BENCH_INCLUDES = $(wildcard tb/*.svh)
 
 # RUNS, named as the sign-off command names them
 BENCH_RUNS = test=workload test=probes test=epochs test=rollback test=drain test=resets test=ring \
-             test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4
+             test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4 test=drain_bound
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \

@@ -11,6 +11,12 @@ package vwb_tb_pkg;
   localparam int OPEN_BOUND    = 200;      // rst_n release to ports open
   localparam int CROWD_MARGIN  = 6;        // free entries below which a bank counts as crowded
 
+  // DRAIN BOUNDS OF ECO 1
+  localparam int QUIET_DRAIN        = 21;  // commit to L2 for a line with nothing in its way
+  localparam int PATIENCE_WAITS     = 8;   // waits before a line's drain reads go ahead of line writes
+  localparam int DRAIN_WAIT_BOUND   = 37;  // later of its commit and its bank's previous line, to L2
+  localparam int FORWARD_WAIT_BOUND = 178; // store acceptance to the last WAIT on its second half
+
   typedef logic [LINE_ADDR_W-1:0] line_t;
 
   // VISIBILITY OF A VERSION TO AN OPERATION
