@@ -235,6 +235,7 @@ module vwb_bank
   // DRAIN REGISTERS
   logic       drain_request;
   logic [5:0] drain_address;
+  logic       drain_urgent;
   logic       drain_grant;
   logic       drain_busy;
 
@@ -248,6 +249,7 @@ module vwb_bank
     .drain_start  (drain_start),
     .read_request (drain_request),
     .read_address (drain_address),
+    .read_urgent  (drain_urgent),
     .read_grant   (drain_grant),
     .read_data    (read_data),
     .take         (dr_ready_q),
@@ -268,6 +270,7 @@ module vwb_bank
     .write_grant   (write_grant),
     .drain_request (drain_request),
     .drain_address (drain_address),
+    .drain_urgent  (drain_urgent),
     .drain_grant   (drain_grant),
     .read_data     (read_data)
   );

@@ -15,6 +15,7 @@ module vwb_bank_drain
   // SRAM
   output logic                  read_request,
   output logic [5:0]            read_address,
+  output logic                  read_urgent,
   input  logic                  read_grant,
   input  logic [HALF_W-1:0]     read_data,
 
@@ -83,6 +84,24 @@ module vwb_bank_drain
         dr_valid <= 1'b0;
     end
   end
+
+  // DRAIN WAIT
+  // Cycles in which the line in the fill register asked for the SRAM and lost it. Once they reach
+  // DRAIN_PATIENCE its reads go ahead of line writes, so a stream of writes cannot hold a committed line back.
+  localparam int WAIT_W = $clog2(DRAIN_PATIENCE + 1);
+
+  logic [WAIT_W-1:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wait_count <= '0;
+    else if (drain_start)
+      wait_count <= '0;
+    else if (read_request && !read_grant && wait_count != WAIT_W'(DRAIN_PATIENCE))
+      wait_count <= wait_count + 1'b1;
+  end
+
+  assign read_urgent = wait_count == WAIT_W'(DRAIN_PATIENCE);
 
   // FILL REGISTER
   logic start_clk;

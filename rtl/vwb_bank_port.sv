@@ -1,4 +1,4 @@
-// SRAM port of one bank: probe reads ahead of line writes ahead of drain reads.
+// SRAM port of one bank: probe reads ahead of line writes ahead of drain reads, unless a drain has waited too long.
 module vwb_bank_port
   import vwb_pkg::*;
 (
@@ -17,6 +17,7 @@ module vwb_bank_port
   // DRAIN
   input  logic              drain_request,
   input  logic [5:0]        drain_address,
+  input  logic              drain_urgent,          // the line's reads have waited DRAIN_PATIENCE cycles
   output logic              drain_grant,
 
   // READ DATA
@@ -24,17 +25,19 @@ module vwb_bank_port
 );
 
   // ARBITER
+  logic       write_allowed;
   logic       sram_enable;
   logic [5:0] sram_address;
 
-  assign write_grant = write_request && !probe_request;
-  assign drain_grant = drain_request && !probe_request && !write_request;
+  assign write_allowed = write_request && !(drain_request && drain_urgent);
+  assign write_grant = write_allowed && !probe_request;
+  assign drain_grant = drain_request && !probe_request && !write_allowed;
   assign sram_enable = probe_request || write_request || drain_request;
 
   always_comb begin
     if (probe_request)
       sram_address = probe_address;
-    else if (write_request)
+    else if (write_allowed)
       sram_address = write_address;
     else
       sram_address = drain_address;

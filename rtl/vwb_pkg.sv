@@ -21,6 +21,7 @@ package vwb_pkg;
   localparam int PROBE_LATENCY = 7;        // pins to pins, every bank
   localparam int CHECK_LATENCY = 7;        // acceptance to sc_conflict and sc_wait
   localparam int RETRY_RUN     = 4;        // consecutive probe cycles a bank may take
+  localparam int DRAIN_PATIENCE = 8;       // cycles a line's drain reads wait before they outrank line writes
 
   // SCAN
   localparam int BANK_CHAINS   = 14;
