@@ -10,7 +10,6 @@ include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
-include eco/eco1.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
@@ -26,10 +25,10 @@ help:
 	@echo "make signoff       both levels and the sign-off command (outside CI)"
 
 # CI
-# Function checks of both levels, released and with ECO 1 side by side, the bank flow through global placement
-# with its checks and the equivalence of that netlist, the early sign-off of each level and the floorplan check.
+# Function checks of both levels, the bank flow through global placement with its checks and the equivalence of
+# that netlist, the early sign-off of each level and the floorplan check.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function eco1-ci-function
+	$(MAKE) ci-function
 	$(MAKE) ci-flow ci-early ci-floorplan
 
 ci-function:
@@ -53,20 +52,13 @@ ci-floorplan: $(BANK_RESULTS)/6_place.odb
 		--prefix BANK_ $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
 # SIGN-OFF (outside CI)
-# Release 1.3: release 1.2's databases rebuilt from a clean checkout, ECO 1 of the bank on them, the sign-off
-# command on both ECO configurations, the bank first, since the top's levels check reads the bank's run; then
-# the hand-off views and the project's own checks of the ECO'd design (eco/eco1.mk).
+# Both levels from a clean checkout to GDS and the sign-off command on each with --record, the bank first, since
+# the top's levels check reads the bank's run; then the hand-off views and the project's own checks on the same
+# databases.
 OWN_CHECKS = check-scan-bank check-scan-top check-xprop-bank check-xprop-top check-slvt check-utilization \
 	check-flat-timing check-port-budgets check-idle-power
 
-signoff: eco1-start
-	$(MAKE) eco1-signoff-bank
-	$(MAKE) eco1-signoff-top
-	$(MAKE) eco1-handoff
-	$(MAKE) eco1-own-checks
-
-# Release 1.2's sign-off of both levels, as it was released.
-signoff-1.2: signoff-bank signoff-top
+signoff: signoff-bank signoff-top
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 

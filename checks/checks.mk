@@ -365,12 +365,14 @@ check-selftest-port-budgets:
 POWER = $(CHECKS)/power
 POWER_SKIP_CYCLES = 1000
 POWER_CYCLES = 1000
+# The core clock of the 1.1 GHz grade: the testbench runs at it, and the power session reads it from the SDC.
+POWER_PERIOD_NS = 0.909
 IDLE_POWER_LIMIT = 15
 POWER_NETLISTS = $(call flat_netlist,$(TOP)) $(call flat_netlist,$(BANK))
 BENCH_SOURCES = rtl/vwb_pkg.sv $(POWER_NETLISTS) $(CELL_MODELS) $(SRAM_MODEL) tb/vwb_tb_pkg.sv \
 	tb/vwb_tb_edge_check.sv tb/vwb_tb_matrix.sv tb/vwb_tb_core.sv tb/vwb_tb_l2.sv tb/vwb_tb_ring.sv \
 	tb/vwb_tb_scoreboard.sv tb/vwb_tb_trace.sv tb/kalix_vwb_tb.sv
-BENCH_POWER_ARGS = +test=workload +period_ns=1 +idle_cycles=$(POWER_CYCLES)
+BENCH_POWER_ARGS = +test=workload +period_ns=$(POWER_PERIOD_NS) +idle_cycles=$(POWER_CYCLES)
 POWER_BOUNDARY = $(FLAT)/boundary_slow.spef
 power_inputs = $(POWER_NETLISTS) $(call flat_spef,$(TOP),slow) $(call flat_spef,$(BANK),slow)
 
@@ -393,7 +395,7 @@ check-idle-power: $(flat_inputs) $(filter $(FLAT_BOUNDARY),$(POWER_BOUNDARY)) $(
 	@timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(POWER)/bench.f,kalix_vwb_tb,$(CHECK_SEED),$(BENCH_POWER_ARGS),\
 		$(POWER)/bench.log) ; grep -E "^(FIGURE (window|idle)_|BENCH)" $(POWER)/bench.log
 	@python3 checks/power_windows.py --log $(POWER)/bench.log --skip-cycles $(POWER_SKIP_CYCLES) \
-		--cycles $(POWER_CYCLES) $(if $(filter 1,$(flat_preview)),--preview) > $(POWER)/windows.txt
+		--cycles $(POWER_CYCLES) --period-ns $(POWER_PERIOD_NS) $(if $(filter 1,$(flat_preview)),--preview) > $(POWER)/windows.txt
 	@echo "Activity dump $$(cat $(POWER)/windows.txt), log $(POWER)/dump.log"
 	@timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(POWER)/dump.f,power_tb,$(CHECK_SEED),\
 		$(BENCH_POWER_ARGS) +vcd=$(POWER)/activity.vcd $$(cat $(POWER)/windows.txt),$(POWER)/dump.log) \

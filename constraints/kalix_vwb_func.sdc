@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# One core cycle of the 1.1 GHz grade. Every bound below that stands for one core cycle is this variable.
+set core_period 909
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -103,17 +105,20 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 
 # SCAN PORTS
 # Bits 0 to 130 carry the banks' chains and the top's core-clock chains, and bit 131 the top's ring-clock chain.
-# The banks' views time their scan pins in this mode too, so the ports get the west edge's budget of 400 ps,
-# which leaves room for the wire from the column's head to the farthest bank.
+# The banks' views time their scan pins in this mode too, only so that the layout repairs hold on the shift
+# paths; the scan ports switch only in shift. Their budget is 40% of the core cycle (400 ps at 1.0 GHz, the west
+# edge's), so that it follows the period and leaves room for the wire from the column's head to the farthest
+# bank. The ring-clock chain's ports keep 400 ps of the unchanged ring_clk cycle.
+set core_scan_budget [expr {0.4 * $core_period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 131} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_outside -max 400 [get_ports {scan_in[131]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[131]}]
@@ -124,7 +129,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[131]}]
 # rst_n is asynchronous at the pin and feeds only the first stage of the core reset synchronizer. The bound keeps
 # that wire within one clk cycle, so the reset starts within a known cycle; the synchronizer makes hold moot.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, for the reason above.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous at the pin and feeds only the first stage of the ring reset synchronizer. The bound
@@ -138,11 +143,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The ring slave reaches the core registers by a four-phase handshake: req and ack pass two-flop synchronizers,
 # and address, write flag and write data stay stable while req is high. Bounding every ring_clk to clk path to
 # one clk cycle settles that bundle before the synchronized req can be seen, two clk edges later.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked on this crossing: the bundle is stable around the capture edges, and req and ack are synchronized.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Read data and ack go back the same way, read data held by the core side while ack is high. One clk cycle is also
 # well inside the two ring_clk edges that the synchronized ack takes.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked on this crossing, for the reason above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

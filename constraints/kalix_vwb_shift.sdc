@@ -1,6 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
+# One functional core cycle of the 1.1 GHz grade; the bounds below that stand for one core cycle are this
+# variable, in shift as in use, since the reset and the ring crossing are the same wires in both modes.
+set core_period 909
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -122,7 +125,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[131]}]
 # rst_n is asynchronous at the pin and feeds only the first stage of the core reset synchronizer. The bound keeps
 # that wire within one clk cycle, so the reset starts within a known cycle; the synchronizer makes hold moot.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, for the reason above.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous at the pin and feeds only the first stage of the ring reset synchronizer. The bound
@@ -136,11 +139,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The ring slave reaches the core registers by a four-phase handshake: req and ack pass two-flop synchronizers,
 # and address, write flag and write data stay stable while req is high. Bounding every ring_clk to clk path to
 # one clk cycle settles that bundle before the synchronized req can be seen, two clk edges later.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked on this crossing: the bundle is stable around the capture edges, and req and ack are synchronized.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Read data and ack go back the same way, read data held by the core side while ack is high. One clk cycle is also
 # well inside the two ring_clk edges that the synchronized ack takes.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked on this crossing, for the reason above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -8,10 +8,12 @@ if {![info exists MODE]} {
 
 # CLOCK
 # Times are in ps and loads in fF, the units of the kit's libraries.
+# One core cycle of the 1.1 GHz grade; the functional scan budgets below follow it.
+set core_period 909
 if {$MODE eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -46,9 +48,9 @@ set_load 5 [all_outputs]
 # clock arrival at the bank's registers, and hold for every copy in the top (specification, section Partition
 # port budgets).
 set outside [at_mean_arrival clk]
-set input_max 740
+set input_max 655
 set input_min 20
-set output_max 650
+set output_max 592
 set output_min -25
 
 # RESET
@@ -57,10 +59,10 @@ set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # SCAN
 # The scan ports switch only while shifting, at a tenth of the functional clock. The functional mode times them
-# at 1 GHz only so that the layout repairs hold on the shift paths, so they keep a budget of half the period
-# and scan_en gets no fast tree across 5,400 flops.
-set scan_input_max 500
-set scan_output_max 500
+# at the core clock only so that the layout repairs hold on the shift paths, so they keep a budget of half the
+# core cycle and scan_en gets no fast tree across 5,400 flops.
+set scan_input_max [expr {0.5 * $core_period}]
+set scan_output_max [expr {0.5 * $core_period}]
 set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]

@@ -76,7 +76,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=drain_bound"
     ]
   },
   "spec": "doc/interface.rst",

@@ -99,7 +99,7 @@ ECO'd bank's views and GDS, and its levels check the bank's passing run. Signed 
 Setup +45.7 ps at SS, hold +18.5 ps at SS and +5.7 ps at FF, IR drop 1.06%: release 1.2's figures, since neither
 the top's layout nor the bank's pins and view arcs that it times moved beyond the views' rounding (the mean clock
 arrival of the bank's view moved from 195.63 to 195.65 ps at SS). Its worst paths are release 1.2's: setup at SS
-from ``sc_addr[2]`` to ``u_epoch_mgr.bank_sc_valid[7]`` (+45.7 ps, limited by the 450 ps input budget of the west
+from ``sc_addr[2]`` to ``u_epoch_mgr.bank_sc_valid[7]`` (+45.7 ps, limited by the 450 ps input budget of the south
 edge and the address compare), hold at FF from ``pr1_addr[9]`` to ``u_probe_xbar.request_tag[31]`` (+5.7 ps, at
 the ECO's margin, which pads real misses only).
 

@@ -7,6 +7,17 @@ synth = "build/kalix_vwb/synth/kalix_vwb.v"
 def = "build/kalix_vwb/final/kalix_vwb.def"
 gds = "build/kalix_vwb/final/kalix_vwb.gds"
 
+# DRAIN BOUNDS
+# The drain and WAIT bounds of the interface specification, section ECO 1, measured by the bench's
+# +test=drain_bound.
+[[goal]]
+figure = "bench_drain_wait"
+max = 37
+
+[[goal]]
+figure = "bench_forward_wait"
+max = 178
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kalix_vwb_func.sdc"]
@@ -61,8 +72,8 @@ reason = "a probe forwards a whole 16-byte chunk, so the byte offset within it i
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3636]
+output_ns = [0.0, 0.3636]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
