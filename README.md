@@ -3,10 +3,11 @@
 kalix-vwb is the versioned tile-store buffer of one matrix coprocessor in a server CPU. It keeps each 64-byte
 line that the matrix unit writes speculatively under an epoch as a new version until the core commits the epoch,
 forwards buffered data to the core's load probes, answers its store checks, rolls back an epoch and every younger
-one on a conflict, and drains committed lines to L2. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as
-eight copies of one hardened bank partition (`vwb_bank`, one fakeram7_64x256 each) around a top-level crossbar
-(`kalix_vwb`). Release 1.3 is release 1.2's layout with ECO 1 of the bank, a functional ECO that bounds a
-committed line's wait for its drain reads (interface specification, section ECO 1; runs/eco1.rst).
+one on a conflict, and drains committed lines to L2. It is built in ASAP7 at SS (0.63 V, 100 C) as eight
+copies of one hardened bank partition (`vwb_bank`, one fakeram7_64x256 each) around a top-level crossbar
+(`kalix_vwb`). Release 1.3 is the signed-off part at 1.0 GHz. The main branch builds the 1.1 GHz speed grade
+(`clk` 0.909 ns, release 2.0 when signed off): the same function, outline and pins, with ECO 1 of release 1.3
+(drain reads that have waited outrank line writes; interface specification, section ECO 1) folded into the RTL.
 Specification: doc/plan.rst (floorplan, clocking, partition budgets), doc/interface.rst (ports, registers,
 ordering), doc/design_review.rst (review table); integration notes: doc/integration.rst.
 
@@ -42,15 +43,18 @@ ECO'd databases. SRAM figures rest on the abstract, typical-only fakeram7_64x256
 
 ## Status
 
-Release 1.3 (ECO 1 on release 1.2's databases) is **signed off**: its one `make signoff` of a clean clone of
-commit 0c8f873 exited 0 (3 h 30 min): both ECO configurations SIGNOFF PASS with `--record` (`vwb_bank_eco1` 29
-checks, `kalix_vwb_eco1` 30, its levels check reading the bank's run), the hand-off check passed, and every
-project check passed on the ECO'd databases. Both levels passed again with `--release` on the same databases (bank 30
-checks, top 31; the record check found every figure within 2% of runs/signoff.csv: 28 of 28 at the top).
+Release 1.3 remains the signed-off part, at 1.0 GHz. Its figures above come from its own commit; the main branch
+no longer builds it (see Releases).
 
-Release 1.2 stays signed off as released (runs/release-1.2.rst). Open items: none in signoff/pending.
+The 1.1 GHz speed grade (release 2.0) is in progress and not signed off. Landed so far: the locked limits of
+the grade (`clk` 0.909 ns, 5.5 mW per SRAM, static drop 0.5% bank and 1.5% top; `signoff lock` passes), ECO 1
+folded into rtl/, the locked testbench with its drain-bound run, the drain bounds as goals of both levels, and
+every constraint that stands for one core cycle moved to 909 ps (clock, reset bound, ring crossing, functional
+scan budgets). Open: the partition budgets for 909 ps (provisional 655 and 592 ps in the bank's constraints),
+the timing gap of release 1.3's databases by class of path, the grade's plan and its review, the layout of both
+levels at 0.909 ns, and release 2.0's `make signoff`.
 
-Deviations and known weaknesses:
+Release 1.3's deviations and known weaknesses, carried into the grade unless it says otherwise:
 
 - The top's frozen table compares its ports, netlist and clock tree with release 1.2's top netlist, not its
   placement and wiring: the sign-off refuses a start DEF equal to the final one ("frozen.start is the final
@@ -83,14 +87,12 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's function checks (`lock,design,bench,mutants`, and coverage at the top) at both
-levels, for the released and the ECO 1 configurations side by side, the bank flow through global placement with its checks and the equivalence of the stitched netlist with
+levels, the bank flow through global placement with its checks and the equivalence of the stitched netlist with
 the RTL, the early sign-off of both levels, and the floorplan and scan check. Other targets:
 
 | command | what it does |
 |---|---|
-| `make signoff` | release 1.3: release 1.2's databases from a clean checkout, ECO 1 on the routed bank, the sign-off command on both ECO configurations (with `--record`), the hand-off views and the project's own checks of the ECO'd design (build/eco1/) |
-| `make signoff-1.2` | release 1.2's sign-off as released; after `make signoff` the release 1.2 configurations also run alone: `signoff run signoff/vwb_bank.toml`, then `signoff/kalix_vwb.toml` |
-| `make eco1-src`, `make eco1-bench`, `make eco1-bank` | ECO 1: the patched sources under build/eco1/src, every bench run on them, the ECO'd bank with its GDS and views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (with `--record`), the hand-off views and the project's own checks on the same databases |
 | `make handoff` | the hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) |
 | `make bench-run` | every run of the testbench in Verilator (logs in build/tb/) |
 | `make model` | the two Murphi models and the reference model's self-test (outside CI; needs rumur) |
@@ -116,7 +118,7 @@ a stage only when its inputs' content changes.
 | tb/ | self-checking top-level testbench; tb/models/ the SRAM's behavioural model |
 | model/ | Murphi protocol models and the Python reference model |
 | constraints/ | SDC of both levels, by mode, clock and interface |
-| eco/ | ECO 1: the RTL and testbench patches, the target netlist and the layout change of the routed bank (eco/eco1.mk) |
+| eco/ | the scripts of a layout ECO on the routed bank (target netlist, layout change), kept for the next ECO |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, view and hand-off scripts of both levels; flow/bank/pins.csv holds the bank's frozen pin places |
 | tools/ | the make include, synthesis script, hooks and notes of the synthesis, layout, simulation and equivalence tools |
 | checks/ | the project's own checks of what the sign-off command does not measure |
@@ -129,7 +131,7 @@ a stage only when its inputs' content changes.
 
 Each release builds in a fresh clone with an empty build/ (the stages' stamps name the flow that built them):
 
-- Release 1.3: commit 0c8f873, runs/release-1.3.rst and runs/eco1.rst; `git checkout 0c8f873 && make signoff` (signed off only if its make signoff exits 0, see Status).
+- Release 1.3: commit 0c8f873, runs/release-1.3.rst and runs/eco1.rst; `git checkout 0c8f873 && make signoff` (signed off at 1.0 GHz; its make signoff rebuilds release 1.2's databases and applies ECO 1).
 - Release 1.2: commit 1d12da9, runs/release-1.2.rst; `git checkout 1d12da9 && make signoff` (signed off).
 - Release 1.1: commit 9fa8a7d, runs/release-1.1.rst; `git checkout 9fa8a7d && make signoff` (exits 2 in the scan checks' trace, a fault of the check fixed by commit 40f5e52).
 - Release 1.0: commit 78d9a54, runs/release-1.0.rst; `git checkout 78d9a54 && make signoff` (exits 2: bank utilization 55.1%).
