@@ -217,6 +217,23 @@ foreach port [bare_ports] {
 }
 puts "Ports: $port_buffers ports met logic and got a buffer"
 
+# The repairs may not take a port's buffer away, as setup repair did on st_valid at 909 ps (run bank-51).
+set port_cells 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getName] in $::env(CONSTANT_PORTS)} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_cells
+        }
+    }
+}
+puts "Ports: $port_cells port buffers kept through the repairs"
+
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

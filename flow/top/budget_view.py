@@ -25,8 +25,14 @@ def read_budgets(bank_sdc, top_sdc):
     budgets = {}
     for name in ("input_max", "input_min", "output_max", "output_min"):
         budgets[name] = sdc_number(bank, rf"^\s*set\s+{name}\s+(-?[\d.]+)\s*$", bank_sdc)[0]
-    # The functional clock is the fastest of the bank's modes.
-    budgets["period"] = min(sdc_number(bank, r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", bank_sdc))
+    # The functional clock is the fastest of the bank's modes; a period may be given by the core cycle's variable.
+    periods = re.findall(r"create_clock\s+-name\s+clk\s+-period\s+(\$core_period|[\d.]+)", bank)
+    if not periods:
+        raise ViewError(f"{bank_sdc}: no create_clock of clk with a period")
+    if "$core_period" in periods:
+        periods = [value for value in periods if value != "$core_period"]
+        periods += sdc_number(bank, r"^\s*set\s+core_period\s+([\d.]+)\s*$", bank_sdc)[:1]
+    budgets["period"] = min(float(value) for value in periods)
     budgets["load"] = sdc_number(bank, r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", bank_sdc)[0]
     for side in ("setup", "hold"):
         budgets[f"bank_{side}"] = sdc_number(bank, rf"set_clock_uncertainty\s+-{side}\s+([\d.]+)", bank_sdc)[0]
