@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "ring_clk",
@@ -66,7 +66,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=0.909",
       "+test=probes",
       "+test=epochs",
       "+test=rollback",

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     }
   ],
   "reset": {
@@ -55,7 +55,7 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=0.909",
       "+test=probes",
       "+test=epochs",
       "+test=rollback",

@@ -377,10 +377,13 @@ count from the mean clock arrival at the bank's registers, as the sign-off measu
 that the top takes, so the bank keeps the rest of the cycle: for an input, the time from its pin to the capturing
 register's setup; for an output, the time from the clock to its pin.
 
-We derived the split from flat timing of the top with all eight routed copies, each boundary net annotated with
-both its top and its bank part (``make check-port-budgets``), at SS for the maximum and FF for the minimum, with
-5% OCV. The table gives what the top takes at each copy in runs top-28 and bank-27. South copies stand in R0 and
-north copies mirrored (MX); banks 1, 2, 5 and 6 are the near copies beside the column.
+The split for the 1.1 GHz grade (909 ps) comes from flat timing of the top with all eight routed copies of
+release 1.3 (runs bank-50, top-51), each boundary net annotated with both its top and its bank part (``make
+check-port-budgets``), timed at 909 ps, at SS for the maximum and FF for the minimum, with 5% OCV. The table
+gives what the top takes at each copy. These times run from the copy's mean clock to the top's registers and
+ports, so they do not depend on the period, and the 909 ps session repeats release 1.3's 1.0 GHz figures to
+0.1 ps. South copies stand in R0 and north copies mirrored (MX); banks 1, 2, 5 and 6 are the near copies beside
+the column.
 
 .. list-table::
    :header-rows: 1
@@ -394,70 +397,92 @@ north copies mirrored (MX); banks 1, 2, 5 and 6 are the near copies beside the c
      - output min (ps)
    * - bank 0
      - south, far west
-     - 663.6
-     - 32.3
-     - 565.2
-     - 25.9
+     - 510.9
+     - 25.5
+     - 492.1
+     - 10.8
    * - bank 1
      - south, near
-     - 492.4
-     - 49.8
-     - 450.1
-     - -18.6
+     - 405.4
+     - 40.2
+     - 455.6
+     - -10.7
    * - bank 2
      - south, near
-     - 615.5
-     - 64.5
-     - 460.4
-     - 0.6
+     - 544.8
+     - 69.8
+     - 457.6
+     - -3.8
    * - bank 3
      - south, far east
-     - 706.7
-     - 126.1
-     - 544.7
-     - 36.9
+     - 590.7
+     - 123.6
+     - 557.0
+     - 42.8
    * - bank 4
      - north, far west
-     - 670.9
-     - 34.0
-     - 592.1
-     - 21.5
+     - 505.1
+     - 25.6
+     - 484.0
+     - 45.5
    * - bank 5
      - north, near
-     - 553.0
-     - 49.5
-     - 450.3
-     - -19.7
+     - 417.2
+     - 57.6
+     - 458.9
+     - -10.0
    * - bank 6
      - north, near
-     - 636.4
-     - 41.9
-     - 488.0
-     - 4.4
+     - 560.8
+     - 62.3
+     - 458.4
+     - 13.8
    * - bank 7
      - north, far east
-     - 704.3
-     - 99.6
-     - 620.0
-     - 33.8
+     - 593.2
+     - 104.4
+     - 489.8
+     - 37.3
 
 An output's minimum is the earliest change that the top's capturing registers allow, counted like the SDC's
 ``-min`` output delay, so a negative value asks the bank to hold its outputs beyond the clock edge.
 
-- Input maximum 740 ps. The far east copies take up to 707 ps (bank 3, ``st_data``), so 740 leaves the top
-  33 ps. The bank keeps 1000 - 30 - 740 = 230 ps, and its longest functional input path needs about 140 ps of
-  it. A first split at 680 ps came from flat timing that left the top's part of the banks' boundary nets out;
-  the top then took up to 707 ps.
-- Output maximum 650 ps. The top takes 620 ps at most (bank 7, ``sc_conflict``), so the bank must present its
-  outputs 320 ps after its mean clock. They leave registers through one or two gates, about 240 ps.
-- Input minimum 20 ps. The top gives at least 32 ps (bank 0, ``st_data``). A minimum of 30 ps took about
-  25 um2 of delay cells out of each bank (runs bank-22 and bank-23), but the top would then need delay on every
-  input that arrives earlier, eight copies over.
-- Output minimum -25 ps. The top's registers need the bank's outputs to stay until 28 ps after its mean clock
-  (bank 5, ``reset_done``). With -25 the bank holds them 33 ps, 8 of which are the hold uncertainty.
-- The scan ports keep 500 ps. They switch only while shifting at 100 MHz, and the functional mode times them
-  only so that the layout repairs hold on the shift paths. A budget of 680 ps gave ``scan_en`` a tree of 1,059
-  buffers in 10 levels at placement, against 263 in 8.
+The bank's own part comes from release 1.3's bank timed alone at 909 ps with the 30 ps setup uncertainty, by
+the sign-off's slack check where it names a port and otherwise by an OpenSTA session on the same netlist and
+extraction (run record, release 1.3 at 0.909 ns). One bank layout serves every copy, so one figure stands for
+all eight.
+
+=================  ==============================  ===========================================
+End                the bank needs                  binding pin
+=================  ==============================  ===========================================
+input max          163.7 ps from pin to register   ``st_valid`` into ``st_valid_q``
+input min          data from 15.7 ps on            ``st_data[104]`` (hold +4.3 ps at 20 ps)
+output max         198.1 ps from clock to pin      ``dr_data[26]`` from ``u_drain.dr_data[26]``
+output min         outputs change from 57.8 ps on  ``dr_data[451]`` (hold +24.8 ps at -25 ps)
+=================  ==============================  ===========================================
+
+No copy takes more than the maxima below, so the grade asks no repair of the top's boundary paths. We split each
+maximum near the middle of the window between what the top takes and what the bank needs.
+
+- Input maximum 655 ps. The far east copies take up to 593.2 ps (bank 7, ``st_data[480]``, and bank 3,
+  ``st_data[104]``, 590.7 ps), so 655 leaves the top 61.8 ps. The bank keeps 909 - 30 - 655 = 224 ps and needs
+  163.7 ps of it, 60.3 ps of margin. This confirms the provisional figure.
+- Output maximum 620 ps. The top takes 557.0 ps at most (bank 3, ``ep_rollback_done`` into the epoch manager),
+  so 620 leaves the top 63.0 ps. The bank keeps 909 - 30 - 620 = 259 ps and needs 198.1 ps, 60.9 ps of margin.
+  The provisional 592 ps would have left the top 35.0 ps and the bank 88.9 ps. The top is the level that fails
+  at 909 ps, and a fix in its epoch manager can lengthen the worst output, so the top gets the even share.
+- Input minimum 20 ps. The top gives at least 25.5 ps (bank 0, ``st_data[473]``; bank 4, ``st_data[76]``,
+  25.6 ps), 5.5 ps of margin, and the bank meets hold on data from 15.7 ps on, 4.3 ps of margin. A minimum of
+  30 ps took about 25 um2 of delay cells out of each bank (runs bank-22 and bank-23), but the top would then
+  need delay on every input that arrives earlier, eight copies over. Hold does not change with the period.
+- Output minimum -25 ps. The top's registers need the bank's outputs to stay until 18.7 ps after its mean clock
+  (bank 1, ``dr_data[238]``). With -25 the bank holds them 33 ps, 8 of which are the hold uncertainty, which
+  leaves the top 14.3 ps. The bank's outputs change no earlier than 57.8 ps, 24.8 ps beyond that.
+- The scan ports keep half the core cycle, 454.5 ps, in the bank and 40% of it, 363.6 ps, at the top's ports.
+  They switch only while shifting at 100 MHz, and the functional mode times them only so that the layout
+  repairs hold on the shift paths. At 909 ps the bank meets them with +91.8 ps (``scan_en``) and flat timing
+  with +22.2 ps (``scan_in[13]`` into bank 0). A budget of 680 ps gave ``scan_en`` a tree of 1,059 buffers in
+  10 levels at placement, against 263 in 8.
 
 The split fits without moving a register. Every copy is checked against these budgets in flat timing of the
 final layout (``make check-port-budgets``).
