@@ -50,7 +50,7 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 set input_max 655
 set input_min 20
-set output_max 592
+set output_max 620
 set output_min -25
 
 # RESET

@@ -47,7 +47,7 @@ load_ff = 5
 name = "*"
 modes = ["func"]
 input_ns = [0.02, 0.655]
-output_ns = [-0.025, 0.592]
+output_ns = [-0.025, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -69,6 +69,6 @@ load_ff = 5
 name = "*"
 modes = ["shift"]
 input_ns = [0.02, 0.655]
-output_ns = [-0.025, 0.592]
+output_ns = [-0.025, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
