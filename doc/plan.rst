@@ -531,6 +531,122 @@ margins follow from that:
 - The ECO reads the extraction and pads only real hold misses, and keeps 3 ps of setup for the 2.4 ps between
   the timers. It reads the repaired layout once more for slew, since its own delay cells load some nets.
 
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz grade is the same design with ``clk`` at 909 ps at SS, on the frozen outline and the bank's frozen
+pins, so that it drops in for the 1.0 GHz part. ``ring_clk`` stays at 250 MHz and scan shift at 100 MHz. Every
+constraint that stands for one core cycle is the SDC's ``core_period``: the clock, the bound on ``rst_n``, the
+two bounds of the ring crossing and the functional scan budgets (40% of the cycle at the top's ports, half of it
+at the bank's). The outside delays are the neighbours' logic and the wire across the cluster and stay in ps:
+400 ps west, 450 ps south, 550 ps east and 2.0 ns on the ring. A south input therefore keeps 459 ps of the cycle
+in place of 550, and an east output 359 ps in place of 450. The port budgets of the bank are derived in section
+Partition port budgets (inputs 20 to 655 ps, outputs -25 to 620 ps).
+
+Stage budgets at 909 ps
+-----------------------
+
+Release 1.3's routed databases timed at 909 ps (run record Release 1.3 at 0.909 ns) fail on 32 endpoints, all
+of them paths from an input port of the top. Nothing inside the bank and nothing between the levels fails. The
+table gives each stage of the main paths with what it has at 909 ps and what release 1.3's layout takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - stage
+     - budget at 909 ps
+     - release 1.3 slack
+     - what it takes
+   * - south probe inputs to the probe input register (edge 1)
+     - 429 ps after the 450 ps outside, less setup
+     - -44.6 ps
+     - 109 um port wire without a buffer (165 ps), bank fold and select in 9 gates (224 ps)
+   * - probe input register to the bank's input register (edge 2)
+     - the bank's input budget, 655 ps
+     - +157.9 ps (+61.8 ps to the budget)
+     - broadcast bus along the spine, 593.2 ps at the far copies
+   * - bank match to SRAM address (edge 4)
+     - 909 ps in the bank
+     - +13.8 ps
+     - compare, youngest-older select, an 85 ps hold cell and the SRAM's 50 ps setup
+   * - bank output to the response register (edge 6)
+     - the bank's output budget, 620 ps
+     - +153.6 ps (+63.0 ps to the budget)
+     - AND-OR response chains along the spine
+   * - response register to the probe output register and pins (edge 7)
+     - 459 ps before the 450 ps outside
+     - +97.6 ps
+     - column wire to the south edge
+   * - south check inputs to the check registers
+     - as edge 1
+     - -45.3 ps
+     - 106 um port wire without a buffer (143 ps), fold and decode in 8 gates (248 ps)
+   * - commit epoch to the epoch manager
+     - as edge 1
+     - -14.2 ps
+     - 107 um port wire (156 ps) and 6 gates
+   * - store bus, west inputs to the ingress
+     - 509 ps after the 400 ps outside
+     - -33.6 ps
+     - ``st_epoch`` through 11 gates (310 ps) after a buffered 167 um wire (119 ps)
+   * - drain egress, bank to the east pins
+     - 359 ps before the 550 ps outside
+     - +21.4 ps
+     - select fan-out of 17 and 15, 50 um to the pin
+   * - drain ready, east input to the drain arbiter
+     - 359 ps after the 550 ps outside
+     - -10.0 ps
+     - 254 um from the east edge (168 ps) and 4 gates
+   * - bank's own registers
+     - 909 ps
+     - +5.2 ps
+     - ``entry_valid`` to ECO 1's drain wait count, 16 cells
+
+The delays we plan with come from the same timing at SS with 5% OCV. A long wire at the top, buffered with
+BUFx4f or BUFx6f about every 70 um, costs 0.65 to 0.71 ps per um; with BUFx2 every 90 um it costs 1.33 ps per um.
+An unbuffered port wire of 107 um costs 143 to 165 ps. A NAND2x1 takes 20 ps, an XOR2x1 29 to 34 ps, and a
+scan flop's clock to output 65 ps unloaded and 91 to 93 ps at a fan-out of five to seven. The registers that
+capture the south inputs sit in the spine and are clocked 56 to 64 ps ahead of the mean clock that the
+budgets count from.
+
+Fixes by class
+--------------
+
+- South inputs (probe, check and commit). The capture registers of these inputs are fenced at the foot of the
+  column, within 30 um of the south pins (``SOUTH_INPUT_REGISTERS`` in the top's layout settings; the probe
+  select, the check's bank valids and its event, the commit's rolled-back flag). The fold and decode then sit
+  between the pins and those registers, and the 107 um wire to the spine moves into the next stage, which has
+  60 ps to its budget and over 150 ps of slack at the top. No latency changes and no RTL moves. If the fence
+  leaves the class short, the second step moves the bank fold behind the probe input register (the raw address
+  is registered at edge 1 and the fold decides the select in the stage to the bank), which adds about 120 ps to
+  that stage, so the budgets are checked again after it.
+- Store inputs. ``st_epoch`` feeds 11 gates of the ingress's commit and order logic. The layout's setup repair
+  sizes and moves them to SLVT; the path has no register to move without a latency change.
+- Drain ready. The 254 um wire from the east edge is buffered by the repair at 0.7 ps per um.
+- Bank. The bank meets 909 ps on its own with the margins of the 1.0 GHz flow. Its thinnest paths are ECO 1's
+  drain wait count (+5.2 ps in release 1.3) and the SRAM address (+13.8 ps), and the layout repairs to a 20 ps
+  setup margin.
+- Repeater spacing is not a lever: the delay-optimal spacing does not depend on the period, and the flow buffers
+  every wire over 150 um already (run top-24 spaced them at 100 um and lost 9.4 ps).
+
+SLVT, power and utilization
+---------------------------
+
+- SLVT is held under 25% of the cells. Release 1.3 had 1.29%. The repairs may use SLVT on paths that miss,
+  never on the bank's input port buffers, which are delay cells (``HB2xp67``) for the input minimum and hold the
+  FF hold margin. The bank's layout keeps its port buffers out of every repair. SLVT leaks about ten times as
+  much as LVT, so each SLVT cell counts in both the full-load and the idle power.
+- Each SRAM counts 5.5 mW at full activity (5 mW at 1.0 GHz scaled with the clock). The static drop is shared
+  0.5% in the bank and 1.5% at the top; scaled from release 1.3 (0.35% and 1.06%) the grade reaches about 0.39%
+  and 1.17%.
+- Idle power is measured against full load at the same clock of 909 ps (``make check-idle-power`` runs the
+  testbench at that period). Clock and switching power scale with the clock in both, so the share stays near
+  release 1.3's 8.2% unless leakage grows with SLVT.
+- Bank utilization stays in its band of 50 to 54%. The bank's floorplan is sized from the synthesized netlist at
+  50%, and the tree, hold cells and repairs add about 2.5 points (52.7% in release 1.3); the grade adds SLVT
+  swaps, which do not change area, and few buffers.
+
 Estimates to replace
 ====================
 
