@@ -147,6 +147,20 @@ proc remove_unread_cells {cells} {
     }
 }
 
+proc nearest_member {insts port} {
+    lassign [center [$port getBBox]] port_x port_y
+    set best NULL
+    foreach inst $insts {
+        lassign [center [$inst getBBox]] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set chains $::env(SCAN_CHAINS)
 set first $::env(SCAN_FIRST)
 set listing [open $reports/7_cts_chains.txt w]
@@ -180,6 +194,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach pair [lsort -real -decreasing -index 1 $arrivals] {
         lappend order {*}[dict get $leaves [lindex $pair 0]]
     }
+
+    # Chain ends at the ports. A chain of a west column began wherever its latest leaf lay, up to 180 um from
+    # its scan pins, which the top's functional scan budget does not leave at 909 ps (run top-55: scan_in[43]
+    # into u_bank3/scan_in[1] -27.6 ps, the bank's setup at that pin 62 ps against -86 ps for a chain that
+    # began beside it). So the flop nearest each port takes that end of its chain, and the one shift path
+    # into and out of the leaf order is left to the hold repair.
+    set head [nearest_member $order $in_port]
+    set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
+    set tail [nearest_member [lrange $order 1 end] $out_port]
+    set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
     set net [$in_port getNet]
     set position 0
     foreach inst $order {
