@@ -62,8 +62,8 @@ TOP_ECO_SETUP_MARGIN = 3
 TOP_ECO_PASSES = 3
 TOP_ECO_ROUNDS = 5
 # A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
-# buffer beside the driver.
-TOP_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# buffer halfway to its farthest reader.
+TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	ECO_PASSES=$(TOP_ECO_PASSES) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
 TOP_ENV_BUDGET = BANK_TIMING=$(TOP_BUDGET_VIEWS)

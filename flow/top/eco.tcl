@@ -88,6 +88,11 @@ proc stronger_master {inst} {
   return $best
 }
 
+proc pin_center {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 source flow/top/router_faults.tcl
 
 # HOLD ON EXTRACTED WIRES
@@ -155,12 +160,27 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
         puts "eco: no stronger cell and no driver pin for [$inst getName] on $net_name"
         continue
       }
-      set box [$pin getBBox]
+      # The buffer goes halfway to the farthest reader. Put beside the driver, it left the long wire on a weaker
+      # cell (run top-55: net18963, 328 um routed, 384 ps at remap20740/A after three passes).
+      lassign [pin_center $pin] driver_x driver_y
+      set far_x $driver_x
+      set far_y $driver_y
+      set far 0
+      foreach candidate [$net getITerms] {
+        lassign [pin_center $candidate] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {![$candidate isOutputSignal] && $distance > $far} {
+          set far $distance
+          set far_x $x
+          set far_y $y
+        }
+      }
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -net [get_nets $net_name] -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name slew_split \
-        -net_name slew_split_net -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no stronger cell, $net_name gets a buffer beside it"
+        -net_name slew_split_net -location [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] \
+        [expr {($driver_y + $far_y) / 2.0 / $dbu}]]
+      puts [format "eco: %s (%s) has no stronger cell, %s gets a buffer halfway to its farthest reader, %.1f um away" \
+        [$inst getName] [[$inst getMaster] getName] $net_name [expr {$far / double($dbu)}]]
       incr split
       continue
     }
@@ -206,3 +226,5 @@ save_stage 8_eco
 extract_def $build/8_eco.def $reports/8_eco_after.spef $lefs
 puts [format "eco: after the ECO, hold WNS %.1f ps (slow), %.1f ps (fast), setup WNS %.1f ps (slow)" \
   [worst_slack -min -corner slow] [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
+report_check_types -max_slew -violators > $reports/8_eco_slew_after.rpt
+puts "eco: [llength [slew_drivers $reports/8_eco_slew_after.rpt]] drivers of pins over a slew limit after the ECO"
