@@ -27,7 +27,96 @@ proc fence {block name box patterns} {
   puts "place: $count registers fenced in $name"
 }
 set column_x [list [expr {round($column_low * $dbu)}] [expr {round($column_high * $dbu)}]]
-fence $block column_foot [list [lindex $column_x 0] 0 [lindex $column_x 1] [expr {round($spine_low * $dbu)}]] $FOOT_REGISTERS
+set south_input_top [expr {$SOUTH_INPUT_FENCE ? round($SOUTH_INPUT_HEIGHT * $dbu) : 0}]
+fence $block column_foot [list [lindex $column_x 0] $south_input_top [lindex $column_x 1] [expr {round($spine_low * $dbu)}]] $FOOT_REGISTERS
+
+# SOUTH INPUT STAGE
+# The registers behind the south inputs and the logic between the pins and them are fenced together. Fenced
+# alone, the registers moved south and left the fold in the spine, so the wire ran up and back (run top-53).
+proc cone_from_ports {block patterns} {
+  set front {}
+  foreach port [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend front [$port getNet]
+        break
+      }
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  set logic [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {![$pin isInputSignal] || [$master isBlock] || [string match {ICG*} [$master getName]]} continue
+        if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        dict set logic [$inst getName] $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  list $registers $logic
+}
+
+proc cone_to_registers {registers logic} {
+  set found [dict create]
+  set front [dict values $registers]
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        foreach driver [[$pin getNet] getITerms] {
+          set name [[$driver getInst] getName]
+          if {[$driver isOutputSignal] && [dict exists $logic $name] && ![dict exists $found $name]} {
+            dict set found $name 1
+            lappend next [$driver getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  dict keys $found
+}
+
+if {$SOUTH_INPUT_FENCE} {
+  lassign [cone_from_ports $block $SOUTH_INPUT_PORTS] behind logic
+  set fenced [dict create]
+  dict for {name inst} $behind {
+    foreach pattern $SOUTH_INPUT_REGISTERS {
+      if {[string match $pattern $name]} {
+        dict set fenced $name $inst
+        break
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block south_inputs]
+  odb::dbBox_create $region [lindex $column_x 0] 0 [lindex $column_x 1] $south_input_top
+  set group [odb::dbGroup_create $region south_inputs]
+  dict for {name inst} $fenced {
+    $group addInst $inst
+  }
+  set gates [cone_to_registers $fenced $logic]
+  foreach name $gates {
+    $group addInst [dict get $logic $name]
+  }
+  puts "place: [dict size $fenced] registers and [llength $gates] gates fenced in south_inputs"
+}
 fence $block spine_crossing [list [lindex $column_x 0] [expr {round($spine_low * $dbu)}] [lindex $column_x 1] [expr {round($spine_high * $dbu)}]] $CROSSING_REGISTERS
 
 # BANK CLOCK GATES

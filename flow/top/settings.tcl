@@ -68,6 +68,14 @@ set REPAIR_SLEW_MARGIN 20                  ;# percent, for routes longer than th
 set REPAIR_MAX_WIRE 150.0                  ;# um, longest wire left without a buffer
 set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 set FOOT_REGISTERS {u_probe_xbar.probe_*}                            ;# south end of the column
+# The south inputs' first stage, registers and the logic ahead of them, can be fenced at the pins so that the
+# long wire lies after the registers, in the stage to the banks. Off: with the fence the clock tree reached its
+# registers up to 78 ps after the mean and setup read -100.3 ps after the tree (run top-56), while without it the
+# repair met the class (+14.1 ps, run top-52; the final stage of run top-57 read +16.3 ps at SS).
+set SOUTH_INPUT_FENCE 0
+set SOUTH_INPUT_PORTS {pr0_valid pr0_addr* pr0_epoch* pr1_valid pr1_addr* pr1_epoch* sc_valid sc_addr* sc_epoch* ec_valid ec_epoch*}
+set SOUTH_INPUT_REGISTERS {u_probe_xbar.* u_epoch_mgr.*}
+set SOUTH_INPUT_HEIGHT 30.0                ;# um from the die's south edge
 set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine crossing
 
 # CLOCK TREE
