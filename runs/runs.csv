@@ -101,3 +101,16 @@ bank-49,2026-12-22,8b1be1b,vwb_bank,signoff,18227,67.4,0.0,4.3,0,0,2965.8,ECO 1 
 top-50,2026-12-22,8b1be1b,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,ECO 1 dev: kalix_vwb_eco1 on release 1.2's top with the ECO'd bank; every check passed but frozen (a start equal to the final DEF is refused; the configuration now compares ports, netlist and clock tree with release 1.2's netlist); every own check passed on the ECO'd databases: flat unchanged, budgets thinnest 5.5 ps, idle 8.20%, SLVT 1.29%, scan 389-flop chain
 bank-50,2026-12-22,0c8f873,vwb_bank,signoff,18227,67.4,0.0,4.3,0,0,2965.8,release 1.3: clean clone and make signoff; the rebuilt start equals release 1.2's bank DEF; ECO 1 as bank-48 (27 added, 1 removed, none moved or resized); vwb_bank_eco1 SIGNOFF PASS with --record (29 checks) and with --release (30 checks, record within 2%); drain_wait 36, forward_wait 83 (bank-5 test)
 top-51,2026-12-22,0c8f873,kalix_vwb,signoff,38260,45.7,0.0,5.7,0,0,6177.0,release 1.3 on bank-50: release 1.2's top rebuilt (ECO five rounds, output1344 moved again) with the ECO'd bank's GDS and views; kalix_vwb_eco1 SIGNOFF PASS with --record (30 checks, levels reading bank-50); mutant u_bank2.u_drain.read_urgent stuck at 0 survived the bank-5 test (caught from a362539)
+bank-51,2026-12-22,b7e2de5,vwb_bank,signoff,18227,49.7,0.0,1.0,0,0,2972.5,1.1 GHz grade first bank: ECO 1 in the RTL; budgets 655/592; slack passes at 909 ps (hold FF +1.0 on a shift path of the queue); electrical fails: setup repair at the tree took the port buffer off st_valid; lvs read a stale GDS; power ran the workload at 1 ns
+bank-52,2026-12-22,ec2c79c,vwb_bank,signoff,18256,48.1,0.0,2.0,0,0,2974.6,port buffers kept through the repairs (3146 kept); electrical passes; setup +48.1 (st_valid at its budget), hold +3.9 SS/+2.0 FF on queue shift paths; bench 15/15 with drain_bound on the RTL; power failed on the 1 ns workload (design descriptions fixed in eec2392); stopped before mutants
+top-52,2026-12-22,ec2c79c,kalix_vwb,signoff,38461,12.6,0.0,0.7,0,0,6438.1,1.1 GHz grade first top on bank-52 without a fence: the repair met the south inputs with SLVT and rebuilt fold logic (pr0_addr to select_stage +14.1; scan_in[99] into bank 7 +12.6); hold FF +0.7 on pr0_addr to request_tag; SLVT 7.3% at the top; sign-off slack only (stopped before power)
+top-53,2026-12-22,uncommitted,kalix_vwb,place,,,,,,,,south-input capture registers alone fenced within 30 um of the south pins (on bank-52): the fold and decode stayed in the spine and the address wire ran up and back; stopped; build lost with its machine
+bank-54,2026-12-22,f861926,vwb_bank,signoff,,54.1,0.0,4.0,0,0,,release attempt 1 of the grade (make signoff in a clean clone): SIGNOFF PASS 28 checks; 15471 synthesized cells; power 12.991 mW; drain_wait 36 forward_wait 93; probe latency 7 spread 0
+top-55,2026-12-22,f861926,kalix_vwb,signoff,39552,-27.6,,,0,0,,release attempt 1: SIGNOFF FAIL in slack (scan_in[43] to u_bank3/scan_in[1] -27.6 ps in func; bank chains began far from their scan pins) and electrical (remap20740/A 384 ps; slew split buffer beside the driver); flow final -34.1 ps; SLVT 12.5%
+bank-55,2026-12-22,67acf1f,vwb_bank,final,,45.0,0.0,3.9,0,0,,chain heads and tails at the flops nearest the scan ports (changes as committed in 67acf1f); hold 7.1 SS / 3.9 FF; SLVT 0.5%; build lost with its machine
+top-56,2026-12-22,0966c46,kalix_vwb,cts,,-100.3,-2394.0,,,,,SOUTH_INPUT_FENCE on (registers and their input cones at the pins) on bank-55: fenced registers clocked up to 78 ps after the mean; stopped at the tree; build lost with its machine
+top-57,2026-12-22,1ac9696,kalix_vwb,final,39119,16.3,0.0,3.5,0,0,,no fence on bank-55 with the ECO's slew split halfway to the farthest reader: hold 12.2 SS / 3.5 FF; SLVT 14.1%; test_mode slew 236.6 ps; not judged by the sign-off (machine shut down); build lost
+bank-56,2026-12-22,0966c46,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,release attempt 2 (make signoff in a clean clone at 6 threads): SIGNOFF PASS 28 checks; the bank of bank-55 rebuilt to the same figures
+top-58,2026-12-22,0966c46,kalix_vwb,signoff,39119,19.0,0.0,-1.2,0,0,,release attempt 2: SIGNOFF FAIL in slack only: hold FF -1.2 ps on pr0_addr[5] to u_probe_xbar.request_chunk[1] where the flow read +3.5 (the sign-off's input reference register is clocked 4.7 ps earlier); the same database with the ECO's hold margin at 8 ps read +19.0 setup and +5.1 hold in the sign-off's slack check (--only parasitics slack electrical all passed)
+bank-57,2026-12-22,613446b,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,release 2.0: clean clone and make signoff at 6 threads; SIGNOFF PASS 28 checks with --record; power 13.02 mW; IR 0.384%; utilization 52.7%; SLVT 0.45%
+top-59,2026-12-22,613446b,kalix_vwb,signoff,39133,19.0,0.0,5.1,0,0,6278.8,release 2.0 on bank-57: SIGNOFF PASS 29 checks with --record; every own check passed (flat func +19.0/+3.9 FF; budgets every copy; idle 8.54%; SLVT 3.35%; scan 132 chains); power 138.8 mW; IR 1.158%
