@@ -4,7 +4,8 @@ Design review
 
 We checked the plan before design work by working concrete cases through it, and a second reading added DR-14
 to DR-19. The protocol models then found the cases of DR-20 to DR-26, and a review of ECO 1 added DR-27 to
-DR-29. Every serious row names the bench run (``+test=NAME`` of the top-level testbench), the protocol model or
+DR-29. The budget review of the 1.1 GHz grade gave DR-30 to DR-34, and an independent reading of the grade's plan
+added the rows from DR-35 on. Every serious row names the bench run (``+test=NAME`` of the top-level testbench), the protocol model or
 the flow run that covers it. The rules named here are stated in the interface specification.
 
 ``make model`` runs the messages model and the bank pipeline model with every rule in place, and both must pass.
@@ -234,3 +235,99 @@ a switch is covered by both runs unless it says otherwise.
        figure of every line. With this mutant it fails in its first round (``drain_wait`` 108 against 37), and it
        passes on the patched RTL (36).
      - ``+test=drain_bound``
+   * - DR-30
+     - The bank's pins could move with a new synthesis. In the bank's closure a new synthesis moved 1,285 of
+       1,342 pins, the top's global route went from 7% to 13% of the die over capacity (150% above bank 3's
+       port edge) and the detailed route stopped at 49,960 violations. The spine is frozen with the outline and
+       drawn to those pins.
+     - serious
+     - The bank's pins stay where ``flow/bank/pins.csv`` puts them, at every synthesis of the grade. A pin moves
+       only with a reason from the top's route, and only where its bus keeps its order under its tracks.
+     - the grade's top global route (overflow and the congestion above the port edges, run top-59); the sign-off
+       of the top (routing)
+   * - DR-31
+     - Timed at 909 ps under its 1.0 GHz budgets, release 1.3's bank misses on ``st_valid`` by 23.6 ps (it
+       keeps 139 of the 162.6 ps it needs), while flat timing of the same path keeps at least +153.6 ps. SLVT on
+       the input's port delay cell would gain 8 to 10 ps at SS but take 3.3 to 3.8 ps of the +4.3 ps hold at FF
+       on ``st_data[104]``.
+     - serious
+     - The budgets are derived again for 909 ps before anything is counted against them (inputs 20 to 655 ps,
+       outputs -25 to 620 ps; specification, section Partition port budgets). The bank's port buffers are kept
+       out of every repair, so none becomes SLVT.
+     - ``make check-port-budgets`` on every copy; the bank's hold at FF against release 1.3's (runs bank-57,
+       top-59)
+   * - DR-32
+     - The south inputs (``pr0_addr[29]`` to the probe select, ``sc_addr[2]`` to ``bank_sc_valid[7]``) read
+       -44.6 and -45.3 ps at 909 ps. Their compare is already SLVT. An SLVT port buffer gives about 11 ps and
+       upper-layer wire 16 to 18 ps, at most 27 ps in all, and repeater spacing gains nothing (run top-24
+       spaced repeaters at 100 um and read +35.2 ps against +44.6 ps).
+     - serious
+     - The plan fenced the capture registers next to the south pins. Fenced alone they left the fold in the
+       spine (run top-53), and fenced with their input logic they were clocked up to 78 ps late (-100.3 ps after
+       the tree, run top-56), so the fence is off. The layout's setup repair meets the class with SLVT and
+       rebuilt fold logic, with no latency change (specification, section Speed grade 1.1 GHz).
+     - the grade's top setup at SS on these endpoints (+19.0 ps at the top's worst path, run top-59); the locked
+       testbench (probe latency 7, spread 0)
+   * - DR-33
+     - The functional SDC bounded ``rst_n`` and the ring crossing by ``set_max_delay 1000`` as one core cycle.
+       At 909 ps a reset wire of 950 ps meets that bound but lands a cycle late, past the second or third edge
+       that the interface specification promises.
+     - minor
+     - Every bound that stands for one core cycle is the SDC's ``core_period`` (909 ps), in both modes.
+     - sign-off sdc and exceptions; the reset runs of the testbench (``+test=resets``)
+   * - DR-34
+     - With its functional scan budget at 400 ps, ``u_bank3/scan_out[1]`` to ``scan_out[43]`` reads -57 ps at
+       909 ps, and in run top-42 the repair buffered scan outputs until the global route overflowed.
+     - minor
+     - The functional scan budgets follow the period: 40% of the cycle at the top's ports, half of it at the
+       bank's.
+     - the grade's top global route and setup repair log (run top-59)
+   * - DR-35
+     - The plan's fix for the south inputs, the fence, is off in the flow, and the plan ruled out buffering the
+       106 to 109 um port wires because the flow buffers every wire over 150 um, which leaves exactly these
+       wires bare. Buffered at 0.65 ps per um they would take about 70 ps against 143 to 165 ps.
+     - serious
+     - The specification and DR-32 now give the repair as the fix and the fence as tried and off. Buffering the
+       south port wires below 150 um was not tried, since the repair met the class; it stays the next lever
+       for a faster grade and is listed in runs/release-2.0.rst.
+     - the top's setup at SS on ``pr0_addr``, ``pr1_addr`` and ``sc_addr`` (run top-59)
+   * - DR-36
+     - The top's SLVT share grew from 3.87% (release 1.3) to 7.3% and 14.1% in the grade's runs, and the top's
+       cells keep running when every bank gate is closed, so the idle share can grow with leakage.
+     - minor
+     - Idle power and SLVT are measured on the release's databases at 909 ps.
+     - ``make check-idle-power`` and ``make check-slvt`` (run top-59)
+   * - DR-37
+     - The interface specification still gave the bank's port windows at 0.74 and 0.65 ns and the clock at
+       1.0 GHz, and the integration notes the reset and crossing bounds at 1000 ps.
+     - minor
+     - Both documents give the grade's clock, the windows of 0.02 to 0.655 ns in and -0.025 to 0.62 ns out, and
+       bounds of one core cycle (909 ps).
+     - review of the documents against the constraints (no automatic check compares them)
+   * - DR-38
+     - The port budgets were derived on release 1.3's layout. The grade's top is a new layout with more SLVT,
+       and the input minimum had 5.5 ps of margin.
+     - minor
+     - The budget check runs on every copy of the release's databases.
+     - ``make check-port-budgets`` (run top-59)
+   * - DR-39
+     - The top's ECO repairs hold with no setup margin, so a pad on a thin setup path could take it to 0 ps in
+       the flow and below it in the sign-off.
+     - minor
+     - Kept: the ECO repairs setup to its 3 ps margin first and pads only paths under the hold margin, and in
+       release 2.0 the padding left the flow's setup at +16.3 ps, which the sign-off read as +19.0 ps.
+     - the top's ECO log and the sign-off's setup at SS (run top-59)
+   * - DR-40
+     - The bank's thinnest register paths at 909 ps in release 1.3 were ECO 1's drain wait count (+5.2 ps) and
+       the SRAM address (+13.8 ps), and the grade's bank runs did not name their worst path.
+     - note
+     - The release's record names the bank's worst setup and hold paths. The SRAM figures rest on its
+       typical-only view and are estimates.
+     - the bank's sign-off slack at SS and FF (run bank-57)
+   * - DR-41
+     - No grade top had reached the sign-off when the plan was reviewed, and ``test_mode``'s slew of 236.6 ps
+       in run top-57 was not judged.
+     - note
+     - One ``make signoff`` of both levels on the current settings, with budgets, idle share, SLVT and IR in the
+       same run.
+     - release 2.0 (runs bank-57 and top-59), the sign-off's electrical check

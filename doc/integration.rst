@@ -8,7 +8,10 @@ partition ``vwb_bank`` face a spine, with the crossbar column between banks 1 an
 give what the chip team needs to place, connect and time the block, and what each neighbour must do for the
 buffer to keep its ordering promises. The signal-level rules are in the interface specification.
 
-Figures name the run they come from. Release 1.2 (commit 1d12da9, runs bank-47 and top-49) changed only how the
+Figures name the run they come from. Release 2.0 (commit 613446b, runs bank-57 and top-59) is the 1.1 GHz
+grade: ``clk`` at 909 ps, the same function, pins and outlines, with ECO 1 of release 1.3 in the RTL. The
+clock, the budgets, the bounds, the power and the IR drop below are its own, and the rest holds for it
+unchanged. Release 1.2 (commit 1d12da9, runs bank-47 and top-49) changed only how the
 top's layout is repaired and how both levels extract their wires. The bank's layout is that of release 1.1, and
 the top's figures of release 1.2 are in its run record. Release 1.1 (commit 9fa8a7d, runs bank-43 and top-39)
 built both levels from a clean checkout with ``make signoff``, which runs the sign-off command on the bank and
@@ -287,8 +290,8 @@ carries 5 fF, the east outputs 10 fF.
      - 4000 / 0
      - 4000 / 0
 
-- ``rst_n`` and ``ring_rst_n`` arrive at 0 ps from their clock's mean, with a path bound of 1000 ps and
-  4000 ps that ignores clock latency and no hold check, since only the synchronizer's first stage reads them.
+- ``rst_n`` and ``ring_rst_n`` arrive at 0 ps from their clock's mean, with a path bound of one core cycle
+  (909 ps) and 4000 ps that ignores clock latency and no hold check, since only the synchronizer's first stage reads them.
 - ``scan_en`` and ``test_mode`` are static, held by case analysis at 0 in the functional mode and at 1 in the
   shift mode.
 
@@ -308,38 +311,38 @@ the mean clock arrival at the bank's registers:
 
    * - budget
      - ps
-     - the top's worst copy (top-28)
-     - the bank's side
+     - the top's worst copy (top-59)
+     - the bank's side (bank-57)
    * - input, max
-     - 740
-     - 706.7, bank 3, ``st_data``
-     - 230 ps from the pin to its capturing register's setup, of which the longest input path needs about
-       140 ps (bank-28)
+     - 655
+     - 537.5, bank 7, ``pr_tag[14]``
+     - 254 ps from the pin to its capturing register's setup; the worst input, ``rst_n``, keeps 54.2 ps
    * - input, min
      - 20
-     - 32.3, bank 0, ``st_data``
+     - 37.3, bank 0, ``st_data[247]``
      - hold met for inputs that change 20 ps after its clock
    * - output, max
-     - 650
-     - 620.0, bank 7, ``sc_conflict``
-     - outputs at the pin 320 ps after its clock, about 240 ps needed
+     - 620
+     - 497.1, bank 3, ``sc_conflict``
+     - outputs at the pin 289 ps after its clock
    * - output, min
      - -25
-     - outputs held until 28 ps, bank 5, ``reset_done``
-     - outputs held 25 ps past its clock, 33 ps with the hold uncertainty
+     - outputs held until 13.3 ps, bank 6, ``dr_data[145]``
+     - outputs held 25 ps past its clock
    * - scan ports, max
-     - 500
+     - 454.5
      - switch only while shifting at 100 MHz
-     - the rest of the cycle
+     - half of the core cycle
 
 The scan ports keep the minimum budgets of the others. The same budgets hold for every copy, placed in R0 or
 mirrored. The top's worst copy is checked against them in flat timing of the final layout.
 
-In release 1.2 (runs bank-47 and top-49) the project's budget check passes on the sign-off's extraction, which
-the flow's own extraction now equals. The bank inputs arrive 25.5 to 593.2 ps after the bank's mean clock and
-the outputs leave -10.7 to 557.0 ps. The thinnest ends are bank 0's ``st_data[473]`` (5.5 ps over the input
-minimum) and bank 1's ``dr_data[238]`` (14.3 ps over the output minimum). In release 1.1 they were bank 3's
-``st_data[267]`` at 699.4 ps and bank 5's ``reset_done`` at -24.9 ps.
+In release 2.0 the project's budget check passes every copy on the sign-off's extraction. The bank inputs
+arrive 37.3 to 537.5 ps after the bank's mean clock and the outputs leave -13.3 to 497.1 ps, so the thinnest
+ends keep 17.3 ps over the input minimum and 11.7 ps over the output minimum. In release 1.2 (runs bank-47
+and top-49), at the 1.0 GHz budgets of 740 and 650 ps, the inputs arrived 25.5 to 593.2 ps and the outputs
+left -10.7 to 557.0 ps, and the thinnest ends were bank 0's ``st_data[473]`` (5.5 ps over the input
+minimum) and bank 1's ``dr_data[238]`` (14.3 ps over the output minimum).
 
 Using the timing views
 ----------------------
@@ -434,13 +437,13 @@ while the acknowledge is high. Each bundle is read only under its synchronized h
    * - paths
      - constraint
    * - ``ring_clk`` to ``clk``
-     - ``set_max_delay 1000 -ignore_clock_latency``, hold not checked. The bundle settles within one ``clk``
+     - ``set_max_delay`` of one core cycle (909 ps) ignoring clock latency, hold not checked. The bundle settles within one ``clk``
        cycle, before the synchronized request is seen two ``clk`` edges later.
    * - ``clk`` to ``ring_clk``
-     - ``set_max_delay 1000 -ignore_clock_latency``, hold not checked. One ``clk`` cycle is well inside the two
+     - ``set_max_delay`` of one core cycle (909 ps) ignoring clock latency, hold not checked. One ``clk`` cycle is well inside the two
        ``ring_clk`` edges that the synchronized acknowledge takes.
 
-The bounds assume ``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz at most. The sign-off's crossing check
+The bounds assume ``clk`` at 1.1 GHz and ``ring_clk`` at 250 MHz at most. The sign-off's crossing check
 declares the handshake as synchronized, the two bundles as qualified by it and the reset pins as reset
 crossings. It passes on release 1.1 with 164 crossings, all of them declared. An access finishes in time when
 frames for this node are at least 8 ring cycles apart (section Ring master).
@@ -454,7 +457,7 @@ Test
   ``14b`` to ``14b+13`` belong to bank b, bits 112 to 131 to the top, and bit 131 is the ring domain's chain.
   Chains on ``ring_clk`` shift with it and the others with ``clk``.
 - The four flops of the two reset synchronizers are in no chain.
-- The sign-off times the shift mode at +413.8 ps of setup at SS and +7.8 ps of hold at FF (release 1.1).
+- The sign-off times the shift mode at +335.0 ps of setup at SS and +5.1 ps of hold at FF (release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -508,17 +511,14 @@ Power
      - value
      - run
    * - full load, whole block
-     - 128.1 mW
-     - release 1.1, sign-off
-   * - of which the eight banks
-     - 94.8 mW
-     - release 1.1, sign-off, 11.85 mW each, 7.51 mW of it the SRAM
-   * - of which the top's own cells
-     - 33.3 mW
-     - release 1.1, sign-off, 8.9 mW of it the clock
+     - 138.8 mW
+     - release 2.0, sign-off of the top
+   * - of which one bank
+     - 13.02 mW
+     - release 2.0, sign-off of the bank, 8.24 mW of it the SRAM
    * - idle, standard cells against full load
-     - 7.350 of 82.481 mW, 8.91%
-     - release 1.1, the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
+     - 7.669 of 89.761 mW, 8.54%
+     - release 2.0, the project's idle power check (limit 15%), SRAM leakage of 1.03 mW apart
 
 Full load is the bench's sustained workload, with one line in and one drained, two probes and one check every
 cycle. Idle is the clock running with no requests after the buffer has drained, when the bank gates have
@@ -527,28 +527,25 @@ takes both levels flat. The idle check reads each net between the levels whole, 
 timing joins at the bank pins. In release 1.0 it read each level's alone, and so missed one side of those
 nets (8.83% then).
 
-Static IR drop at TT against each level's share of the 2% budget (DR-12), the bank's with ideal supplies at
-its M6 pins, the top's with a feed at every bump:
+Static IR drop at TT against each level's share of the 2% budget in the 1.1 GHz grade, the bank's with ideal
+supplies at its M6 pins, the top's with a feed at every bump:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 28 28 12
+   :widths: 16 16 56 12
 
    * - level
      - share
-     - VDD
-     - VSS
+     - worst drop
      - run
    * - bank
-     - 0.4%
-     - 0.34% (2.37 mV), at the SRAM
-     - 0.35% (2.45 mV), at the SRAM
-     - release 1.1
+     - 0.5%
+     - 0.38% (2.69 mV), the worse of VDD and VSS
+     - bank-57
    * - top
-     - 1.6%
-     - 1.02% (7.11 mV), over bank 1
-     - 1.15% (8.06 mV), in the spine at its west end
-     - release 1.1
+     - 1.5%
+     - VDD 1.11% (7.79 mV) over bank 1, VSS 1.16% (8.10 mV) over bank 2
+     - top-59
 
 Rules the design relies on
 ==========================

@@ -40,7 +40,7 @@ the port registers, and apply in the functional mode. Minimum delays are 0 for e
      - 1
      -
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.1 GHz (period 0.909 ns; 1.0 GHz in release 1.3).
    * - ``rst_n``
      - in
      - 1
@@ -689,7 +689,7 @@ the scan ports are on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Synchronous reset from the top's reset pipeline, active low. The bank registers it once, so its logic
        resets one edge after the edge that samples ``rst_n`` low. ``reset_done`` falls at that first edge.
    * - ``scan_en``, ``test_mode``
@@ -705,95 +705,95 @@ the scan ports are on ``clk``.
    * - ``st_valid``
      - in
      - 1
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - A store for this bank, one cycle per line.
    * - ``st_tag``, ``st_seq``
      - in
      - 31, 3
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Tag (line[33:3]) and sequence number. A store marked committed is sent with a sequence number one or two
        behind O, which the bank's arrival rule takes as committed.
    * - ``st_data``
      - in
      - 512
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - The line.
    * - ``st_credit``
      - out
      - 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - One-cycle pulse per store-queue line freed (written to the SRAM or squashed) and per store squashed on
        arrival.
    * - ``st_free``
      - out
      - 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - One-cycle pulse per version entry freed (drained or squashed) and per store squashed on arrival. A store
        squashed on arrival therefore returns both credits.
    * - ``pr_valid``
      - in
      - 1
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - A probe for this bank, already past the top's RETRY decisions.
    * - ``pr_tag``, ``pr_chunk``, ``pr_seq``
      - in
      - 31, 2, 3
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Tag, chunk and sequence number of the probe.
    * - ``pr_status``, ``pr_data``
      - out
      - 2, 128
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - MISS, FORWARD or WAIT and the chunk. MISS and 0 without a probe.
    * - ``sc_valid``, ``sc_tag``, ``sc_seq``
      - in
      - 1, 31, 3
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - A check for this bank.
    * - ``sc_conflict``, ``sc_wait``
      - out
      - 1, 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - The check's table result. 0 without a check.
    * - ``ep_commit_valid``, ``ep_commit_seq``
      - in
      - 1, 3
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Commit broadcast, the same cycle at every bank.
    * - ``ep_rollback_valid``, ``ep_rollback_seq``
      - in
      - 1, 3
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Rollback broadcast, the same cycle at every bank.
    * - ``ep_rollback_done``
      - out
      - 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - One pulse per rollback, right after the edge that applies it (section Bank timing).
    * - ``dr_valid``, ``dr_tag``, ``dr_data``
      - out
      - 1, 31, 512
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - The bank's next line to drain, from its head drain register.
    * - ``dr_ready``
      - in
      - 1
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - Take pulse from the drain arbiter.
    * - ``dr_done``
      - in
      - 1
-     - in 0.02 to 0.74 ns
+     - in 0.02 to 0.655 ns
      - L2 has accepted this bank's oldest taken line.
    * - ``busy``
      - out
      - 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - The bank would change state without a new input. Keeps its clock gate open.
    * - ``reset_done``
      - out
      - 1
-     - out -0.025 to 0.65 ns
+     - out -0.025 to 0.62 ns
      - 0 from reset until the bank is idle and empty after it, then 1.
 
 Bank timing

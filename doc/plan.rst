@@ -613,22 +613,24 @@ budgets count from.
 Fixes by class
 --------------
 
-- South inputs (probe, check and commit). The capture registers of these inputs are fenced at the foot of the
-  column, within 30 um of the south pins (``SOUTH_INPUT_REGISTERS`` in the top's layout settings; the probe
-  select, the check's bank valids and its event, the commit's rolled-back flag). The fold and decode then sit
-  between the pins and those registers, and the 107 um wire to the spine moves into the next stage, which has
-  60 ps to its budget and over 150 ps of slack at the top. No latency changes and no RTL moves. If the fence
-  leaves the class short, the second step moves the bank fold behind the probe input register (the raw address
-  is registered at edge 1 and the fold decides the select in the stage to the bank), which adds about 120 ps to
-  that stage, so the budgets are checked again after it.
+- South inputs (probe, check and commit). The plan fenced the capture registers of these inputs at the foot of
+  the column, within 30 um of the south pins, so that the 107 um wire to the spine would move into the next
+  stage. Fenced alone, the registers moved south but the fold and decode stayed in the spine, and the wire ran
+  up and back (run top-53). Fenced together with the logic ahead of them, the registers were clocked up to
+  78 ps after the mean and setup read -100.3 ps after the tree (run top-56). The fence is therefore off
+  (``SOUTH_INPUT_FENCE`` in the top's layout settings), and the layout's setup repair closes the class with
+  SLVT and rebuilt fold logic: +19.0 ps at the top's worst path in release 2.0. No latency changes and no RTL
+  moves, so the second step of the plan, moving the bank fold behind the probe input register, was not built.
+  The port wires under 150 um are still bare, and buffering them (about 70 ps in place of 143 to 165 ps) is
+  the next lever for this class.
 - Store inputs. ``st_epoch`` feeds 11 gates of the ingress's commit and order logic. The layout's setup repair
   sizes and moves them to SLVT; the path has no register to move without a latency change.
 - Drain ready. The 254 um wire from the east edge is buffered by the repair at 0.7 ps per um.
 - Bank. The bank meets 909 ps on its own with the margins of the 1.0 GHz flow. Its thinnest paths are ECO 1's
   drain wait count (+5.2 ps in release 1.3) and the SRAM address (+13.8 ps), and the layout repairs to a 20 ps
   setup margin.
-- Repeater spacing is not a lever: the delay-optimal spacing does not depend on the period, and the flow buffers
-  every wire over 150 um already (run top-24 spaced them at 100 um and lost 9.4 ps).
+- Repeater spacing is not a lever on long wires: the delay-optimal spacing does not depend on the period, and
+  the flow buffers every wire over 150 um already (run top-24 spaced them at 100 um and lost 9.4 ps).
 
 SLVT, power and utilization
 ---------------------------
