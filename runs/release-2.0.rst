@@ -131,8 +131,14 @@ ready. A faster grade would also have to keep hold at FF above 0 on the paths th
 Release bars
 ------------
 
-``signoff run signoff/vwb_bank.toml --release`` and ``signoff run signoff/kalix_vwb.toml --release`` ran one
-after the other on the same databases (see the README for their verdicts).
+``signoff run signoff/vwb_bank.toml --release`` and then ``signoff run signoff/kalix_vwb.toml --release`` ran
+one after the other on the same databases, after ``make signoff`` had ended, and both passed (about 9 and 30
+minutes). The record check found every figure within its tolerance of the recorded ones::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS vwb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS kalix_vwb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not checked: the TT corner of release 1.3 (not recorded then), and the shift mode at TT in flat timing.
 
