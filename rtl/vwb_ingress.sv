@@ -109,6 +109,7 @@ module vwb_ingress
   logic [1:0]                    entry_committed;       // older than every core operation
   logic [1:0]                    entry_ahead;           // beyond the window, younger than every core operation
   logic [1:0]                    entry_hold;            // accepted beyond the window, holds st_ready low
+  logic [1:0]                    entry_fresh;           // loaded at the last edge, unseen by that cycle's check
   logic [1:0]                    committed_kept;
   logic [1:0]                    ahead_kept;
 
@@ -151,6 +152,18 @@ module vwb_ingress
     end else begin
       entry_valid[0] <= remain_head || remain_tail || keep;
       entry_valid[1] <= (remain_head && remain_tail) || ((remain_head || remain_tail) && keep);
+    end
+  end
+
+  // A check is ordered before a store accepted in its own cycle, so the store that enters the skid buffer at the
+  // check's lookup edge is left out of its compare. The core's check of a rolled-back epoch, held until sc_ready
+  // rises after the handshake, thereby never sees the first replayed stores.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      entry_fresh <= '0;
+    end else begin
+      entry_fresh[0] <= keep && !remain_head && !remain_tail;
+      entry_fresh[1] <= keep && (remain_head || remain_tail);
     end
   end
 
@@ -315,7 +328,7 @@ module vwb_ingress
     younger        = 1'b0;
     for (int request = 0; request < 3; request++) begin
       for (int held = 0; held < HELD; held++) begin
-        if (lookup_valid[request] && held_valid[held]
+        if (lookup_valid[request] && held_valid[held] && !(request == 2 && held < 2 && entry_fresh[held % 2])
             && held_bank[held] == lookup_bank[request] && held_tag[held] == lookup_tag[request]) begin
           if (held_committed[held] || (!held_ahead[held] && seq_older(held_seq[held], lookup_seq[request]))) begin
             older[request] = 1'b1;

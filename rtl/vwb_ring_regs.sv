@@ -56,7 +56,9 @@ module vwb_ring_regs
     .data_out (request)
   );
 
-  assign access = request && !ring_ack;
+  // No access is answered while the core logic is in reset: it waits, and is answered with error once the
+  // reset ends and while the ports are closed.
+  assign access = request && !ring_ack && !logic_reset;
 
   // EVENT COUNTERS
   logic [7:0]            store_count;
@@ -119,33 +121,45 @@ module vwb_ring_regs
   end
 
   // RESPONDER
+  // ring_ack marks the request as answered. It falls only once the request has fallen, and the core reset does
+  // not clear it, so the answer that the ring side takes under the synchronized acknowledge is never reloaded.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      ring_ack <= 1'b1;
+    end else if (!request) begin
+      ring_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      ring_ack    <= 1'b0;
       scratch     <= '0;
       error_clear <= '0;
     end else begin
       error_clear <= '0;
-      if (access) begin
-        ring_ack <= 1'b1;
-        if (ring_write && !access_error && ring_addr == ADDR_SCRATCH) begin
-          scratch <= ring_wdata;
-        end
-        if (ring_write && !access_error && ring_addr == ADDR_ERRORS) begin
-          error_clear <= ring_wdata[1:0];
-        end
-      end else if (!request) begin
-        ring_ack <= 1'b0;
+      if (access && ring_write && !access_error && ring_addr == ADDR_SCRATCH) begin
+        scratch <= ring_wdata;
+      end
+      if (access && ring_write && !access_error && ring_addr == ADDR_ERRORS) begin
+        error_clear <= ring_wdata[1:0];
       end
     end
   end
 
-  // The answer is data held with ring_ack, so a core reset clears only ring_ack.
+  // ANSWER REGISTERS
+  // Loaded only with the acknowledge's rise, so they hold from the acknowledge until the request falls.
   always_ff @(posedge clk) begin
     if (access) begin
       ring_rdata <= ring_write ? ring_wdata : read_value;
       ring_error <= access_error;
     end
   end
+
+  // The answer changes only at an edge where the acknowledge rises, and the acknowledge falls only after the
+  // request has fallen: the qualified crossing of ring_rdata and ring_error rests on both.
+  answer_held: assert property (@(posedge clk) !$stable({ring_error, ring_rdata}) |-> $rose(ring_ack))
+    else $error("ring answer changed without a new acknowledge");
+  ack_held: assert property (@(posedge clk) $fell(ring_ack) |-> !$past(request))
+    else $error("ring acknowledge fell while the request was high");
 
 endmodule
