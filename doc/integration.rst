@@ -567,6 +567,9 @@ Core
 - Send ``ec(e)`` only for the oldest open epoch, and only in a cycle after the last probe and check tagged e.
   Until ``ec_ready`` is high again, send no operation with the code of e, since that code still means e until
   the commit is processed (DR-2).
+- Epochs advance with the matrix unit's stores. The core can commit at most one epoch past the epoch of the
+  matrix unit's last store, which leaves O at most two epochs past it, because ``ec_ready`` stays low while
+  (S - O) mod 8 is 6 (interface specification, section Commits).
 - Expect each probe's answer exactly 7 cycles after it was sent. Resend a probe answered RETRY or WAIT. A MISS
   means the line is to be read from L2.
 - Avoid sending both probes to one bank in one cycle, and more than four consecutive probes to one bank, since

@@ -235,7 +235,8 @@ Epoch state
    * - S
      - 7
      - Sequence number of the last accepted store. ``(S - O) mod 8`` lies in {6, 7, 0, 1, 2}, and in
-       {3, 4, 5} only while the store that set it waits beyond the window.
+       {3, 4, 5} only while the store that set it waits beyond the window. A store discarded during a rollback
+       leaves S unchanged.
    * - E
      - none
      - Sequence number of the epoch being rolled back, from a conflict until the replay handshake.
@@ -277,6 +278,23 @@ accepted store therefore decodes with ``(S - O) mod 8`` in {6, 7, 0, 1, 2}, and 
 O+5. A store marked committed is sent to its bank with the sequence number of the last epoch committed at the
 top when it leaves the skid buffer.
 
+While the ports are open, no bank is crowded (section Line writes and WAIT), no store waits beyond the window and
+no rollback is in progress, ``st_ready`` stays low for at most ``2(W + 1) + 3`` = 33 cycles in a row, where W is the
+write bound of section Line writes and WAIT (13 cycles in releases up to 1.2). The bound follows from the queue
+credits:
+
+- ``st_ready`` is then low only while the skid buffer holds two stores, and it is high again in the cycle after
+  the store at the head has been sent to its bank. The head is sent as soon as its bank has a queue credit,
+  because below the crowded level no store waits for an entry credit.
+- Let cycle h be the first cycle in which the head waits. Its bank's four queue credits are held by lines sent in
+  four different cycles before h, so the oldest of them was sent by cycle h-4 and is allocated by edge h. Every
+  line queued ahead of it would hold a credit too, so it is the first in its bank's queue if it is still queued.
+- Its two writes are granted by cycle ``h - 1 + 2(W + 1)``, and its credit comes back four cycles after the
+  second, so the head is sent by cycle ``h + 2(W + 1) + 3``. Credits that the bank still owes from an earlier
+  rollback can delay that pulse, but only behind a credit that frees the head sooner.
+- The second store is loaded behind the waiting head at edge h+1 at the earliest, so ``st_ready`` is low at most
+  from cycle h+1 through the cycle in which the head is sent.
+
 Core operations
 ---------------
 
@@ -288,14 +306,15 @@ youngest). An operation accepted before a commit is processed decodes with O as 
 Commits
 -------
 
-``ec_ready`` is a flop. It is high in a cycle only when all of the following hold:
+``ec_ready`` is a flop. It is high in every cycle in which all of the following hold, and low in every other:
 
 - the ports are open (section Resets);
 - ``(S - O) mod 8`` is not 6, so the matrix unit has sent a store of epoch O-1 or later;
 - no earlier commit is still waiting to be processed.
 
 A commit with code c, accepted in cycle a, decodes like a core operation. It is processed at edge a+8, after the
-result of every check accepted up to cycle a, and ``ec_ready`` stays low until then:
+result of every check accepted up to cycle a. ``ec_ready`` is low until that edge and high again from it when the
+other conditions hold. The outcome is the first that applies:
 
 - If seq differs from O, the commit is ignored and ``ERR_COMMIT_ORDER`` is set.
 - Otherwise, if a rollback of seq or an older epoch is in progress in any of cycles a to a+7, the commit is
@@ -358,7 +377,8 @@ The line is ``pr_addr[39:6]``, the chunk ``pr_addr[5:4]`` and the half ``pr_addr
      - No buffered version is older than the probe. The core reads L2.
    * - FORWARD
      - 2'b01
-     - ``prN_data`` holds bytes 16·chunk to 16·chunk+15 of the selected version.
+     - ``prN_data`` holds bytes 16·chunk to 16·chunk+15 of the selected version. Byte 16·chunk+j is bits
+       ``8j+7:8j`` of ``prN_data``.
    * - WAIT
      - 2'b10
      - An older version exists but its data is not yet readable. The core sends the probe again later.
@@ -370,10 +390,12 @@ The answer is the first that applies:
 
 1. RETRY if any of these holds:
 
-   - the ports were closed in cycle m or are closed in cycle m+7;
+   - the ports were closed in cycle m, apart from their last closed cycle at an opening (section Resets), or are
+     closed in cycle m+7;
    - probe 0 is sent in the same cycle to the same bank (probe 1 retries, whatever probe 0's answer);
-   - the bank has been sent a probe in each of cycles m-4 to m-1 (the fifth consecutive probe retries, and a cycle
-     in which the bank is sent no probe, a retried cycle included, ends the run);
+   - the bank has served a probe in each of cycles m-4 to m-1, so the fifth consecutive probe retries. A cycle in
+     which no probe to the bank is served, because none is sent or each gets RETRY for any reason (closed ports, a
+     rollback, the run limit), ends the run. Probe 1's RETRY behind probe 0 to the same bank does not;
    - a rollback of E is in progress in cycle m (from the cycle in which ``sc_conflict`` shows the conflict through
      the handshake cycle) and ``(p - E) mod 8`` is in {0, 1, 2, 3}.
 
@@ -389,7 +411,8 @@ Store checks
 ============
 
 A check transferred in cycle m gives ``sc_conflict`` and ``sc_wait`` in cycle m+7. ``sc_ready`` is low while the
-ports are closed and from the cycle in which ``sc_conflict`` shows a conflict through the replay handshake cycle.
+ports are closed and from the cycle in which ``sc_conflict`` shows a conflict through the replay handshake cycle,
+and high in every other cycle.
 
 - ``sc_conflict`` is 1 if an uncommitted version of the line of the same or a younger epoch than the check exists
   in the bank's table or is held in the ingress (a held store beyond the window counts).
@@ -399,7 +422,7 @@ ports are closed and from the cycle in which ``sc_conflict`` shows a conflict th
   otherwise overwrite the store in L2 when it drains.
 
 Both can be 1 together. A conflict starts a rollback of the check's sequence number c unless a rollback of c or an
-older epoch is in progress, that is unless ``(c - E) mod 8`` is in {0, 1, 2}. A conflict of an older epoch starts
+older epoch is in progress, that is unless ``(c - E) mod 8`` is in {0, 1, 2, 3}. A conflict of an older epoch starts
 a new rollback of c, which replaces the one in progress.
 
 Rollback and replay
@@ -414,7 +437,8 @@ A rollback of E starts in the cycle in which ``sc_conflict`` shows the conflict:
   E or younger get RETRY, and a commit of E is dropped. Commits of older epochs are processed normally.
 - ``rp_valid`` rises with ``rp_epoch = E[1:0]`` once every bank has reported the rollback done, no squashed store
   is left, and no check accepted before it lacks its result. A later conflict of an older epoch can therefore no
-  longer change E. ``rp_valid`` then stays high, with ``rp_epoch`` stable, until ``rp_ready``.
+  longer change E. ``rp_valid`` rises 5 to 7 cycles after the conflict that started the rollback, or the last one
+  that replaced it, shows on ``sc_conflict``, and then stays high, with ``rp_epoch`` stable, until ``rp_ready``.
 - ``rp_valid`` does not wait for the banks to return the credits of what the rollback freed (section Bank
   timing). Replayed stores may wait in the skid buffer for them.
 - In the handshake cycle S becomes E-1, so the first replayed store of E opens E again. The rollback ends after
@@ -471,8 +495,9 @@ request is sent or transferred.
      - Probes of E or younger get RETRY from the conflict cycle through the handshake. Those sent in the six
        cycles before may get either answer. Probes of older epochs are unaffected.
    * - rollback and checks
-     - No check is accepted from the conflict cycle through the handshake. Results of checks accepted before
-       still come. Their conflicts only start a rollback of an older epoch.
+     - No check is accepted from the conflict cycle through the handshake. Checks accepted before the conflict
+       cycle compare with the versions as they stood before the rollback. Their results still come, and their
+       conflicts only start a rollback of an older epoch.
    * - rollback and commits
      - A commit of E is dropped with ``ERR_COMMIT_ROLLED_BACK`` if the rollback is in progress in any cycle from
        the commit's acceptance to its processing. Commits of older epochs are processed.
@@ -544,7 +569,9 @@ edge after ``rst_n`` falls.
 - A check transferred before the close whose result cycle falls after edge r+1 gives 0 and 0.
 - A line shown on ``dr_valid`` and not yet accepted is withdrawn, and so is a pending ``rp_valid``.
 - The ports open when the synchronized request is 0, the core logic is out of reset and every bank reports
-  ``reset_done``. Until then probes get RETRY. A transfer in the first cycle after the opening is served.
+  ``reset_done``. ``st_ready``, ``sc_ready`` and ``ec_ready`` rise at the 17th ``clk`` edge after ``rst_n`` rises, or
+  the 18th when the synchronizer takes a third edge. A transfer in the first cycle after the opening is served.
+- Probes are served from the cycle before the ready outputs rise at the opening. Earlier probes get RETRY.
 - A core reset alone does not disturb the ring. Frames for other nodes pass unchanged. Frames for this node are
   answered with error while the ports are closed. Within 3 ring cycles of the closing or the opening either
   answer may be given.
@@ -591,11 +618,13 @@ A frame passes unchanged unless byte 0 equals ``RING_NODE_ID`` (0x5A) and byte 1
 leaves as the answer. The answer is an error when the core domain is in reset or not yet open, the address is not
 in the register table, a write goes to a read-only register, or the core domain has not acknowledged the access
 by the time byte 2 must leave. A write answered with error for the last reason may or may not have taken effect.
+A write answered with error for any other reason has no effect.
 A frame cut short (valid low before its fourth byte) passes unchanged, and an access it started still completes.
 
 The access crosses into the core domain by a four-phase request and acknowledge with two-flop synchronizers. A read
 starts when byte 1 has entered, a write when byte 2 has entered. Every access finishes in time when frames for this
-node are at least 8 ring cycles apart. Closer frames for this node may be answered with error.
+node are at least 8 ring cycles apart. Closer frames for this node may be answered with error. The core domain
+does not need ``ring_clk``. With ``ring_clk`` stopped the buffer works, and ring accesses wait for it.
 
 .. list-table:: Registers (core domain, 8 bits)
    :header-rows: 1
@@ -621,7 +650,8 @@ node are at least 8 ring cycles apart. Closer frames for this node may be answer
    * - 0x03
      - ``ERRORS``
      - RW1C
-     - Bit 0 ``ERR_COMMIT_ORDER``, bit 1 ``ERR_COMMIT_ROLLED_BACK``. Writing 1 to a bit clears it.
+     - Bit 0 ``ERR_COMMIT_ORDER``, bit 1 ``ERR_COMMIT_ROLLED_BACK``. Writing 1 to a bit clears it. A flag set in
+       the cycle in which a write clears it stays set.
    * - 0x04
      - ``STORES``
      - RO
@@ -660,8 +690,9 @@ Scan
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Chains hold at most 400 flops,
 and no chain leaves a partition or mixes clock domains. Bank b uses ``scan_in`` and ``scan_out`` bits ``b*14`` to
 ``b*14+13`` (``BANK_CHAINS`` = 14). The top's own chains are the last ``TOP_CHAINS`` = 20 bits, 112 to 131, and bit
-131 is the ring domain's chain. With ``test_mode`` high every clock gate is open. Synchronizer flops are not in any
-chain.
+131 is the ring domain's chain. With ``test_mode`` high every clock gate is open. The flops of the two reset
+synchronizers are in no chain. The ring handshake synchronizers' flops are, and their first stages sample the other
+clock's domain, so test patterns mask them.
 
 Bank ports
 ==========
