@@ -155,11 +155,13 @@ module vwb_ring_regs
     end
   end
 
-  // The answer changes only at an edge where the acknowledge rises, and the acknowledge falls only after the
-  // request has fallen: the qualified crossing of ring_rdata and ring_error rests on both.
-  answer_held: assert property (@(posedge clk) !$stable({ring_error, ring_rdata}) |-> $rose(ring_ack))
-    else $error("ring answer changed without a new acknowledge");
-  ack_held: assert property (@(posedge clk) $fell(ring_ack) |-> !$past(request))
+  // A load of the answer raises the acknowledge, the acknowledge holds while the request is high, and the answer
+  // holds while the acknowledge is high: the qualified crossing of ring_rdata and ring_error rests on these.
+  answer_acknowledged: assert property (@(posedge clk) access |=> ring_ack)
+    else $error("ring answer loaded without an acknowledge");
+  ack_held: assert property (@(posedge clk) ring_ack && request |=> ring_ack)
     else $error("ring acknowledge fell while the request was high");
+  answer_held: assert property (@(posedge clk) ring_ack |=> $stable({ring_error, ring_rdata}))
+    else $error("ring answer changed while the acknowledge was high");
 
 endmodule
