@@ -427,8 +427,13 @@ Ring crossing
 
 The ring slave runs on ``ring_clk`` and reaches the registers in the core domain by a four-phase request and
 acknowledge. ``u_ring_slave.ring_req`` and ``u_ring_regs.ring_ack`` each pass a two-flop synchronizer. The
-address, write flag and write data stay stable while the request is high, and the read data and error flag
-while the acknowledge is high. Each bundle is read only under its synchronized handshake.
+address, write flag and write data stay stable while the request is high. The read data and error flag are
+loaded only at the edge at which the acknowledge rises, and hold until the request has fallen. The acknowledge
+falls only after the request has fallen, and a core reset does not clear it. No access is answered while the
+core logic is in reset. The access waits through the reset and is then answered with error while the ports are
+closed, or the ring side times out and answers it with error. Each bundle is read only under its synchronized
+handshake. Assertions in the responder check that a load of the answer raises the acknowledge, that the
+acknowledge holds while the request is high and that the answer holds while the acknowledge is high.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +584,9 @@ Core
 - On ``sc_conflict`` for epoch e, discard the core's own work of epoch e and younger. A commit of e accepted in
   the 7 cycles before ``sc_conflict`` shows the conflict, or from then through the replay handshake, is dropped
   and flagged, so commit e again after the handshake (DR-4).
+- Keep the check of the rolled-back epoch (``sc_valid`` high, the same check) through the rollback, so that it is
+  transferred in the first cycle after the handshake, ahead of the replay. A check sent later may meet the
+  replayed stores and conflict again.
 - After a core-domain reset, restart the epoch numbering at code 0 together with the matrix unit.
 
 Matrix unit

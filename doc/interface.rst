@@ -215,9 +215,10 @@ sequence number when the request enters the top, and the banks compare sequence 
 The buffer orders requests by their acceptance and never waits for a store that has not arrived. The order above
 therefore holds only if the core sends an operation tagged e after the matrix unit's stores of every older epoch
 have been accepted, and, after a replay from E, after the replayed stores of epochs E to e-1. A store of an older
-epoch accepted later is not seen by an operation accepted before it. In particular a check may then give 0 and 0,
-and the older line will overwrite the core's store in L2 when it drains. Keeping to this order is an integration
-rule (the integration notes, section Core), and the buffer does not detect a breach.
+epoch accepted later is not seen by an operation accepted before it, nor by a check accepted in the same cycle.
+In particular a check may then give 0 and 0, and the older line will overwrite the core's store in L2 when it
+drains. Keeping to this order is an integration rule (the integration notes, section Core), and the buffer does
+not detect a breach.
 
 Epoch state
 -----------
@@ -261,7 +262,8 @@ Held stores
 -----------
 
 A store is held while it is in the skid buffer or in a store-bus register. The ingress compares probes and checks
-with every held store and keeps two marks with each.
+with every held store, except that a check leaves out the store accepted in its own cycle, and keeps two marks
+with each.
 
 - Committed. Set at decode for a late store, and when the commit of the store's epoch is processed while it is
   held. The mark goes with the store to its bank, which enters it as a committed version. A store marked
@@ -412,7 +414,8 @@ Store checks
 
 A check transferred in cycle m gives ``sc_conflict`` and ``sc_wait`` in cycle m+7. ``sc_ready`` is low while the
 ports are closed and from the cycle in which ``sc_conflict`` shows a conflict through the replay handshake cycle,
-and high in every other cycle.
+and high in every other cycle. A check is ordered before every store accepted in its own cycle (section Requests
+that meet).
 
 - ``sc_conflict`` is 1 if an uncommitted version of the line of the same or a younger epoch than the check exists
   in the bank's table or is held in the ingress (a held store beyond the window counts).
@@ -443,6 +446,9 @@ A rollback of E starts in the cycle in which ``sc_conflict`` shows the conflict:
   timing). Replayed stores may wait in the skid buffer for them.
 - In the handshake cycle S becomes E-1, so the first replayed store of E opens E again. The rollback ends after
   the handshake cycle.
+- ``sc_ready`` rises in the first cycle after the handshake cycle, which is also the first cycle whose stores are
+  kept again. A check transferred in that cycle is ordered before every replayed store, since a check never sees
+  a store accepted in its own cycle.
 
 The matrix unit withdraws any store of its old stream still pending at the handshake and replays from epoch E.
 Stores of epochs older than E cannot arrive after the conflict, because the conflicting version was already
@@ -479,7 +485,9 @@ request is sent or transferred.
        cycles n and n+1 the order is free. Seen means the store takes part in the WAIT and selection rules,
        wherever it is.
    * - store and check of one line
-     - Same window as for probes, for checks transferred in those cycles.
+     - A check transferred in cycle n or earlier does not see the store, because a check is ordered before every
+       store accepted in its own cycle. For a check transferred in cycle n+1 the order is free, and every check
+       transferred in cycle n+2 or later sees it.
    * - check and commit
      - A commit is processed after the result of every check accepted up to its own cycle. A conflict among
        them on the commit's epoch or an older one drops the commit (section Commits).
@@ -497,7 +505,8 @@ request is sent or transferred.
    * - rollback and checks
      - No check is accepted from the conflict cycle through the handshake. Checks accepted before the conflict
        cycle compare with the versions as they stood before the rollback. Their results still come, and their
-       conflicts only start a rollback of an older epoch.
+       conflicts only start a rollback of an older epoch. A check transferred in the first cycle after the
+       handshake is ordered before every replayed store.
    * - rollback and commits
      - A commit of E is dropped with ``ERR_COMMIT_ROLLED_BACK`` if the rollback is in progress in any cycle from
        the commit's acceptance to its processing. Commits of older epochs are processed.
@@ -574,7 +583,9 @@ edge after ``rst_n`` falls.
 - Probes are served from the cycle before the ready outputs rise at the opening. Earlier probes get RETRY.
 - A core reset alone does not disturb the ring. Frames for other nodes pass unchanged. Frames for this node are
   answered with error while the ports are closed. Within 3 ring cycles of the closing or the opening either
-  answer may be given.
+  answer may be given. No access is answered while the core logic is in reset. An access that meets the reset
+  waits through it and is then answered with error, because the ports are still closed, unless the ring side
+  has already answered it with error for want of an acknowledge in time (section Register ring).
 
 Ring domain
 -----------
