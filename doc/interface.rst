@@ -281,9 +281,8 @@ O+5. A store marked committed is sent to its bank with the sequence number of th
 top when it leaves the skid buffer.
 
 While the ports are open, no bank is crowded (section Line writes and WAIT), no store waits beyond the window and
-no rollback is in progress, ``st_ready`` stays low for at most ``2(W + 1) + 3`` = 33 cycles in a row, where W is the
-write bound of section Line writes and WAIT (13 cycles in releases up to 1.2). The bound follows from the queue
-credits:
+no rollback is in progress, ``st_ready`` stays low for at most ``2(W + 1) + 3`` = 33 cycles in a row, where W = 14
+is the write bound of section Line writes and WAIT. The bound follows from the queue credits:
 
 - ``st_ready`` is then low only while the skid buffer holds two stores, and it is high again in the cycle after
   the store at the head has been sent to its bank. The head is sent as soon as its bank has a queue credit,
