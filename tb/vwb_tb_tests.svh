@@ -971,6 +971,8 @@
     dr18_old_stream();
     dr21_old_stream_after_rp_valid();
     dr24_two_conflicts();
+    for (int variant = 0; variant < 4; variant++)
+      held_check_meets_replay(variant[1], variant[0]);
     for (int bank = 0; bank < BANKS; bank++) begin
       $display("CASE stores squashed on arrival at bank %0d", bank);
       arrival_squash(bank);
@@ -993,6 +995,100 @@
     traffic_quiesce();
     drain_all();
     expect_true(u_scoreboard.rollbacks_done >= 10, $sformatf("only %0d rollbacks in mid-traffic", u_scoreboard.rollbacks_done));
+  endtask
+
+  // Store of line L in cycle s, the first of its epoch (O, or O+1 with O empty), and a check of L tagged O in s+5.
+  // The core holds the same check through the rollback, and it is accepted in h+1 beside the replayed store of L
+  // (or the store replayed ahead of it). Rollbacks are repeated up to ROUNDS times, so a livelock ends as an error.
+  task automatic held_check_meets_replay(input bit younger, input bit second);
+    localparam int ROUNDS = 4;
+    logic [2:0]  o;
+    logic [2:0]  e;
+    line_t       line;
+    line_t       other;
+    string       epoch_name;
+    string       order_name;
+    string       label;
+    int          stored_at;
+    int          check_at;
+    int          handshake_at;
+    int          tag;
+    int          replays;
+    int          round;
+
+    epoch_name = "O";
+    order_name = "first";
+    if (younger)
+      epoch_name = "O+1";
+    if (second)
+      order_name = "second";
+    label = $sformatf("held check, L of %s replayed %s", epoch_name, order_name);
+    $display("CASE check held through its rollback meets the replay, L of epoch %s as the %s replayed store",
+             epoch_name, order_name);
+    drain_all();
+    u_matrix.replay_delay = 0;
+    u_matrix.withdraw_on_replay = 1;
+    o = next_epoch();
+    e = younger ? o + 3'd1 : o;
+    line = line_of(2, 8'h39, 4 * younger + 2 * second);
+    other = line_of(2, 8'h39, 4 * younger + 2 * second + 1);
+
+    // store in cycle s, check in s+5
+    if (second)
+      void'(store(other, e));
+    void'(store(line, e));
+    stored_at = cycle + int'(second);
+    step(5 + int'(second));
+    tag = u_core.push_check(line, o[1:0]);
+    check_at = cycle;
+    step();
+    expect_true(u_matrix.depth() == 0 && u_matrix.last_accept_cycle == stored_at &&
+                u_core.last_check_cycle == check_at, $sformatf("%s: store and check not accepted in s and s+5", label));
+    replays = u_matrix.replays;
+
+    // rollback rounds
+    for (round = 0; round < ROUNDS; round++) begin
+      while (cycle < check_at + CHECK_LATENCY)
+        step();
+      if (!sc_conflict)
+        break;
+      if (round > 0)
+        fail($sformatf("%s: check accepted in the cycle after handshake %0d gave sc_conflict 1 (rollback %0d)",
+                       label, handshake_at, round + 1));
+
+      tag = u_core.push_check(line, o[1:0]);
+      for (int waited = 0; waited < 100 && u_matrix.replays == replays; waited++)
+        step();
+      if (u_matrix.replays == replays) begin
+        fail($sformatf("%s: no replay handshake", label));
+        break;
+      end
+      replays = u_matrix.replays;
+      handshake_at = u_matrix.last_replay_cycle;
+      if (second)
+        void'(store(other, e));
+      void'(store(line, e));
+      step(2 + int'(second));
+      expect_true(u_core.last_check_cycle == handshake_at + 1 &&
+                  u_matrix.last_accept_cycle == handshake_at + 1 + int'(second),
+                  $sformatf("%s: check and replayed store of L not accepted in h+1 and h+%0d (h = %0d)", label,
+                            1 + int'(second), handshake_at));
+      check_at = u_core.last_check_cycle;
+    end
+    step();
+
+    if (round == 0)
+      fail($sformatf("%s: the check of cycle s+5 gave no conflict", label));
+    else if (round == ROUNDS)
+      fail($sformatf("%s: livelock, %0d rollbacks in a row", label, ROUNDS));
+    else if (round == 1)
+      expect_true(u_core.check_done.exists(tag) && !u_core.check_done[tag].conflict &&
+                  !u_core.check_done[tag].wait_flag,
+                  $sformatf("%s: check accepted in h+1 did not give 0 and 0", label));
+    step(20);
+    expect_true(u_matrix.replays == replays && !u_scoreboard.rollback_active,
+                $sformatf("%s: a further rollback after the check of h+1", label));
+    drain_all();
   endtask
 
   // A conflict in a bank whose 32 entries are taken, with a store of the epoch waiting for a credit.
@@ -1576,6 +1672,59 @@
     return distance <= 2 ? 2'(distance + 1) : 2'd0;
   endfunction
 
+  // A read of STORES at a nonzero count, with rst_n low for 4 cycles from about offset ns after the ring side's
+  // request rose, which is one ring cycle after byte 1 entered. The core has acknowledged the read by then.
+  task automatic ring_read_over_core_reset(input int offset);
+    localparam logic [7:0] FILL = 8'hc6;    // byte 2 of the request, kept by an error answer
+    logic [2:0]  e;
+    logic [7:0]  count;
+    logic [7:0]  data;
+    logic [7:0]  status;
+    int          id;
+    int          entered;
+
+    $display("CASE ring read of STORES with rst_n falling %0d ns after the request", offset);
+    drain_all();
+    e = next_epoch();
+    for (int i = 0; i < 3; i++)
+      void'(store(line_of(i, 8'h63, 4 * offset + i), e));
+    if (8'(u_scoreboard.stores_accepted + 3) == 8'h00)
+      void'(store(line_of(3, 8'h63, 4 * offset + 3), e));
+    drain_all();
+    count = 8'(u_scoreboard.stores_accepted);
+    expect_true(count != 8'h00, "ring read over a core reset: STORES is 0");
+    u_ring.wait_idle();
+
+    // frame, then rst_n from the request's rise plus offset, at 0.3 of a clk cycle
+    id = u_ring.send_frame(RING_NODE_ID, 8'h04, FILL, 8'h00, 1);
+    entered = 0;
+    while (entered < 2) begin
+      @(posedge ring_clk);
+      entered += int'(ring_in_valid);
+    end
+    #(4.0 + real'(offset) - 0.8 * period_ns);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+
+    // a whole answer, real or error
+    for (int waited = 0; waited < 200 && !u_ring.frames[id].answered && !u_ring.frames[id].lost; waited++)
+      @(posedge ring_clk);
+    data = u_ring.frames[id].answer_data;
+    status = u_ring.frames[id].answer_status;
+    if (!u_ring.frames[id].answered)
+      fail($sformatf("ring read over a core reset at %0d ns: no answer", offset));
+    else if (!((status == 8'h00 && data == count) || (status == 8'h01 && data == FILL)))
+      fail($sformatf("ring read over a core reset at %0d ns: data %02h status %02h, expected %02h 00 or %02h 01",
+                     offset, data, status, count, FILL));
+    wait_open();
+    step(4);
+  endtask
+
   task automatic test_ring();
     logic [7:0] data;
     logic [7:0] status;
@@ -1695,6 +1844,9 @@
     expect_register("ERRORS after a commit during the rollback", 6'h03, u_scoreboard.err_rolled ? 8'h02 : 8'h00);
     ring_write(6'h03, 8'h02, data, status);
     expect_register("ERRORS cleared again", 6'h03, 8'h00);
+
+    for (int offset = 5; offset <= 9; offset += 2)
+      ring_read_over_core_reset(offset);
 
     // core reset: register accesses fail, then the core half starts from its reset values
     $display("CASE ring during core reset");
