@@ -119,6 +119,23 @@ if {$SOUTH_INPUT_FENCE} {
 }
 fence $block spine_crossing [list [lindex $column_x 0] [expr {round($spine_low * $dbu)}] [lindex $column_x 1] [expr {round($spine_high * $dbu)}]] $CROSSING_REGISTERS
 
+# CORNER KEEP-OUTS
+foreach side $CORNER_KEEPOUT_SIDES {
+  if {$side eq "south"} {
+    set low $spine_low
+    set high [expr {$spine_low + $CORNER_KEEPOUT_HEIGHT}]
+  } else {
+    set low [expr {$spine_high - $CORNER_KEEPOUT_HEIGHT}]
+    set high $spine_high
+  }
+  foreach edge [list $column_low $column_high] {
+    odb::dbBlockage_create $block [expr {round(($edge - $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($edge + $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($high * $dbu)}]
+    puts [format "place: no cells in (%.2f, %.2f) to (%.2f, %.2f)" [expr {$edge - $CORNER_KEEPOUT_WIDTH}] $low \
+      [expr {$edge + $CORNER_KEEPOUT_WIDTH}] $high]
+  }
+}
+
 # BANK CLOCK GATES
 # Each bank's gate stands in the first row beside the bank's clock pin and stays there, so that the branch
 # from the gate to the bank is a short stub and the tree balances the gate with the top's registers.

@@ -77,6 +77,12 @@ set SOUTH_INPUT_PORTS {pr0_valid pr0_addr* pr0_epoch* pr1_valid pr1_addr* pr1_ep
 set SOUTH_INPUT_REGISTERS {u_probe_xbar.* u_epoch_mgr.*}
 set SOUTH_INPUT_HEIGHT 30.0                ;# um from the die's south edge
 set CROSSING_REGISTERS {u_probe_xbar.response_*}                      ;# spine crossing
+# Cells are kept out of the spine's first rows where the column meets a bank's port edge. The column's nets
+# turn there into the bank's first pins beside the spine crossing's registers, and filled with cells that corner
+# overflowed in global routing and did not close in the ECO's detailed route (run top-60, bank 2's corner).
+set CORNER_KEEPOUT_WIDTH 4.0               ;# um each side of the column's edge
+set CORNER_KEEPOUT_HEIGHT 6.75             ;# um into the spine from the port edge
+set CORNER_KEEPOUT_SIDES {south}          ;# port edges with keep-outs: south, north or both
 
 # CLOCK TREE
 # clk enters at the foot of the column. The tree is to be balanced to the banks' clock-pin latency from their
