@@ -128,9 +128,11 @@ foreach side $CORNER_KEEPOUT_SIDES {
     set low [expr {$spine_high - $CORNER_KEEPOUT_HEIGHT}]
     set high $spine_high
   }
+  # Soft, since the rows' end caps and taps stand fixed inside them.
   foreach edge [list $column_low $column_high] {
-    odb::dbBlockage_create $block [expr {round(($edge - $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($low * $dbu)}] \
-      [expr {round(($edge + $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($high * $dbu)}]
+    set keepout [odb::dbBlockage_create $block [expr {round(($edge - $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($edge + $CORNER_KEEPOUT_WIDTH) * $dbu)}] [expr {round($high * $dbu)}]]
+    $keepout setSoft
     puts [format "place: no cells in (%.2f, %.2f) to (%.2f, %.2f)" [expr {$edge - $CORNER_KEEPOUT_WIDTH}] $low \
       [expr {$edge + $CORNER_KEEPOUT_WIDTH}] $high]
   }
