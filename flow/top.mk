@@ -66,8 +66,11 @@ TOP_ECO_ROUNDS = 5
 # A net over its slew limit whose driver has no stronger size, a bank's port or a delay cell, is split by this
 # buffer halfway to its farthest reader.
 TOP_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
+# A south input short of setup gets the same buffer at its pin when its readers stand this far away (um).
+TOP_ECO_PORT_WIRE = 40
 TOP_ENV_ECO = $(TOP_ENV_ROUTE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	ECO_PASSES=$(TOP_ECO_PASSES) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER)
+	ECO_PASSES=$(TOP_ECO_PASSES) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
+	ECO_PORT_WIRE=$(TOP_ECO_PORT_WIRE)
 TOP_ENV_BUDGET = BANK_TIMING=$(TOP_BUDGET_VIEWS)
 TOP_ENV_FINAL = $(TOP_ENV_ROUTE) FINAL_DIR=$(TOP_FINAL)
 

@@ -128,6 +128,39 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   }
   global_route -start_incremental
 
+  # SOUTH INPUT WIRES
+  # A south input short of setup whose readers stand far from its pin gets a strong buffer beside the pin, so
+  # that the outside driver no longer drives the long wire. Timing repair leaves these nets alone, and run top-63
+  # missed by 3.6 ps on pr1_addr[16], with 27.4 fF and 225.6 ps of slew at the pin and its first reader 100 um away
+  # in the spine.
+  set port_buffers 0
+  if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    foreach port [get_ports $SOUTH_INPUT_PORTS] {
+      set slack [get_property $port slack_max]
+      if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN)} continue
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      lassign [pin_center [$block findBTerm [get_full_name $port]]] pin_x pin_y
+      set far 0
+      foreach reader [$net getITerms] {
+        lassign [pin_center $reader] x y
+        set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      if {$far < $::env(ECO_PORT_WIRE) * $dbu} continue
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name port_buffer \
+        -net_name port_buffer_net -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 2.0}]]
+      # The column's foot is a fence, which the legalizer keeps other cells out of, so the buffer joins it.
+      set readers [$net getITerms]
+      if {[llength $readers] != 1} {
+        error "eco: [get_full_name $port] drives [llength $readers] pins after its buffer"
+      }
+      [$block findGroup column_foot] addInst [[lindex $readers 0] getInst]
+      puts [format "eco: %s, setup slack %.1f ps, readers up to %.1f um from its pin, gets a buffer at the pin" \
+        [get_full_name $port] $slack [expr {$far / double($dbu)}]]
+      incr port_buffers
+    }
+  }
+
   # SETUP ON EXTRACTED WIRES
   # Bank pins are timed against the port budgets here, so a bank input that the routes made late is mended
   # like any other setup miss.
@@ -205,7 +238,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     }
   }
   global_route -end_incremental
-  puts "eco: [llength $resized] drivers made stronger and $split nets split for slew, $rerouted nets routed again after the repairs"
+  puts "eco: $port_buffers south inputs buffered at their pins, [llength $resized] drivers made stronger and $split nets split for slew, $rerouted nets routed again after the repairs"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
