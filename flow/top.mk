@@ -54,12 +54,13 @@ TOP_ENV_ROUTE = $(TOP_ENV_CTS) CLOCK_TREE_BUILT=1 ROUTE_HOLD_MARGIN=$(TOP_ROUTE_
 	MIN_CLOCK_ROUTING_LAYER=$(TOP_CLOCK_LAYER) FILL_CELLS='$(TOP_FILL_CELLS)'
 # The last repairs read OpenROAD's extraction of the routed layout, the file that the sign-off reads, and on the
 # same files the flow's timer and the sign-off's agreed to 0.0 ps in hold and read setup 2.4 ps apart (run top-45).
-# The ECO keeps 8 ps of setup and pads hold to 8 ps. On the south inputs the sign-off read setup 2.7 ps worse than
-# the flow (run top-63: -6.3 against -3.6 ps on pr1_addr[16]), and an ECO that kept 3 ps ended at +3.6. The sign-off counts the inputs from a register whose clock
-# arrives 4.7 ps before the flow's reference at FF, and release 2.0's first build passed the flow at +3.5 ps on
-# pr0_addr[5] to u_probe_xbar.request_chunk[1] and failed the sign-off there at -1.2 ps (run top-58). The route
-# stage's hold margin covers the fall of hold at FF from the global route to the extraction, 6.2 and 8.5 ps in
-# runs top-44 and top-45. A third pass of the ECO reads what a second pass changed.
+# The ECO keeps 8 ps of setup and pads hold to 8 ps. On the south inputs the sign-off read setup 2.7 ps worse
+# than the flow (run top-63: -6.3 against -3.6 ps on pr1_addr[16]), and an ECO that kept 3 ps ended at +3.6. The
+# sign-off counts the inputs from a register whose clock arrives 4.7 ps before the flow's reference at FF, and
+# release 2.0's first build passed the flow at +3.5 ps on pr0_addr[5] to u_probe_xbar.request_chunk[1] and failed
+# the sign-off there at -1.2 ps (run top-58). The route stage's hold margin covers the fall of hold at FF from the
+# global route to the extraction, 6.2 and 8.5 ps in runs top-44 and top-45. A third pass of the ECO reads what a
+# second pass changed.
 TOP_ECO_HOLD_MARGIN = 8
 TOP_ECO_SETUP_MARGIN = 8
 TOP_ECO_PASSES = 3
