@@ -114,3 +114,15 @@ bank-56,2026-12-22,0966c46,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,releas
 top-58,2026-12-22,0966c46,kalix_vwb,signoff,39119,19.0,0.0,-1.2,0,0,,release attempt 2: SIGNOFF FAIL in slack only: hold FF -1.2 ps on pr0_addr[5] to u_probe_xbar.request_chunk[1] where the flow read +3.5 (the sign-off's input reference register is clocked 4.7 ps earlier); the same database with the ECO's hold margin at 8 ps read +19.0 setup and +5.1 hold in the sign-off's slack check (--only parasitics slack electrical all passed)
 bank-57,2026-12-22,613446b,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,release 2.0: clean clone and make signoff at 6 threads; SIGNOFF PASS 28 checks with --record; power 13.02 mW; IR 0.384%; utilization 52.7%; SLVT 0.45%
 top-59,2026-12-22,613446b,kalix_vwb,signoff,39133,19.0,0.0,5.1,0,0,6278.8,release 2.0 on bank-57: SIGNOFF PASS 29 checks with --record; every own check passed (flat func +19.0/+3.9 FF; budgets every copy; idle 8.54%; SLVT 3.35%; scan 132 chains); power 138.8 mW; IR 1.158%
+bank-58,2026-12-23,9964ad5,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,RTL of the check-order and ring-answer mend (bank RTL unchanged; layout equal to bank-57): SIGNOFF FAIL in gatesim only: the responder's first answer assertion compared with the value before the first edge and fired at time 0 from every random start
+bank-59,2026-12-23,3d058c3,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,assertions look forward only: SIGNOFF PASS 28 checks; power 13.02 mW; IR 0.384%; utilization 52.7%
+top-60,2026-12-23,3d058c3,kalix_vwb,eco,39545,19.5,0.0,1.0,1,47,,on bank-59: one global-route edge over at bank 2's north-west corner (139% near 223.4 99.2; 9.4% of the die over 100%); detailed route closed after 45 minutes; extracted +19.5 setup and +1.0 hold FF before the ECO; the ECO's route left 47 violations at that corner and its first fault round rose past 600; stopped
+top-61,2026-12-23,ad30e25,kalix_vwb,place,,,,,,,,hard placement blockages 8 x 6.75 um at the column's south corners: the placement check stopped on 18 fixed end caps and taps under them (DPL-0033)
+top-62,2026-12-23,d8e5447,kalix_vwb,place,,,,,,,,as top-61 with the north corners too (branch): stopped the same way
+bank-60,2026-12-23,8068670,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,release attempt 1 of the mend (clean clone at 6 threads): SIGNOFF PASS 28 checks; the bank of bank-59
+top-63,2026-12-23,8068670,kalix_vwb,signoff,,-6.3,-12.5,,0,0,,release attempt 1 on bank-60: soft keep-outs at the column's south corners; global route 121% at the west corner (8.7% over 100%); detailed route clean in 10 minutes; ECO closed with no violation at -3.6 setup (flow) and +8.2 hold FF; SIGNOFF FAIL in slack only: setup SS -6.3 ps on pr1_addr[16] to u_probe_xbar.select_stage[14] (3 endpoints)
+bank-61,2026-12-23,94b299b,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,keep-outs at all four corners (branch): the bank of bank-59
+top-64,2026-12-23,94b299b,kalix_vwb,eco,,-24.9,,8.2,0,0,,on bank-61: global route 123% at the east corner; routed and ECO closed clean at -24.9 setup (flow); stopped
+top-65,2026-12-23,f227107,kalix_vwb,eco,,-62.5,,8.2,0,0,,ECO stage alone on top-63's routed database, south inputs buffered at their pins without joining the foot's fence: the legalizer moved the buffers 119 um away and each pass added more (pr1_addr[39] -26.6 then -44.8)
+top-66,2026-12-23,f227107,kalix_vwb,eco,,3.6,0.0,8.2,0,0,,ECO alone on top-63's route, pin buffers in the foot's fence at margin 3: pr1_addr[16] and pr1_addr[39] buffered; +3.6 setup (pr0_addr[15]) hold 13.2 SS / 8.2 FF; no router or antenna violation
+top-67,2026-12-23,a33f360,kalix_vwb,eco,,19.4,0.0,8.2,0,0,,ECO alone on top-63's route at a setup margin of 8 ps: pr0_addr[15] buffered too; +19.4 setup hold 13.2 SS / 8.2 FF; no router or antenna violation

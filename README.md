@@ -45,11 +45,25 @@ are estimates.
 
 ## Status
 
-Release 2.0 is signed off at 1.1 GHz by its `make signoff` (exit 0) and passed both levels' `--release` runs
-(runs/release-2.0.rst). Issue 20 (the 1.1 GHz grade) has landed in full: the lock and ECO 1 in the RTL, the
-budgets for 909 ps and the gap of release 1.3 by class (runs/grade-1100.rst), the grade's plan and its review
-(specification, section Speed grade 1.1 GHz; review table, DR-30 to DR-41), the layout of both levels at
-0.909 ns (runs/grade-1100-closure.rst) and release 2.0. signoff/pending is empty.
+Release 2.0 (commit 613446b) is signed off at 1.1 GHz by its `make signoff` (exit 0) and passed both levels'
+`--release` runs (runs/release-2.0.rst). The figures above are its figures.
+
+Issue 27 (the interface specification and the integration notes) has landed: three false statements are
+corrected and thirteen missing rules added, documents only.
+
+Issue 26 (a rollback that repeats forever, and the ring answer reloaded during a core reset) is open. Its RTL
+mends, the two new bench cases (each fails on the RTL before the mend and passes after it) and the documents'
+rules have landed on main, and every bench run, coverage and the mutant bars pass on them. The layout of the
+mended RTL is not yet signed off, so main's `make signoff` builds a design that no release has signed off:
+
+- Run top-60 routed clean but its ECO's detailed route did not close at bank 2's corner of the column.
+- With soft keep-outs at the column's south corners (run top-63) the top routed and its ECO closed with no
+  violation, but the sign-off failed setup at SS by 6.3 ps on `pr1_addr[16]` to
+  `u_probe_xbar.select_stage[14]` (the flow read -3.6 ps), and passed every other check. Keep-outs at all four
+  corners (run top-64) missed by 24.9 ps in the flow.
+- The ECO now buffers a south input short of setup at its pin, inside the column foot's fence, and keeps 8 ps of
+  setup. Run on top-63's routed database alone (run top-67) it read +19.4 ps setup and +8.2 ps hold at FF with
+  no router violation. No sign-off of a whole build with it is recorded at this commit.
 
 Open items and known weaknesses:
 
