@@ -126,3 +126,5 @@ top-64,2026-12-23,94b299b,kalix_vwb,eco,,-24.9,,8.2,0,0,,on bank-61: global rout
 top-65,2026-12-23,f227107,kalix_vwb,eco,,-62.5,,8.2,0,0,,ECO stage alone on top-63's routed database, south inputs buffered at their pins without joining the foot's fence: the legalizer moved the buffers 119 um away and each pass added more (pr1_addr[39] -26.6 then -44.8)
 top-66,2026-12-23,f227107,kalix_vwb,eco,,3.6,0.0,8.2,0,0,,ECO alone on top-63's route, pin buffers in the foot's fence at margin 3: pr1_addr[16] and pr1_addr[39] buffered; +3.6 setup (pr0_addr[15]) hold 13.2 SS / 8.2 FF; no router or antenna violation
 top-67,2026-12-23,a33f360,kalix_vwb,eco,,19.4,0.0,8.2,0,0,,ECO alone on top-63's route at a setup margin of 8 ps: pr0_addr[15] buffered too; +19.4 setup hold 13.2 SS / 8.2 FF; no router or antenna violation
+bank-62,2026-12-23,a33f360,vwb_bank,signoff,18143,54.2,0.0,3.9,0,0,2969.1,release 2.1: clean clone and make signoff at 6 threads; SIGNOFF PASS 28 checks with --record; the bank of release 2.0 figure for figure
+top-68,2026-12-23,a33f360,kalix_vwb,signoff,39266,15.7,0.0,8.5,0,0,6395.8,release 2.1 on bank-62: top-63's placement and route with top-67's ECO (pin buffers on pr0_addr[15] pr1_addr[39] pr1_addr[16]); SIGNOFF PASS 29 checks with --record; setup +15.7 SS on pr0_addr[32] to u_probe_xbar.select_stage[12]; hold +22.0 SS / +8.5 FF; power 139.6 mW; IR 1.164%; SLVT top 18.76%

@@ -12,19 +12,19 @@ kalix_vwb,bench_probes_per_kcycle,2000
 kalix_vwb,bench_store_lines_per_kcycle,1000
 kalix_vwb,bench_window_end_ns,4060
 kalix_vwb,bench_window_start_ns,419
-kalix_vwb,cell_area_um2,6278.79
+kalix_vwb,cell_area_um2,6395.79
 kalix_vwb,core_area_um2,112733
 kalix_vwb,die_area_um2,112958
 kalix_vwb,excepted_endpoints,128
 kalix_vwb,exceptions,20
-kalix_vwb,hold_slack_ns,0.005085
+kalix_vwb,hold_slack_ns,0.008516
 kalix_vwb,max_delays_ns,4.909
 kalix_vwb,period_ns,0.909
-kalix_vwb,power_mw,138.816
-kalix_vwb,setup_slack_ns,0.018951
-kalix_vwb,synth_cells,20826
-kalix_vwb,timed_endpoints,43884
-kalix_vwb,wire_length_um,1.42751e+06
+kalix_vwb,power_mw,139.579
+kalix_vwb,setup_slack_ns,0.015678
+kalix_vwb,synth_cells,20811
+kalix_vwb,timed_endpoints,43892
+kalix_vwb,wire_length_um,1.46388e+06
 kalix_vwb_eco1,bench_checks_per_kcycle,1000
 kalix_vwb_eco1,bench_cycles,5553
 kalix_vwb_eco1,bench_drain_lines_per_kcycle,998
