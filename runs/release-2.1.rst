@@ -5,7 +5,7 @@ Release 2.1 is release 2.0 with two RTL mends (issue 26), implemented by a new l
 1.1 GHz (``clk`` 0.909 ns at SS). It is commit a33f360, built from a clean clone with an empty build/ by one
 ``make signoff THREADS=6`` on 15 cores: both levels from RTL to GDS, the sign-off command on ``vwb_bank`` and then
 ``kalix_vwb`` with ``--record``, the hand-off views and every project check on the same databases. The bank of
-this build is run bank-62 and the top run top-68 in the run table. Both levels gave SIGNOFF PASS (bank 28 checks, top 29), so the mended design is signed off at 1.1 GHz. The project checks ran on the same databases (section Project checks).
+this build is run bank-62 and the top run top-68 in the run table. Both levels gave SIGNOFF PASS (bank 28 checks, top 29), so the mended design is signed off at 1.1 GHz. The project checks ran on the same databases and passed (section Project checks), and ``make signoff`` exited 0 after 162 minutes, slowed by other runs beside it.
 
 The two faults
 --------------
@@ -104,3 +104,34 @@ static IR drop                           1.16%                       1.16%
 
 The top gained 133 placed cells and 117 um2, and 1,854 more of its cells are SLVT: the route stage's repair on
 the new placement met the south input class with more SLVT than release 2.0's did.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - release 2.1
+   * - check-scan-bank, check-scan-top
+     - 14 chains of the bank and 132 of the design (197 to 386 flops), each shifts a pattern in exactly its length
+   * - check-xprop-bank, check-xprop-top
+     - no unknown output after reset (300 and 400 idle cycles)
+   * - check-flat-timing
+     - func setup +15.7 ps SS, hold +16.7 ps SS and +3.9 ps FF; shift setup +351.7 ps SS, hold +10.0 ps FF
+   * - check-port-budgets
+     - every copy within: inputs 25.6 to 558.5 ps, outputs 2.4 to 511.0 ps
+   * - check-slvt
+     - 4.35% (bank 0.45%, top 18.76%)
+   * - check-utilization
+     - bank 52.7%, channels 7.56 um, die 1.543:1
+   * - check-idle-power
+     - 8.19% of full load (7.440 of 90.876 mW standard-cell power)
+
+The input-earliest budget end is thinner than in release 2.0 (bank 4 ``st_data[484]``, 5.6 ps over its 20 ps
+minimum, against 17.3 ps). Function figures are those of the bench as it stands at a33f360, whose two new cases
+are described above: 1000 stores, 998 drains, 2000 probes and 1000 checks per 1000 cycles, probe latency 7
+cycles with spread 0, ``drain_wait`` 36 and ``forward_wait`` 93. Mutants: the bank catches 28 of 30 and 20 of 20
+control mutants, the top 29 of 30 and 17 of 20 (survivors 5, 93, 96 and 104, as in release 2.0). Not run on these
+databases: ``--release``, the delay-cell and leakage census.
